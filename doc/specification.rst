@@ -1,0 +1,504 @@
+Kefalonia-ROP specification
+===========================
+
+Kefalonia-ROP is the render output block of one shader core. It owns one
+16x16-pixel tile at four samples per pixel (1,024 samples). For each 2x2 quad
+it builds the sample coverage, runs the depth and stencil tests and updates
+per sample in primitive order, and stores RGBA8 color, one color for a pixel
+that a single primitive covers. At the end of a tile it resolves the tile to
+256 pixels, two per cycle. The level is called ``rop``. It is built in ASAP7
+at 943 ps (1.06 GHz) at the slow corner.
+
+The port list and every field that verification needs are in the interface
+document. This document defines what the block does and how it is built.
+
+Tile, samples and storage
+-------------------------
+
+Pixel (x, y) of the tile has x and y from 0 to 15. A quad at position (qx, qy),
+0 to 7 each, covers pixels (2qx+dx, 2qy+dy) with dx and dy in {0, 1}. Inside
+a quad the pixel index is p = 2*dy + dx, and sample s of pixel p is bit
+4p+s of every 16-bit quad mask.
+
+Storage is split by pixel row. Bank b holds the rows with y mod 2 = b. In a
+bank, pixel (x, y) is at the 7-bit address a = (y >> 1) * 16 + x. Eight
+128x64 macros hold the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - contents of word a, bits [31:0]
+     - bits [63:32]
+   * - ZS[b][h] (h = 0, 1)
+     - sample 2h of pixel a in bank b: {stencil[7:0], depth[23:0]}
+     - sample 2h+1, same format
+   * - C[b][h]
+     - sample 2h color, RGBA8
+     - sample 2h+1 color
+
+RGBA8 is {A[31:24], B[23:16], G[15:8], R[7:0]}. Depth is a 24-bit unsigned
+normalized value and stencil an 8-bit value.
+
+Each pixel has a two-bit tag, held in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag
+     - name
+     - meaning
+   * - 00
+     - cleared
+     - every sample has the clear depth, stencil and color; the macros are not read
+   * - 01
+     - single
+     - the depth/stencil words are in ZS; one color for all four samples is in sample 0's slot of C[b][0]
+   * - 10
+     - expanded
+     - every sample has its own depth/stencil word and color
+
+Tag value 11 is never written.
+
+Packets
+-------
+
+Every packet is one 352-bit word on ``w_quad_data``. Bits [2:0] give its
+kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - effect
+   * - 1
+     - QUAD
+     - one 2x2 quad
+   * - 2
+     - STATE
+     - loads the render state
+   * - 3
+     - CLEAR
+     - starts a tile: loads the clear values and sets every tag to cleared
+   * - 4
+     - RESOLVE
+     - ends a tile: the resolve sweep runs
+   * - 5
+     - QUERY_BEGIN
+     - sets the occlusion sample counter to zero
+   * - 6
+     - QUERY_END
+     - presents the counter and the packet's id on the north outputs
+   * - 0, 7
+     - reserved
+     - accepted and passed down the pipeline with no effect
+
+The field layouts are given in the interface document. Bits that a layout
+does not name are ignored.
+
+Coverage
+--------
+
+The covered samples of a quad are the AND of three masks: the raster
+coverage, the shader sample mask and the alpha-to-coverage mask.
+
+With alpha to coverage disabled its mask is 1111 for every pixel. Enabled,
+pixel p with 8-bit alpha A covers its first n samples (samples 0 to n-1),
+where
+
+  n = (4*A + t) >> 8,
+
+which lies in 0 to 4. The threshold t is 128 with dither disabled. With dither
+enabled it depends on the pixel's position in the quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixel
+     - dx = 0
+     - dx = 1
+   * - dy = 0
+     - 32
+     - 160
+   * - dy = 1
+     - 224
+     - 96
+
+Per-sample depth
+----------------
+
+A quad carries one depth per pixel (at the pixel centre) and the slopes
+dz/dx and dz/dy, each a 27-bit two's-complement number in units of a quarter
+of a depth step per pixel. The render state holds a position for each sample
+s, (ox_s, oy_s), each a 4-bit two's-complement number in sixteenths of a
+pixel. The depth of sample s of a pixel with depth z is
+
+  z_s = clamp(z + floor((dzdx*ox_s + dzdy*oy_s) / 64), 0, 2^24 - 1),
+
+with the division rounding toward minus infinity (an arithmetic shift).
+
+Depth and stencil
+-----------------
+
+The tests use the sample's stored depth and stencil, which are the clear
+values for a cleared pixel. The stencil state is the front state for a quad
+whose back-facing bit is 0 and the back state otherwise.
+
+* Stencil test: with stencil enabled, the sample passes when
+  (ref & read mask) FUNC (stored stencil & read mask) holds. With stencil
+  disabled it passes.
+* Depth test: with depth test enabled, the sample passes when z_s FUNC
+  (stored depth) holds. With depth test disabled it passes.
+
+.. list-table:: Compare functions (3 bits)
+   :header-rows: 1
+
+   * - code
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - passes when
+     - never
+     - less
+     - equal
+     - less or equal
+     - greater
+     - not equal
+     - greater or equal
+     - always
+
+Each pixel gets three 4-bit masks:
+
+* covered: the coverage above;
+* passing: covered, and passing both the stencil and the depth test;
+* color: passing, with color write enabled.
+
+The final mask of the quad (the passing masks of its four pixels) goes to
+``e_mask_data`` and to the occlusion counter.
+
+Every covered sample updates its depth and stencil, whether or not color is
+written, and an uncovered sample keeps them:
+
+* With stencil enabled, the operation is the stencil-fail one if the stencil
+  test failed, else the depth-fail one if the depth test failed, else the
+  pass one. The new stencil is (old & ~write mask) | (op(old) & write mask).
+* The depth becomes z_s when the sample passes, depth test and depth write are
+  both enabled.
+
+.. list-table:: Stencil operations (3 bits)
+   :header-rows: 1
+
+   * - code
+     - operation
+   * - 0
+     - keep
+   * - 1
+     - zero
+   * - 2
+     - replace with ref
+   * - 3
+     - increment, saturating at 255
+   * - 4
+     - decrement, saturating at 0
+   * - 5
+     - invert
+   * - 6
+     - increment, wrapping
+   * - 7
+     - decrement, wrapping
+
+Color and tags
+--------------
+
+Color and the tag follow the color mask alone. Let m be a pixel's color mask
+and c the quad's color for that pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - cleared pixel
+     - single pixel (color k)
+     - expanded pixel
+   * - 0000
+     - color unchanged
+     - unchanged
+     - unchanged
+   * - 1111
+     - single, color c
+     - single, color c
+     - single, color c
+   * - partial
+     - expanded: samples in m take c, the others the clear color
+     - expanded: samples in m take c, the others k
+     - expanded: samples in m take c, the others unchanged
+
+A cleared pixel that leaves the cleared state stores all four depth/stencil
+words, the untouched ones with the clear values. A cleared pixel whose
+depth or stencil is written while its color mask is 0000 becomes single with
+the clear color. None of this is visible at the ports, so the tag that such a
+pixel holds is free. What is visible is the color of each sample: the clear
+color for a cleared pixel, the one color for a single pixel and the sample's
+own color for an expanded one.
+
+A pixel with nothing covered is unchanged.
+
+Quads in primitive order
+------------------------
+
+Every quad is tested against the state that all earlier packets left,
+whatever the spacing between them. In particular a quad that hits a pixel
+written by the quad before it, one slot later and with no idle cycle, sees
+that quad's depth, stencil, tag and color.
+
+Render state
+------------
+
+A STATE packet loads every field of the render state at once. Quads accepted
+after it use the new state and quads accepted before it the old state, with no
+drain and no bubble. After reset the state is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value after reset
+   * - depth test enable, depth write enable, stencil enable
+     - 0
+   * - depth function, front and back stencil functions
+     - 7 (always)
+   * - front and back ref
+     - 0
+   * - front and back read and write masks
+     - FF
+   * - front and back stencil operations
+     - 0 (keep)
+   * - sample positions (ox, oy) for samples 0 to 3
+     - (-2, -6), (6, -2), (-6, 2), (2, 6)
+   * - alpha to coverage, dither
+     - 0
+   * - color write enable
+     - 1
+   * - clear depth, clear stencil, clear color
+     - FFFFFF, 00, 00000000
+
+Tile start and end
+------------------
+
+CLEAR and RESOLVE wait until every packet ahead of them has left the
+pipeline. ``w_quad_ready`` stays low meanwhile.
+
+CLEAR then loads the clear depth, stencil and color and sets all 256 tags to
+cleared in one cycle. The macros are not written.
+
+RESOLVE then starts the sweep. The sweep visits the addresses 0 to 127 in
+order and produces, for each address a, the pixel pair (x, 2r) and (x, 2r+1)
+with a = r*16 + x. Each pixel's value is the rounded mean of its four sample
+colors in each channel, (c0 + c1 + c2 + c3 + 2) >> 2. In practice an
+expanded pixel is filtered, a single pixel passes its color and a cleared
+pixel gives the clear color, since the mean of four equal colors is that
+color. The pairs leave on ``e_pix_*`` in address order, and the pair of
+address 127 carries ``last``.
+
+With ``e_pix_ready`` held high the 128 pairs leave in 128 consecutive cycles.
+``e_pix_ready`` low stalls the sweep without loss. ``w_quad_ready`` returns
+high once the sweep has read the last address, so packets of the next tile can
+be accepted while the last pairs are still queued. Those packets never change
+a pair of the resolved tile.
+
+Occlusion queries
+-----------------
+
+The occlusion counter is 32 bits and wraps. QUERY_BEGIN sets it to zero.
+Every QUAD adds the number of ones in its final mask. QUERY_END presents the
+counter, including every quad accepted before it, with its own 4-bit id on
+``n_occl_count`` and ``n_occl_id``, and asserts ``n_occl_valid`` for one
+cycle. The counter counts whether or not a query is open, and a QUERY_END
+with no QUERY_BEGIN since reset presents the count since reset.
+
+Timing at the ports
+-------------------
+
+The block has one clock, ``clk``. Every port is registered at its edge,
+except ``e_pix_ready``, which feeds only the pop logic of the pixel queue. No
+output depends on an input in the same cycle.
+
+The number of beats B is the number of cycles a quad occupies a pipeline
+slot: 2 with eight sample lanes (``LANES`` = 8) and 4 with four.
+
+* Input. A packet is transferred at a rising edge where ``w_quad_valid`` and
+  ``w_quad_ready`` are both high. ``w_quad_data`` is sampled only then. After
+  each transfer ``w_quad_ready`` is low for B-1 cycles. It is also low during
+  reset, while CLEAR or RESOLVE wait for the pipeline to drain, and during the
+  resolve sweep. So a quad is taken every second cycle at most with eight
+  lanes and every fourth with four.
+* Mask output. A QUAD transferred at edge N produces ``e_mask_valid`` high for
+  exactly the cycle that begins at edge N+L, with its masks on
+  ``e_mask_data``. L is 8 with eight lanes and 10 with four. No other packet
+  asserts ``e_mask_valid``. There is no ready: the receiver must take every
+  mask.
+* Query output. A QUERY_END transferred at edge N asserts ``n_occl_valid``
+  for exactly the cycle that begins at edge N+L.
+* Pixel output. A pair is transferred at a rising edge where ``e_pix_valid``
+  and ``e_pix_ready`` are both high. Once ``e_pix_valid`` is high it stays
+  high, with ``e_pix_data`` unchanged, until the transfer, unless reset
+  intervenes.
+
+Sustained quads with ``w_quad_valid`` always high give one quad every B
+cycles (2.0 cycles per quad with eight lanes).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It must be held low for at least 4
+rising edges of ``clk``. Let R be the first edge at which ``rst_n`` is sampled
+low and H the first edge after it at which it is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle beginning at edge
+     - ``w_quad_ready``
+     - ``e_mask_valid``, ``e_pix_valid``, ``n_occl_valid``
+   * - R
+     - as before reset
+     - as before reset
+   * - R+1 to H+2
+     - 0
+     - 0
+   * - H+3
+     - 1
+     - 0
+   * - H+4 on
+     - normal operation
+     - normal operation
+
+So a packet can be transferred at edge H+4 at the earliest, when
+``w_quad_valid`` is high in the cycle that begins at H+3.
+
+Reset empties the pipeline, sets every tag to cleared, loads the render state
+and clear values of the table above, zeroes the occlusion counter, stops the
+resolve sweep and empties the pixel queue. It does not clear the macros.
+Packets in flight are dropped: no mask or query result appears for them. A
+resolve cut off by reset ends with no ``last``. The fragment retire logic and
+the tile writeback share ``rst_n`` with this block.
+
+There is only one clock and one reset, so no reset of a domain alone exists.
+
+Pipeline
+--------
+
+Cycle 0 is the edge that transfers a packet. A packet occupies its slot for
+B beats. Every stage advances every cycle and nothing after the input register
+stalls, which keeps the mask latency fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register written at edge (beat 0)
+     - work
+   * - IN
+     - 0
+     - input register beside the west pins
+   * - S1
+     - 1
+     - decode, coverage, tag read, macro read address, plane setup
+   * - S2
+     - 2
+     - macro read data registered beside each macro, per-sample depth, forward hit flags
+   * - T
+     - 3
+     - operand select (macro word, clear value or forward register), depth and stencil tests
+   * - U
+     - 4
+     - stencil operations, depth/stencil merge, tag next state, color compose
+   * - W / D1
+     - 5
+     - macro write and tag update from the U register; first delay register D1
+   * - D2
+     - 6
+     - second delay register; mask assembled
+   * - OUT
+     - 7 + B - 1
+     - ``e_mask_*`` output register beside the east pins
+
+With eight lanes a quad takes two beats. Beat k (0 or 1) handles column
+2qx+k: pixel (2qx+k, 2qy) in bank 0 on lanes 0 to 3 and pixel (2qx+k, 2qy+1)
+in bank 1 on lanes 4 to 7, both at address qy*16 + 2qx + k. Every beat reads
+and writes all eight macros at one address, and lane l serves sample l mod 4
+of the pixel in bank l div 4. With four lanes the beats take the pixels
+(2qx, 2qy), (2qx, 2qy+1), (2qx+1, 2qy) and (2qx+1, 2qy+1) in that order, one
+pixel each. Beats 0 and 1 then share an address in the two banks.
+
+Forwarding
+----------
+
+A beat reads a pixel's stored state (four depth/stencil words, the tag and the
+single color) at S1 and S2, and its result is written from the U register one
+cycle after U. A beat at T therefore reads macro words that the beats which
+left U one, two and three cycles earlier have not yet written. The last of
+them writes on the same edge that captures this beat's read address, and a
+1R1W macro gives no defined read data then. Those three results sit in the U
+register, D1 and D2, each with its bank and address. T selects, per pixel, the
+youngest of them that holds the same pixel; without a hit it takes the clear
+values where the tag says cleared and the macro word otherwise. The tags use
+the same window, because they are read at S1 and written at W.
+
+The hit flags are computed at S2, against the beats then in T, U and D1, and
+registered. Both the bank and the address are compared, because with four
+lanes two pixels of one column share an address in the two banks.
+
+The loop that must close in two cycles is then: U register, one-hot select,
+24-bit depth compare and stencil compare (T), stencil operation select and
+merge (U), and back into the U register. The forwarded single color and tag
+of single-color expansion join the same loop.
+
+Each stage keeps its own copy of the render state fields it uses, loaded when
+the STATE packet passes that stage: the plane setup holds the sample
+positions, S1 the alpha-to-coverage settings, and T and U the depth and
+stencil state and the clear values.
+
+Resolve path
+------------
+
+Each sweep cycle reads the four color macros and both banks' tags at one
+address. One cycle later the two pixels are filtered and enter a pixel queue
+of at least the read latency plus two entries. A read is issued only against a
+free queue entry, so ``e_pix_ready`` low stops the sweep without loss.
+
+Clocking, reset tree and test
+-----------------------------
+
+There is one clock, ``clk``. In the functional mode ``func`` it runs at 943 ps.
+In the scan shift mode ``shift`` the same port runs at 10 ns with ``scan_en``
+held at 1.
+
+``rst_n`` is registered at the north edge and spread by a pipelined tree of
+replicated flops. The output valids and ``w_quad_ready`` are cleared from the
+first reset register, and every clock gate's enable includes its local
+reset, so flops behind a gate see the reset.
+
+Clock gates are the kit's integrated clock gate cells behind the wrapper
+``rop_clock_gate``, with the test enable tied to ``scan_en``. They gate the
+wide stage registers by beat valid, the render state copies by STATE, the tag
+rows by write or clear, the delay registers, the resolve path and the
+occlusion counter. Scan is full: every flop is a scan flop, stitched into 16
+chains between ``scan_in[i]`` and ``scan_out[i]``. The macros' clock pins are
+on the register tree.
+
+The macros are the kit's ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits,
+bit write mask) behind the wrapper ``rop_sram``. Both macro clocks are
+``clk``.
+
+Floorplan and power
+-------------------
+
+The floorplan, power grid and their sizes are derived in the floorplan
+document.
