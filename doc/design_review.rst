@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by readers who had only the
+requirements and the plan. Each finding below was worked through on a
+concrete case and the plan was fixed before the specification was written.
+The last column names the test or run that covers the finding. A run name
+such as ``test=stencil`` is a run of the testbench (see the verification
+notes). Where the column says "open", the covering run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Depth/stencil updates tied to the color pass and the cleared tag. A depth-only pass with color write off on a cleared pixel left the tag cleared, so a later, farther quad was tested against the clear depth and passed. A stencil NEVER test with stencil-fail REPLACE was dropped.
+     - high
+     - Three masks per pixel (covered, passing, color). Depth and stencil update on every covered sample by outcome. A cleared pixel whose depth or stencil changes stores all four words and takes the clear color.
+     - bench ``test=depth_only``, ``test=stencil`` (pre-pass then farther quad, stencil marking then EQUAL, z-fail INCR on single and expanded pixels); case files ``dr1_*``
+   * - DR2
+     - Expansion used coverage where it should use the pass. A single pixel partly covered by a quad whose covered samples fail took the new color.
+     - medium
+     - Tag and color follow the color mask (covered, passing and color write) alone.
+     - bench ``test=expand``; case file ``dr2_partial_fail``
+   * - DR3
+     - With four lanes, ready dropped for one cycle only, so a second quad was accepted while the first still needed S1 for beats 2 and 3, and the mask latency was lost.
+     - high with four lanes
+     - Ready is low for B-1 cycles after every transfer.
+     - bench built with ``ROP_LANES=4`` (an extra bench of the same top), cycles per quad 4.0
+   * - DR4
+     - With four lanes, a hit compare on the 7-bit address alone matched the other bank's pixel of the same column, so a quad tested against its neighbour's depth.
+     - high with four lanes
+     - Hit flags compare bank and address, and the forward registers keep the bank.
+     - pipeline model at both lane counts (``make model`` and ``make model-faults``); bench ``test=same_pixel`` with ``ROP_LANES=4``
+   * - DR5
+     - The synchronous reset never reached flops behind clock gates whose enables are functional, so tags, state copies and the sweep stayed unknown after reset and ``w_quad_ready`` was X.
+     - high
+     - Every clock gate's enable includes its local reset.
+     - four-state reset simulation (open until the layout pass); gate-level simulation from random starts in sign-off (open until the layout pass)
+   * - DR6
+     - Revision B re-placed and re-stitched the scan chains, so its netlist and chain order differed from the frozen base.
+     - medium
+     - The base's stitched netlist is the frozen netlist of both revisions; revision B does no scan reordering.
+     - open: revision B equivalence to the base netlist and the scan shift simulation on both revisions
+   * - DR7
+     - Reset at the ports was loose. The pipelined reset let masks out for several cycles after ``rst_n`` fell, and a reset during a stalled resolve cut the pixel stream without ``last``.
+     - medium
+     - Output valids and ready are cleared from the first reset register; the interface document gives reset at the pins cycle by cycle with a minimum width of 4 cycles; the integration notes state the shared reset.
+     - bench ``test=reset`` (mid-traffic, during a stalled resolve, transfer in the first cycle after reset)
+   * - DR8
+     - The first floorplan put two pin edges and the color writer into a 27 um gap between the depth and color pairs, about 62% local utilization (67% in revision B) against 49% overall, with no room for hold buffers.
+     - medium
+     - Bank clusters west and east, macros on the south edge in back-to-back pairs, column positions from the module areas of the first synthesis, hold buffers outside the halos, per-region utilization in the CI floorplan check.
+     - CI floorplan check (``make check-floorplan``), placement picture in runs/
+   * - DR9
+     - Two macro rows on the north and south edges take 71 um of height whatever the logic area. At about 3,500 um2 of cells the core is 132 x 82 um and revision B left a 6 um band in the centre.
+     - medium
+     - All macros on the south edge; the arrangement is checked on both outlines after the first synthesis.
+     - floorplan document, both outlines' dimensions and region utilizations
+   * - DR10
+     - The macro's Liberty charges about 5.8 mW per macro at 1.06 GHz and sign-off adds the specified 3 mW, so a grid pitched for 3 mW shows nearly twice the drop near the macros.
+     - medium
+     - Grid sized for Liberty power plus 3 mW; M5 straps pitched so that every macro gets a VDD and a VSS strap over its M4 supply stripes.
+     - open: sign-off ``ir`` on the routed layout; the power grid section of the floorplan document
