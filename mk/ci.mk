@@ -1,6 +1,6 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
-CI_STEPS ?= signoff-function cases-check ci-flow check-floorplan check-floorplan-fault eqcheck signoff-early
+CI_STEPS ?= signoff-function cases-check ci-flow check-floorplan check-floorplan-fault equivalence signoff-early
 
 .PHONY: ci signoff-function signoff-early
 
