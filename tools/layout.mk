@@ -1,0 +1,81 @@
+# LAYOUT STAGES
+# Each stage is one Tcl script run by laypnr; settings come from flow/settings.tcl,
+# and the ROP_* variables below move a run to other inputs or folders.
+
+LAYOUT_TOOL ?= laypnr
+NUM_THREADS ?= $(if $(THREADS),$(THREADS),8)
+LAYOUT_DIR ?= build/rop
+LAYOUT_NETLIST ?= build/rop/synth/rop.v
+LAYOUT_SIZING_NETLIST ?= $(LAYOUT_NETLIST)
+LAYOUT_SDC ?= constraints/rop_func.sdc
+LAYOUT_MODULE_AREAS ?= build/rop/synth/cells_by_module.txt
+LAYOUT_REVISION ?= base
+
+LAYOUT_ENV = ROP_BUILD_DIR=$(LAYOUT_DIR) ROP_NETLIST=$(LAYOUT_NETLIST) ROP_SIZING_NETLIST=$(LAYOUT_SIZING_NETLIST) \
+  ROP_SDC=$(LAYOUT_SDC) ROP_MODULE_AREAS=$(LAYOUT_MODULE_AREAS) \
+  ROP_REVISION=$(LAYOUT_REVISION) NUM_THREADS=$(NUM_THREADS)
+
+# Runs one stage script and keeps its log; on failure the end of the log is shown.
+define run_layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1)"
+	@$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+# A stage is redone when the content of its script, settings or inputs changes (write_stamp in the Makefile).
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
+LAYOUT_SDC_FILES := $(or $(SDC_SOURCES),$(LAYOUT_SDC))
+LAYOUT_COMMON := flow/settings.tcl $(LAYOUT_SDC_FILES)
+
+$(LAYOUT_STAMPS)/floorplan.inputs: $(LAYOUT_NETLIST) FORCE
+	$(call write_stamp,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SIZING_NETLIST) $(wildcard $(LAYOUT_MODULE_AREAS)),$(LAYOUT_ENV),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/floorplan/rop_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.inputs
+	$(call run_layout_stage,floorplan)
+
+$(LAYOUT_STAMPS)/scan.inputs: $(LAYOUT_DIR)/floorplan/rop_floorplan.odb FORCE
+	$(call write_stamp,flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/floorplan.inputs,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/scan/rop_scan.odb: $(LAYOUT_STAMPS)/scan.inputs
+	$(call run_layout_stage,scan_swap)
+
+$(LAYOUT_STAMPS)/pdn.inputs: $(LAYOUT_DIR)/scan/rop_scan.odb FORCE
+	$(call write_stamp,flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/scan.inputs,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/pdn/rop_pdn.odb: $(LAYOUT_STAMPS)/pdn.inputs
+	$(call run_layout_stage,pdn)
+
+$(LAYOUT_STAMPS)/place.inputs: $(LAYOUT_DIR)/pdn/rop_pdn.odb FORCE
+	$(call write_stamp,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/pdn.inputs,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/place/rop_placed.odb $(LAYOUT_DIR)/place/rop_placed.def $(LAYOUT_DIR)/place/rop_placed.v &: \
+    $(LAYOUT_STAMPS)/place.inputs
+	$(call run_layout_stage,place)
+
+.PHONY: layout-floorplan layout-scan layout-pdn layout-place check-floorplan check-floorplan-fault
+
+layout-floorplan: $(LAYOUT_DIR)/floorplan/rop_floorplan.odb
+layout-scan: $(LAYOUT_DIR)/scan/rop_scan.odb
+layout-pdn: $(LAYOUT_DIR)/pdn/rop_pdn.odb
+layout-place: $(LAYOUT_DIR)/place/rop_placed.odb
+
+# FLOORPLAN CHECK
+check-floorplan: $(LAYOUT_DIR)/place/rop_placed.def
+	ROP_REVISION=$(LAYOUT_REVISION) python3 scripts/check_floorplan.py \
+	  --def $(LAYOUT_DIR)/place/rop_placed.def --netlist $(LAYOUT_SIZING_NETLIST)
+
+# The planted faults must each be reported, and the check must fail.
+FLOORPLAN_FAULTS = "FAIL layers: signal_layers" "FAIL layers: signal wiring above M7" \
+  "FAIL macros: u_color_b1_h0 MY" "FAIL halos" "FAIL utilization" \
+  "FAIL pins" "FAIL scan: chain lengths"
+
+check-floorplan-fault:
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@if ROP_REVISION=base python3 scripts/check_floorplan.py --def tests/cases/floorplan_fault.def \
+	  --settings tests/cases/floorplan_fault_settings.tcl > $(LAYOUT_DIR)/logs/floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  grep -q "$$fault" $(LAYOUT_DIR)/logs/floorplan_fault.log \
+	    || { echo "check-floorplan-fault: not reported: $$fault"; exit 1; }; done
+	@echo "check-floorplan-fault: every planted fault reported"
