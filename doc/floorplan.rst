@@ -1,0 +1,246 @@
+Floorplan, power grid and scan
+==============================
+
+The block ``rop`` is one flat ASAP7 level with eight ``fakeregfile_128x64``
+macros (8.36 x 33.6 um each) and about 50,000 standard cells. This note
+derives its outline, macro columns, pins, power grid and scan chains for the
+base outline and for revision B. The flow computes every figure below again
+from the synthesized netlist, writes them to ``floorplan/outline.txt`` in the
+build folder, and the floorplan check holds the placed design to them.
+
+Outline
+-------
+
+The die is a rectangle of 1.6:1, west to east. Its area is set so that the
+synthesized standard-cell area ``A`` is 49% of the free core area, which is
+the core less the macros and their 2 um halos.
+
+All macros stand flush on the south core edge, so their south halo lies
+outside the core. The two macros of a pair abut back to back, so one pair
+blocks ``(2 x 8.36 + 2 x 2) x (33.6 + 2) = 737.6 um2`` and the four pairs
+block ``B = 2950.5 um2``.
+
+With a core margin ``m`` of 2.16 um on every side (a multiple of both the row
+height and the M4 pitch, so the macro pins fall on M4 tracks), the core
+height ``h`` solves
+
+.. math::
+
+   1.6\,h^2 + 1.2\,m\,h - (A / 0.49 + B) = 0
+
+and the core width is ``1.6 h + 1.2 m``. The height is rounded to whole rows
+(0.27 um) and the width to whole sites (0.054 um).
+
+Revision B keeps the die width and removes a full-width strip from the north
+edge. The strip takes 9% of the free area, so its height is
+``0.09 x free area / core width``, rounded to whole rows. The starting
+utilization becomes 49 / 0.91, about 54%.
+
+The first synthesis of the RTL gives 17,306 cells with 2,653 um2 of standard
+cells (the plan estimated about 6,000 um2). The outline is then:
+
+=====================  ================  ================
+item                   base              revision B
+=====================  ================  ================
+die (um)               121.392 x 75.87   121.392 x 71.82
+core (um)              117.072 x 71.55   117.072 x 67.50
+free core area (um2)   5,426             4,952
+starting utilization   48.9%             53.6%
+=====================  ================  ================
+
+The strip is 4.05 um (15 rows) and removes 8.7% of the free area, the
+nearest whole number of rows to 9%.
+
+Macro arrangement
+-----------------
+
+The macros form two bank clusters on the south edge, bank 0 in the west half
+and bank 1 in the east half. Each bank has a depth/stencil pair and, east of
+it, a color pair:
+
+``[ZS00 | ZS01]  [C00 | C01]  [ZS10 | ZS11]  [C10 | C11]``
+
+In every pair the west macro is placed R0 with its pins facing west, and the
+east macro is mirrored (MY) with its pins facing east. The two macros meet
+at a seam with no pins on either side of it, so each pin edge faces its own
+channel of logic. The script finds the macros by their instance names
+(``u_zs_b<b>_h<h>`` and ``u_color_b<b>_h<h>``) and takes every coordinate
+from the core edges, so revision B places them at the same positions.
+
+Regions
+-------
+
+The core is cut at the four seams into five full-height regions: the west
+band, the gaps ZS0|C0, C0|ZS1 and ZS1|C1 with the band above each, and the
+east band. Each region must stay within 10 points of the target utilization
+in both outlines.
+
+The seams follow from the cell area of each module in the synthesis report
+of area by module. Each module is spread over the regions by the weights in
+``flow/settings.tcl``, which follow the data flow:
+
+- West band: input register, decode, coverage and plane setup.
+- Every region beside a depth pair: two of the eight sample lanes.
+- Gaps ZS0|C0 and ZS1|C1: the bank's tags, forward registers and hit logic.
+- Every region beside a color macro: a quarter of the writer and resolve.
+- East band: mask output register and pixel queue.
+- Control, reset, state copies, query counter and clock gates: evenly.
+
+Each macro pin edge also reserves room for the hold buffers on its inputs,
+146 inputs with five BUFx2 each (64 um2 per edge). A region gets free area in
+proportion to its demand, computed at a height halfway between the two
+outlines so that neither drifts further than the other.
+
+The four pairs with their halos take 82.9 um of the 117 um core width, which
+leaves 34 um for the five channels. A channel beside a pin edge is therefore
+allowed down to 4 um, which is 8 um between two facing macros once the halos
+are counted. A region whose channel would be narrower is widened to that, and
+the others share the rest. Hold buffers that do not fit beside a pin edge go
+to the band just above the macros. If the logic grows toward the planned size,
+the channels widen with the core.
+
+The check measures the regions on the placed design. Placement adds scan
+flops, buffers and taps, so the placed cell area of each region is scaled by
+the ratio of synthesized to placed cell area before it is compared with the
+target. For the first synthesis:
+
+==========  ==========  ============  =====  ==========
+region      width (um)  channel (um)  base   revision B
+==========  ==========  ============  =====  ==========
+west band   25.1        14.8          49.0%  53.7%
+ZS0 | C0    26.4        5.7           49.5%  53.5%
+C0 | ZS1    24.7        4.0           50.7%  53.6%
+ZS1 | C1    26.5        5.7           47.6%  53.7%
+east band   14.4        4.0           47.0%  53.1%
+==========  ==========  ============  =====  ==========
+
+The weights alone predict a wider spread (27% in the east band and 61% in the
+west band), but the placer spreads the cells to an even density, so the
+measured regions stay within 2 points of the target. The placed cell area is
+16% above the synthesized area in both outlines (57% and 62% of the free
+area).
+
+Pins
+----
+
+=========  ============  ===============================================
+edge       layers        ports, south to north or west to east
+=========  ============  ===============================================
+west       M4, M6        ``w_quad_data[175:0]``, ``w_quad_valid``,
+                         ``w_quad_ready``, ``w_quad_data[351:176]``
+east       M4, M6        ``e_pix_data[71:0]``, ``e_pix_valid``,
+                         ``e_pix_ready``, ``e_mask_data[31:0]``,
+                         ``e_mask_valid``
+north      M5, M7        scan pairs over their chain strips, ``scan_en``
+                         and ``rst_n`` west of ``clk``, ``clk`` at the
+                         middle, ``n_occl_*`` east of ``clk``
+south      none
+=========  ============  ===============================================
+
+West and east pins are spread evenly, alternating layers, between 2 um above
+the south core edge and 2 um below the north core edge of revision B. Both
+outlines therefore share their exact positions. The north pins are placed by
+their x offsets from the west core edge, so revision B keeps their order and
+offsets on its lower north edge. Each ``scan_in[i]`` and ``scan_out[i]``
+stand 1 um either side of the centre of strip ``i`` (sixteen equal strips of
+the north edge). The query pins follow ``clk`` at a pitch of 0.48 um.
+
+Power grid
+----------
+
+=====  ===================  ======================================
+layer  shape                width, pitch
+=====  ===================  ======================================
+M1     rails on the rows    0.018 um
+M2     rails on the rows    0.018 um
+M5     straps, north-south  0.12 um, VDD and VSS every 2.7 um
+M6     straps, east-west    0.288 um, VDD and VSS every 5.4 um
+M8     mesh, east-west      1.6 um, VDD and VSS every 5.4 um
+M9     mesh, north-south    1.6 um, VDD and VSS every 5.4 um
+=====  ===================  ======================================
+
+The block pins are the M9 straps. Signals route on M2 to M7, and M7 carries
+no strap. Because M6 and M8 both run east to west, the M8 straps sit in the
+gaps between the M6 pairs and reach the M5 straps through stacked vias at
+every crossing. Those stacks are limited to six cuts a level, which keeps
+their M6 landing short and leaves most M6 tracks free. Cut pitches of
+0.078 um (V5 to V7) and 0.114 um (V8) keep the via arrays within the kit's
+via spacing rules.
+
+The macro supply pins are horizontal M4 stripes across the full macro width
+(0.048 to 8.312 um). An M5 pitch of 2.7 um puts three or four VDD and VSS
+straps over every macro, and pdngen joins them to each stripe they cross.
+The pdn stage fails if any macro lacks an M5 strap or an M4 via on either
+net.
+
+The grid is sized for the macro's Liberty power at 1.06 GHz (about 5.8 mW)
+plus the 3 mW that sign-off adds, 8.8 mW per macro or 12.6 mA at 0.7 V. The
+limit is 3% of the supply on each net. We checked the grid with OpenROAD's
+analyzer on the placed design, fed over the M9 straps, with 8.8 mW on every
+macro and the logic at an activity of 0.1 (about 8 mW at SS). The worst drop
+was 9.7 mV on VDD (1.54% of 0.63 V) and 6.6 mV on VSS, almost all of it from
+the macros. This figure is an estimate: the macro has a typical-only Liberty
+view, the analyzer used the platform's layer resistances, and sign-off
+measures the routed layout with the workload's activity.
+
+A denser grid was considered. M6 at 2.7 um with full via stacks cut the drop
+by about a third, but its stacks and straps blocked over half of the M6
+tracks, and a stack of 20 cuts exceeds the largest M6 width that the rules
+allow (0.64 um).
+
+A run of the kit's metal and via rules (M4 to M9) on the grid alone found no
+spacing or width errors. It marks the rule that a via be exactly as wide as
+the wire above it on the M4 to M5 and M5 to M6 vias, as on the platform's own
+grid, and on the M7 to M8 vias of the stacks, where the M8 strap is wider
+than the cut.
+
+Scan chains
+-----------
+
+Every flop is a scan flop. After the floorplan, each ``DFFHQNx*`` is rebuilt
+as the ``SDFHx*`` of the same drive and Vt under its own name, with ``SE`` on
+``scan_en``. Any other register without a scan twin stops the flow.
+
+After timing-driven global placement the flops are stitched by location into
+16 chains:
+
+- The flops are sorted west to east and cut into 16 strips by count, so the
+  chain lengths differ by one at most.
+- Each chain runs from ``scan_in[i]`` down the west half of its strip (north
+  to south) and back up the east half, so it starts and ends near its own
+  north pins.
+- Ties are broken by instance name, so the order is reproducible.
+- ``scan_out[i]`` is tied low in the RTL. The tie cell is removed, and a
+  BUFx2 from the last flop drives the port.
+
+``SDFHx*`` has only ``QN``, so each chain inverts from one flop to the next.
+Repair then builds a buffer tree on ``scan_en`` (the stage fails if the port
+still drives more than 64 pins). The chain order goes to
+``place/scan_chains.txt``. Revision B starts from the stitched netlist of the
+base outline, and the place stage keeps its chains as they are.
+
+Checks in the flow
+------------------
+
+Every stage stops with an error on the following:
+
+- a constraint that names an object that does not exist, or an exception
+  with an empty list (when the constraints are read);
+- an unconstrained endpoint, a port without a delay, or an unclocked
+  register (``check_setup``, at the floorplan and after placement);
+- a macro outside the core, off the manufacturing grid or overlapping
+  another, or a channel narrower than 4 um;
+- an unconnected supply shape (``check_power_grid`` on VDD and VSS, after
+  the grid and after placement), a supply pin of any cell off its net, or a
+  macro without its M5 straps;
+- an illegal placement (``check_placement``).
+
+The floorplan check (``scripts/check_floorplan.py``) reads the placed DEF,
+the synthesized netlist and the flow settings. It fails unless the starting
+utilization is within 2 points of the target, every region is within 10
+points, no cell lies in a macro halo, the macros stand in the planned pairs
+and order on the south edge, the pins are on their edges and layers (west
+and east below the north edge of revision B), signals use M1 to M7 only, and
+the 16 chains run from ``scan_in`` to ``scan_out`` with lengths within one
+flop. ``make check-floorplan-fault`` runs it on a planted faulty floorplan in
+``tests/cases`` and expects each fault to be reported.

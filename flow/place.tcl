@@ -1,0 +1,171 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/pdn/rop_pdn.odb
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_liberty $macro_lib
+
+tee -variable sdc_log [list read_sdc $sdc_file]
+if {[regexp -line {^.*(not found|does nothing).*$} $sdc_log bad_line]} {
+  error "constraints name objects that do not exist: $bad_line"
+}
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set place_dir $build_dir/place
+file mkdir $place_dir
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set stitched 0
+foreach inst $scan_flops {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched == 0} {
+  # Flops split into strips west to east by count, so chain lengths differ by one
+  # at most. Each chain runs down the west half of its strip and back up the
+  # east half, from its scan_in pin to its scan_out pin on the north edge.
+  set located {}
+  foreach inst $scan_flops {
+    set box [$inst getBBox]
+    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $inst]
+  }
+  set located [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $located]]]
+  set flop_count [llength $located]
+  set base_length [expr {$flop_count / $scan_chain_count}]
+  set longer_chains [expr {$flop_count % $scan_chain_count}]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set chain_report [open $place_dir/scan_chains.txt w]
+  set start 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set length [expr {$base_length + ($chain < $longer_chains ? 1 : 0)}]
+    set strip [lrange $located $start [expr {$start + $length - 1}]]
+    incr start $length
+    set middle [lindex [lsort -integer [lmap entry $strip {lindex $entry 0}]] [expr {$length / 2}]]
+    set down {}
+    set up {}
+    foreach entry $strip {
+      if {[lindex $entry 0] < $middle} {
+        lappend down $entry
+      } else {
+        lappend up $entry
+      }
+    }
+    set order [concat [lsort -integer -decreasing -index 1 $down] [lsort -integer -index 1 $up]]
+
+    set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$scan_in_net eq "NULL"} {
+      error "scan_in\[$chain\] has no net"
+    }
+    set previous_net $scan_in_net
+    foreach entry $order {
+      set inst [lindex $entry 3]
+      [$inst findITerm SI] connect $previous_net
+      set output [$inst findITerm QN]
+      set previous_net [$output getNet]
+      if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]_qn"]
+        $output connect $previous_net
+      }
+      puts $chain_report "$chain [$inst getName]"
+    }
+
+    # The RTL ties scan_out low; the tie cell gives way to a buffer from the last flop.
+    set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$scan_out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          set loaded 0
+          foreach other [$driver getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              set loaded 1
+            }
+          }
+          if {!$loaded} {
+            odb::dbInst_destroy $driver
+          }
+        }
+      }
+    }
+    set last_inst [lindex $order end 3]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $scan_out_net
+    set box [$last_inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  close $chain_report
+  puts "scan: $flop_count flops in $scan_chain_count chains of $base_length to [expr {$base_length + ($longer_chains > 0)}]"
+} elseif {$stitched != [llength $scan_flops]} {
+  error "$stitched of [llength $scan_flops] scan flops are stitched"
+} else {
+  puts "scan: chains kept as stitched"
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# scan_en must reach its 3,500 loads through a buffer tree.
+set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+if {$scan_enable_loads > $scan_enable_max_fanout} {
+  error "scan_en drives $scan_enable_loads pins directly"
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+global_connect
+check_placement
+
+# Every supply pin, the new buffers' too, must sit on its net.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# TIMING AT SS
+estimate_parasitics -placement
+tee -variable setup_log { check_setup -verbose }
+if {[string match "*Warning*" $setup_log]} {
+  error "the constraints leave gaps:\n$setup_log"
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $place_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $place_dir/hold_paths.rpt
+set worst_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set total_negative [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set summary [open $place_dir/timing_summary.txt w]
+puts $summary "corner SS"
+puts $summary "wns_ps [format %.1f [expr {min(0.0, $worst_slack)}]]"
+puts $summary "tns_ps [format %.1f $total_negative]"
+puts $summary "worst_slack_ps [format %.1f $worst_slack]"
+puts $summary "cells [llength [$block getInsts]]"
+close $summary
+puts [exec cat $place_dir/timing_summary.txt]
+
+# SAVE
+write_db $place_dir/rop_placed.odb
+write_def $place_dir/rop_placed.def
+write_verilog -remove_cells [list $tap_cell] $place_dir/rop_placed.v

@@ -1,0 +1,116 @@
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# DESIGN
+set design_name rop
+set revision [setting_from_env ROP_REVISION base]   ;# base or revb
+set build_dir [setting_from_env ROP_BUILD_DIR build/rop]
+set netlist_file [setting_from_env ROP_NETLIST build/rop/synth/rop.v]
+set sizing_netlist [setting_from_env ROP_SIZING_NETLIST $netlist_file]   ;# synthesized netlist that sets the outline
+set sdc_file [setting_from_env ROP_SDC constraints/rop_func.sdc]
+set module_area_file [setting_from_env ROP_MODULE_AREAS build/rop/synth/cells_by_module.txt]
+set thread_count [setting_from_env NUM_THREADS 8]
+if {$thread_count > 8} {
+  set thread_count 8
+}
+
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$release.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+set rc_script $platform_dir/setRC.tcl
+set track_script $platform_dir/openRoad/make_tracks.tcl
+
+# New cells stay out of SLVT so that the synthesized Vt mix holds its share.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set aspect_ratio 1.6                 ;# die width over height
+set target_utilization 49.0          ;# percent of the free core area, base outline
+set revb_strip_share 9.0             ;# percent of the free core area taken by the north strip
+set region_tolerance 10.0            ;# points around the target for each region
+set utilization_tolerance 2.0        ;# points around the target, whole core
+set core_margin 2.16                 ;# die to core on every side, a multiple of M4 and row pitch
+set core_width ""                    ;# fixed core size in um once frozen, else derived
+set core_height ""
+
+set macro_master fakeregfile_128x64
+set macro_wrapper rop_sram
+set macro_halo 2.0
+set pair_order {zs_b0 color_b0 zs_b1 color_b1}   ;# back-to-back pairs, west to east
+# Four pairs take 83 um of a core that is 117 um wide at the first synthesis,
+# so a channel may be as narrow as 4 um (8 um between facing macros).
+set min_channel 4.0                  ;# least gap beside a macro pin edge, halo excluded
+
+# Hold buffers on the macro inputs are placed beside each pin edge.
+set macro_input_pins 146
+set hold_buffers_per_input 5
+set hold_buffer_area 0.0875          ;# BUFx2 footprint
+
+# Regions run west to east: west band, then the gaps ZS0|C0, C0|ZS1 and ZS1|C1
+# with the band above each, then the east band, parted at the seams of the
+# pairs. The weights spread each module's cells over the regions.
+set region_weights {
+  rop_input       {1 0 0 0 0}
+  rop_coverage    {1 0 0 0 0}
+  rop_plane       {1 0 0 0 0}
+  rop_lane        {1 1 1 1 0}
+  rop_forward     {0 1 0 1 0}
+  rop_tag         {0 1 0 1 0}
+  rop_writer      {0 1 1 1 1}
+  rop_resolve     {0 1 1 1 1}
+  rop_sram        {1 2 2 2 1}
+  rop_mask_out    {0 0 0 0 1}
+  rop_query       {1 1 1 1 1}
+  rop_reset       {1 1 1 1 1}
+  rop_clock_gate  {1 1 1 1 1}
+  rop             {1 1 1 1 1}
+}
+# Used until synthesis gives its area by module.
+set default_region_shares {0.25 0.22 0.20 0.22 0.11}
+
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set side_pin_layers {M4 M6}          ;# west and east
+set north_pin_layers {M5 M7}
+set pin_edge_margin 2.0              ;# pins keep this far from the core corners
+set north_group_pitch 0.48
+
+# POWER
+# M6 and M8 both run east to west, so the M8 straps sit in the gaps between
+# the M6 pairs and reach M5 through stacked vias at each crossing.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_strap {width 1.6 spacing 1.1 pitch 5.4 offset 2.005}
+set m9_strap {width 1.6 spacing 1.1 pitch 5.4 offset 2.0}
+set m5_m8_cut_pitch 0.078
+set m5_m8_cut_rows 6                 ;# a longer M6 landing breaks its 0.64 um width limit
+set m8_m9_cut_pitch 0.114
+set supply_pin_layer M9
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set scan_chain_count 16
+set scan_enable_max_fanout 64        ;# scan_en loads per driver after repair
