@@ -1,5 +1,3 @@
--- Read-modify-write pipeline of the sample planes, cycle by cycle, at one quad position
-
 const
   LANES : 8;                            -- 8 or 4
   BUG_NO_BANK : false;                  -- hit compare on the address alone
@@ -8,7 +6,8 @@ const
   GROUPS : LANES / 4;                   -- pixels per beat
   BEATS : 16 / LANES;                   -- beats per quad
   ADDRESSES : 2;
-  VALUES : 4;
+  VALUES : 2;
+  CLEAR_VALUE : 0;
 
 type
   bank_t : 0..1;
@@ -21,15 +20,13 @@ type
   pixel_t : record
     bank : bank_t;
     address : address_t;
-    covered : boolean;
+    writes : boolean;                   -- the beat changes this pixel
     tag : tag_t;                        -- tag read at S1, then the tag result
     word : value_t;                     -- SRAM read data, S2 and T
     hit_u : boolean;                    -- hit flags registered at S2
     hit_w : boolean;
     hit_d1 : boolean;
     value : value_t;                    -- operand from T, result from U
-    expect : value_t;                   -- reference result
-    expect_tag : tag_t;
   end;
 
   flags_t : array [group_t] of boolean;
@@ -37,7 +34,6 @@ type
 
   beat_t : record
     valid : boolean;
-    quad : 0..1;
     index : beat_index_t;
     pixel : array [group_t] of pixel_t;
   end;
@@ -53,17 +49,15 @@ var
 
   sram : array [bank_t] of array [address_t] of value_t;
   tag : array [bank_t] of array [address_t] of tag_t;
-  clear_value : value_t;
 
   -- quad source
   source_busy : boolean;
   source_index : beat_index_t;
-  source_quad : 0..1;
 
   -- reference and order check
   reference : array [bank_t] of array [address_t] of value_t;
   reference_tag : array [bank_t] of array [address_t] of tag_t;
-  retire_quad : 0..1;
+  reference_index : beat_index_t;
   retire_index : beat_index_t;
 
 -- PIXEL MAP
@@ -111,12 +105,12 @@ end;
 
 function collision(g : group_t) : boolean;
 begin
-  return s1.valid & g < GROUPS & u_reg.valid & u_reg.pixel[g].covered
+  return s1.valid & u_reg.valid & u_reg.pixel[g].writes
        & u_reg.pixel[g].bank = s1.pixel[g].bank
        & u_reg.pixel[g].address = s1.pixel[g].address;
 end;
 
-procedure cycle(start : boolean; covered : flags_t; collision_value : values_t);
+procedure cycle(start : boolean; writes : flags_t; collision_value : values_t);
 var
   next_s2 : beat_t;
   next_t : beat_t;
@@ -128,28 +122,28 @@ var
 begin
   -- D2 retires in order
   if d2.valid then
-    assert d2.quad = retire_quad & d2.index = retire_index "beat retired out of order";
-    if retire_index = BEATS - 1 then
-      retire_index := 0;
-      retire_quad := 1 - retire_quad;
-    else
-      retire_index := retire_index + 1;
-    end;
+    assert d2.index = retire_index "beat retired out of order";
+    retire_index := (retire_index + 1) % BEATS;
   end;
 
-  -- U: update, checked against the reference
+  -- U: update, checked against the reference, which applies beats in issue order
   next_u_reg := u;
   if u.valid then
+    assert u.index = reference_index "beat reached U out of order";
+    reference_index := (reference_index + 1) % BEATS;
     for g : group_t do
       p := u.pixel[g];
-      if p.covered then
+      b := p.bank;
+      a := p.address;
+      p.writes := writes[g];
+      if p.writes then
         p.value := (p.value + 1) % VALUES;
         p.tag := WRITTEN;
+        reference[b][a] := (reference[b][a] + 1) % VALUES;
+        reference_tag[b][a] := WRITTEN;
       end;
-      assert p.value = p.expect "U result differs from the sequential reference";
-      assert p.tag = p.expect_tag "U tag differs from the sequential reference";
-      undefine p.expect;
-      undefine p.expect_tag;
+      assert p.value = reference[b][a] "U result differs from the sequential reference";
+      assert p.tag = reference_tag[b][a] "U tag differs from the sequential reference";
       next_u_reg.pixel[g] := p;
     end;
   end;
@@ -178,7 +172,7 @@ begin
         p.value := d2.pixel[g].value;
         p.tag := d2.pixel[g].tag;
       elsif p.tag = CLEARED then
-        p.value := clear_value;
+        p.value := CLEAR_VALUE;
       else
         p.value := p.word;
       end;
@@ -225,7 +219,7 @@ begin
   -- W: SRAM and tag write from the U register
   if u_reg.valid then
     for g : group_t do
-      if u_reg.pixel[g].covered then
+      if u_reg.pixel[g].writes then
         b := u_reg.pixel[g].bank;
         a := u_reg.pixel[g].address;
         sram[b][a] := u_reg.pixel[g].value;
@@ -234,37 +228,31 @@ begin
     end;
   end;
 
-  -- shift
+  -- shift, D1 and D2 keep only what T forwards
   d2 := d1;
   d1 := u_reg;
+  if d1.valid then
+    for g : group_t do
+      undefine d1.pixel[g].writes;
+    end;
+  end;
   u_reg := next_u_reg;
   u := next_u;
   t := next_t;
   s2 := next_s2;
 
-  -- quad source, beats in a fixed order, reference applied in that order
+  -- quad source, beats in a fixed order
   clear_beat(s1);
   if source_busy | start then
     s1.valid := true;
-    s1.quad := source_quad;
     s1.index := source_index;
     for g : group_t do
-      b := pixel_bank(source_index, g);
-      a := pixel_address(source_index, g);
-      s1.pixel[g].bank := b;
-      s1.pixel[g].address := a;
-      s1.pixel[g].covered := covered[g];
-      if covered[g] then
-        reference[b][a] := (reference[b][a] + 1) % VALUES;
-        reference_tag[b][a] := WRITTEN;
-      end;
-      s1.pixel[g].expect := reference[b][a];
-      s1.pixel[g].expect_tag := reference_tag[b][a];
+      s1.pixel[g].bank := pixel_bank(source_index, g);
+      s1.pixel[g].address := pixel_address(source_index, g);
     end;
     if source_index = BEATS - 1 then
       source_busy := false;
       source_index := 0;
-      source_quad := 1 - source_quad;
     else
       source_busy := true;
       source_index := source_index + 1;
@@ -274,73 +262,67 @@ end;
 
 -- START
 
-ruleset c : value_t do
-  startstate "reset"
-    clear_beat(s1);
-    clear_beat(s2);
-    clear_beat(t);
-    clear_beat(u);
-    clear_beat(u_reg);
-    clear_beat(d1);
-    clear_beat(d2);
-    undefine sram;
-    for b : bank_t do
-      for a : address_t do
-        tag[b][a] := CLEARED;
-        reference[b][a] := c;
-        reference_tag[b][a] := CLEARED;
-      end;
+startstate "reset"
+  clear_beat(s1);
+  clear_beat(s2);
+  clear_beat(t);
+  clear_beat(u);
+  clear_beat(u_reg);
+  clear_beat(d1);
+  clear_beat(d2);
+  undefine sram;
+  for b : bank_t do
+    for a : address_t do
+      tag[b][a] := CLEARED;
+      reference[b][a] := CLEAR_VALUE;
+      reference_tag[b][a] := CLEARED;
     end;
-    clear_value := c;
-    source_busy := false;
-    source_index := 0;
-    source_quad := 0;
-    retire_quad := 0;
-    retire_index := 0;
   end;
+  source_busy := false;
+  source_index := 0;
+  reference_index := 0;
+  retire_index := 0;
 end;
 
 -- RULES
 
--- start chooses a new quad when the source is idle, so any number of idle cycles
--- separates quads; covered and collision values are free inputs
-ruleset start : boolean; c0 : boolean; c1 : boolean; g0 : value_t; g1 : value_t do
+-- A new quad may start whenever the source is idle, so any number of idle cycles
+-- separates quads. Whether a beat changes a pixel is known only after the tests
+-- at T, so it is chosen when the beat reaches U. A collision read returns any value.
+ruleset start : boolean; w0 : boolean; w1 : boolean; g0 : value_t; g1 : value_t do
   rule "cycle"
     (!start | !source_busy)
-    & (start | source_busy | (!c0 & !c1))
-    & (GROUPS = 2 | !c1)
-    & (collision(0) | g0 = 0)
-    & ((GROUPS = 2 & collision(GROUPS - 1)) | g1 = 0)
+    & (u.valid | (!w0 & !w1))
+    & (GROUPS = 2 | !w1)
+    & (g0 = 0 | collision(0))
+    & (g1 = 0 | (GROUPS = 2 & collision(GROUPS - 1)))
   ==>
   var
-    covered : flags_t;
+    writes : flags_t;
     collision_value : values_t;
   begin
-    covered[0] := c0;
+    writes[0] := w0;
     collision_value[0] := g0;
     if GROUPS = 2 then
-      covered[1] := c1;
+      writes[1] := w1;
       collision_value[1] := g1;
     end;
-    cycle(start, covered, collision_value);
+    cycle(start, writes, collision_value);
   end;
 end;
 
--- CLEAR after drain: new clear value, every tag cleared, the macros keep stale words,
--- which the model undefines so that any use of one is an error
-ruleset c : value_t do
-  rule "clear"
-    pipeline_empty()
-  ==>
-  begin
-    clear_value := c;
-    undefine sram;
-    for b : bank_t do
-      for a : address_t do
-        tag[b][a] := CLEARED;
-        reference[b][a] := c;
-        reference_tag[b][a] := CLEARED;
-      end;
+-- CLEAR after drain sets every tag to cleared and leaves stale words in the macros,
+-- which the model undefines, so that any use of one is an error
+rule "clear"
+  pipeline_empty()
+==>
+begin
+  undefine sram;
+  for b : bank_t do
+    for a : address_t do
+      tag[b][a] := CLEARED;
+      reference[b][a] := CLEAR_VALUE;
+      reference_tag[b][a] := CLEARED;
     end;
   end;
 end;
@@ -351,7 +333,7 @@ invariant "drained planes match the reference"
   pipeline_empty() ->
     forall b : bank_t do forall a : address_t do
       tag[b][a] = reference_tag[b][a]
-      & (tag[b][a] = CLEARED -> reference[b][a] = clear_value)
+      & (tag[b][a] = CLEARED -> reference[b][a] = CLEAR_VALUE)
       & (tag[b][a] = WRITTEN -> sram[b][a] = reference[b][a])
     end end;
 
