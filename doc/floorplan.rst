@@ -2,7 +2,7 @@ Floorplan, power grid and scan
 ==============================
 
 The block ``rop`` is one flat ASAP7 level with eight ``fakeregfile_128x64``
-macros (8.36 x 33.6 um each) and about 50,000 standard cells. This note
+macros (8.36 x 33.6 um each) and about 17,000 standard cells. This note
 derives its outline, macro columns, pins, power grid and scan chains for the
 base outline and for revision B. The flow computes every figure below again
 from the synthesized netlist, writes them to ``floorplan/outline.txt`` in the

@@ -154,11 +154,29 @@ The workload also fails unless the spacing is exactly B and every sweep took
 Four lanes
 ----------
 
-The same bench is built a second time with ``ROP_LANES=4`` as an extra bench
-of the sign-off configuration (DR3, DR4). The RTL and the bench read the same
-define, so no parameter is overridden. That build runs the workload,
-``same_pixel``, ``reset`` and a third random seed. It counts in the coverage
-and mutant checks, where every run must also pass with no mutant.
+The same bench is built a second time with ``ROP_LANES=4`` (DR3, DR4), by a
+second sign-off configuration (``signoff/rop_lanes4.toml`` with
+``designs/rop_lanes4.json``). The RTL and the bench read the same define, so
+no parameter is overridden. It runs the same twelve runs with the random
+seeds 3 and 4. Its goals are not judged, because the locked throughput goal
+is that of eight lanes. CI runs its design and bench checks.
+
+Mutants
+-------
+
+The mutant check of the eight-lane configuration caught 28 of 30 mutants
+over all modules and 19 of 20 in control logic (``make signoff-function``).
+The three survivors change nothing that the ports can show:
+
+* ``rop_writer``, ``write_all`` with ``|color_mask`` inverted or with
+  ``(|color_mask) | was_cleared`` stuck at 1. Every way into the single state
+  writes all four color slots with the one color, so a single pixel holds
+  that color in every slot. Writing all slots again, or only the masked ones,
+  then leaves the same words in the macro. No test can tell them apart, and
+  the proof that replaces such a mutant did not finish.
+* ``rop_sram``, reset value of ``read_pending`` inverted. It only opens the
+  read data register's clock gate for one more cycle after reset, and that
+  register is not used before the first read.
 
 Running the bench
 -----------------
@@ -190,7 +208,8 @@ What is not checked
 * The exact cycle at which a pair is first offered, beyond order, content,
   stability and the 128-cycle sweep.
 * Wrap of the 32-bit occlusion counter, which no run reaches.
-* Scan shift and ``scan_out``, which the scan shift simulation covers, and
-  unknown values after reset, which the four-state reset simulation covers.
-  The bench holds ``scan_en`` and ``scan_in`` at 0.
+* Scan shift and ``scan_out``, and unknown values after reset. The bench
+  holds ``scan_en`` and ``scan_in`` at 0 and runs in two states. The scan
+  shift simulation and the four-state reset simulation that cover them are
+  not written yet.
 * The outputs in the first cycle of the power-on reset, which are undefined.

@@ -8,7 +8,7 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 signoff-function:
-	$(SIGNOFF) run signoff/rop.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/rop.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 # The four-lane build runs the same bench; its goals are not judged, since the locked throughput is that of eight lanes.
 signoff-lanes4:
