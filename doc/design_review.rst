@@ -21,22 +21,22 @@ notes). Where the column says "open", the covering run has not been made yet.
      - Depth/stencil updates tied to the color pass and the cleared tag. A depth-only pass with color write off on a cleared pixel left the tag cleared, so a later, farther quad was tested against the clear depth and passed. A stencil NEVER test with stencil-fail REPLACE was dropped.
      - high
      - Three masks per pixel (covered, passing, color). Depth and stencil update on every covered sample by outcome. A cleared pixel whose depth or stencil changes stores all four words and takes the clear color.
-     - bench ``test=depth_only``, ``test=stencil`` (pre-pass then farther quad, stencil marking then EQUAL, z-fail INCR on single and expanded pixels); case files ``dr1_*``
+     - bench ``test=depth_only``, ``test=stencil`` (pre-pass then farther quad, stencil marking then EQUAL, z-fail INCR on single and expanded pixels); cases ``depth_prepass``, ``stencil_mark``, ``zfail_incr``
    * - DR2
      - Expansion used coverage where it should use the pass. A single pixel partly covered by a quad whose covered samples fail took the new color.
      - medium
      - Tag and color follow the color mask (covered, passing and color write) alone.
-     - bench ``test=expand``; case file ``dr2_partial_fail``
+     - bench ``test=expand``; case ``partial_fail``
    * - DR3
      - With four lanes, ready dropped for one cycle only, so a second quad was accepted while the first still needed S1 for beats 2 and 3, and the mask latency was lost.
      - high with four lanes
      - Ready is low for B-1 cycles after every transfer.
-     - bench built with ``ROP_LANES=4`` (an extra bench of the same top), cycles per quad 4.0
+     - the twelve bench runs built with ``ROP_LANES=4`` (``signoff/rop_lanes4.toml``, in CI), cycles per quad 4.0, mask latency 10; stream model variant with ready low one cycle only (``make model-faults``)
    * - DR4
      - With four lanes, a hit compare on the 7-bit address alone matched the other bank's pixel of the same column, so a quad tested against its neighbour's depth.
      - high with four lanes
      - Hit flags compare bank and address, and the forward registers keep the bank.
-     - pipeline model at both lane counts (``make model`` and ``make model-faults``); bench ``test=same_pixel`` with ``ROP_LANES=4``
+     - pipeline model at both lane counts (``make model``), and its variant without the bank compare (``make model-faults``); bench ``test=same_pixel`` and case ``back_to_back`` with ``ROP_LANES=4``
    * - DR5
      - The synchronous reset never reached flops behind clock gates whose enables are functional, so tags, state copies and the sweep stayed unknown after reset and ``w_quad_ready`` was X.
      - high
@@ -56,7 +56,7 @@ notes). Where the column says "open", the covering run has not been made yet.
      - The first floorplan put two pin edges and the color writer into a 27 um gap between the depth and color pairs, about 62% local utilization (67% in revision B) against 49% overall, with no room for hold buffers.
      - medium
      - Bank clusters west and east, macros on the south edge in back-to-back pairs, column positions from the module areas of the first synthesis, hold buffers outside the halos, per-region utilization in the CI floorplan check.
-     - CI floorplan check (``make check-floorplan``), placement picture in runs/
+     - CI floorplan check (``make check-floorplan``), run r02 with its placement picture
    * - DR9
      - Two macro rows on the north and south edges take 71 um of height whatever the logic area. At about 3,500 um2 of cells the core is 132 x 82 um and revision B left a 6 um band in the centre.
      - medium
@@ -67,3 +67,8 @@ notes). Where the column says "open", the covering run has not been made yet.
      - medium
      - Grid sized for Liberty power plus 3 mW; M5 straps pitched so that every macro gets a VDD and a VSS strap over its M4 supply stripes.
      - open: sign-off ``ir`` on the routed layout; the power grid section of the floorplan document
+   * - DR11
+     - The first synthesis gave 2,653 um2 of cells, not 6,000, so the core is 116 um wide and the four macro pairs with halos take 82.9 um of it. Channels of 8 um beside every pin edge need 122.9 um and do not fit.
+     - medium
+     - The least channel beside a pin edge is 4 um (8 um between facing macros). Hold buffers that do not fit beside a pin edge go to the band just above the macros. The channels widen by themselves if the logic grows.
+     - CI floorplan check (regions within 10 points in both outlines), run r02; whether the hold buffers fit is open until the layout pass

@@ -497,6 +497,14 @@ The macros are the kit's ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits,
 bit write mask) behind the wrapper ``rop_sram``. Both macro clocks are
 ``clk``.
 
+Size
+----
+
+The first synthesis gave 16,965 cells with eight lanes and 11,956 with four
+(run r01), against an estimate of 50,000. Eight lanes is the nearer count and
+gives the planned throughput, so ``LANES`` is 8 and the block is about
+17,000 cells.
+
 Floorplan and power
 -------------------
 

@@ -12,4 +12,4 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image {*}$hidden -width 900 $::env(ROP_PICTURE)
+save_image {*}$hidden -width 640 $::env(ROP_PICTURE)

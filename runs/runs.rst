@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run names the commit whose files it used. Slack is at the SS corner in
+the functional mode with 5% derates and the setup and hold uncertainty of the
+constraints. Until the clock tree exists, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - c9ca28b
+     - synthesis
+     - +8 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 16,965 cells, 4,794 um2 with macros
+     - r01_first_synthesis.rst
+   * - r02
+     - c9ca28b
+     - detailed placement
+     - 0 (worst +37.4)
+     - 0
+     - -10.9, not repaired
+     - not routed
+     - n/a
+     - 3,031 um2 of cells placed, 57.2% of the free area
+     - r02_trial_placement.rst
