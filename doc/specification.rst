@@ -465,6 +465,28 @@ the STATE packet passes that stage: the plane setup holds the sample
 positions, S1 the alpha-to-coverage settings, and T and U the depth and
 stencil state and the clear values.
 
+What the protocol models settled
+--------------------------------
+
+The Murphi models of the packet stream and of the read-modify-write pipeline
+(described in the models document) fixed these points, which the design
+follows:
+
+* The forward window is exactly the U register, D1 and D2. D2 cannot be left
+  out at either lane count, because its beat writes on the edge that captures
+  the read address.
+* A hit does not depend on whether the older beat wrote anything, so every
+  forward register holds the pixel's whole state after its beat.
+* The beat one cycle ahead never holds the same pixel, so no stall is needed
+  for any spacing of quads.
+* CLEAR and RESOLVE wait in the input slot and never enter S1. A CLEAR must
+  not load new clear values while a sweep read has not passed the filter. The
+  drain of a CLEAR (6 cycles) is longer than the read latency of the sweep
+  (2 cycles), which keeps it safe.
+* The sweep issues a read only while queued pairs plus reads in flight are
+  fewer than the queue size. With a read latency of 2 the queue needs 4
+  entries to keep one read per cycle.
+
 Resolve path
 ------------
 
