@@ -36,19 +36,19 @@ edge. The strip takes 9% of the free area, so its height is
 ``0.09 x free area / core width``, rounded to whole rows. The starting
 utilization becomes 49 / 0.91, about 54%.
 
-The first synthesis of the RTL gives 17,306 cells with 2,653 um2 of standard
+The first synthesis (run r01) gives 16,965 cells with 2,592 um2 of standard
 cells (the plan estimated about 6,000 um2). The outline is then:
 
 =====================  ================  ================
 item                   base              revision B
 =====================  ================  ================
-die (um)               121.392 x 75.87   121.392 x 71.82
-core (um)              117.072 x 71.55   117.072 x 67.50
-free core area (um2)   5,426             4,952
-starting utilization   48.9%             53.6%
+die (um)               120.528 x 75.330  120.528 x 71.280
+core (um)              116.208 x 71.010  116.208 x 66.960
+free core area (um2)   5,301             4,831
+starting utilization   48.9%             53.7%
 =====================  ================  ================
 
-The strip is 4.05 um (15 rows) and removes 8.7% of the free area, the
+The strip is 4.05 um (15 rows) and removes 8.9% of the free area, the
 nearest whole number of rows to 9%.
 
 Macro arrangement
@@ -102,22 +102,22 @@ the channels widen with the core.
 The check measures the regions on the placed design. Placement adds scan
 flops, buffers and taps, so the placed cell area of each region is scaled by
 the ratio of synthesized to placed cell area before it is compared with the
-target. For the first synthesis:
+target. For the first synthesis (run r02, both outlines placed):
 
-==========  ==========  ============  =====  ==========
-region      width (um)  channel (um)  base   revision B
-==========  ==========  ============  =====  ==========
-west band   25.1        14.8          49.0%  53.7%
-ZS0 | C0    26.4        5.7           49.5%  53.5%
-C0 | ZS1    24.7        4.0           50.7%  53.6%
-ZS1 | C1    26.5        5.7           47.6%  53.7%
-east band   14.4        4.0           47.0%  53.1%
-==========  ==========  ============  =====  ==========
+==========  ===========  =====  ==========
+region      x (um)       base   revision B
+==========  ===========  =====  ==========
+west band   2.2-27.2     49.8%  53.9%
+ZS0 | C0    27.2-53.2    49.0%  53.5%
+C0 | ZS1    53.2-77.9    49.9%  53.6%
+ZS1 | C1    77.9-104.0   48.0%  53.8%
+east band   104.0-118.4  46.8%  53.3%
+==========  ===========  =====  ==========
 
-The weights alone predict a wider spread (27% in the east band and 61% in the
+The weights alone predict a wider spread (28% in the east band and 61% in the
 west band), but the placer spreads the cells to an even density, so the
-measured regions stay within 2 points of the target. The placed cell area is
-16% above the synthesized area in both outlines (57% and 62% of the free
+measured regions stay within 3 points of the target. The placed cell area is
+17% above the synthesized area in both outlines (57% and 63% of the free
 area).
 
 Pins

@@ -72,6 +72,21 @@ the layout pass.
 Hold is not repaired at this stage. The worst hold slack is -10.9 ps, on the
 ``scan_in`` inputs, which have a minimum input delay of 0.
 
+Revision B trial
+----------------
+
+The same flow placed revision B's outline (``LAYOUT_REVISION=revb``, build
+folder ``build/rop_revb``) from the stitched netlist of the base placement.
+The die is 120.528 x 71.280 um. The floorplan check passes, with the five
+regions at 53.9%, 53.5%, 53.6%, 53.8% and 53.3% at the start, and the 16
+chains are kept as stitched. Worst setup slack at SS is +46.1 ps with ideal
+clocks.
+
+Repair in that run changed the netlist (19,884 cells placed in the base,
+19,704 in revision B), so revision B's netlist is not yet frozen as the
+specification requires. The layout pass of revision B must keep the base
+netlist and only place and route it.
+
 Not checked here
 ----------------
 

@@ -38,3 +38,13 @@ constraints. Until the clock tree exists, clocks are ideal.
      - n/a
      - 3,031 um2 of cells placed, 57.2% of the free area
      - r02_trial_placement.rst
+   * - r02b
+     - c9ca28b
+     - detailed placement, revision B outline
+     - 0 (worst +46.1)
+     - 0
+     - not repaired
+     - not routed
+     - n/a
+     - 19,704 cells placed, 62.5% of the free area
+     - r02_trial_placement.rst
