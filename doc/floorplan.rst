@@ -228,7 +228,7 @@ Every stage stops with an error on the following:
   with an empty list (when the constraints are read);
 - an unconstrained endpoint, a port without a delay, or an unclocked
   register (``check_setup``, at the floorplan and after placement);
-- a macro outside the core, off the manufacturing grid or overlapping
+- a macro outside the core, with a pin off the M4 tracks, or overlapping
   another, or a channel narrower than 4 um;
 - an unconnected supply shape (``check_power_grid`` on VDD and VSS, after
   the grid and after placement), a supply pin of any cell off its net, or a

@@ -279,9 +279,9 @@ foreach pair $pair_order {
   incr pair_index
 }
 
-# Macros must lie in the core, on the manufacturing grid, and apart.
-set grid [[ord::get_db_tech] getManufacturingGrid]
+# Macros must lie in the core with their pins on M4 tracks, and apart.
 set core_box [$block getCoreArea]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
 set placed_boxes {}
 foreach name [lsort [array names macro_by_name]] {
   set inst $macro_by_name($name)
@@ -289,8 +289,15 @@ foreach name [lsort [array names macro_by_name]] {
   if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
     error "macro [$inst getName] lies outside the core"
   }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    error "macro [$inst getName] is off the manufacturing grid"
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[lsearch -exact -integer -sorted $m4_tracks $pin_y] < 0} {
+      error "macro [$inst getName] pin [[$iterm getMTerm] getName] is off the M4 tracks"
+    }
   }
   foreach other $placed_boxes {
     if {[$box xMin] < [lindex $other 2] && [lindex $other 0] < [$box xMax] && [$box yMin] < [lindex $other 3] && [lindex $other 1] < [$box yMax]} {

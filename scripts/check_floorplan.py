@@ -298,10 +298,10 @@ def main():
         east_orient = ORIENTATION.get(east_orient, east_orient)
         report.item(west_orient == "R0" and east_orient == "MY", "macros",
                     f"{west_key} {west_orient} and {east_key} {east_orient}, expected R0 and MY")
-        back_to_back = abs(west_box[2] - east_box[0]) < 1e-3
+        back_to_back = abs(west_box[2] - east_box[0]) < 1e-6
         report.item(back_to_back, "macros", f"{west_key} and {east_key} stand back to back")
         for key, box in ((west_key, west_box), (east_key, east_box)):
-            report.item(abs(box[1] - core[1]) < 1e-3, "macros", f"{key} on the south core edge at y {box[1]:.3f}")
+            report.item(abs(box[1] - core[1]) < 1e-6, "macros", f"{key} on the south core edge at y {box[1]:.3f}")
         if west_box[0] < previous_right - 1e-3:
             order_ok = False
         previous_right = east_box[2]
