@@ -48,3 +48,13 @@ constraints. Until the clock tree exists, clocks are ideal.
      - n/a
      - 19,704 cells placed, 62.5% of the free area
      - r02_trial_placement.rst
+   * - r03
+     - eed1a6e
+     - planted faults in the CI checks, then a clean rerun
+     - 0 (worst +37.4)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - as r02
+     - r03_check_faults.rst
