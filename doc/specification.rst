@@ -527,6 +527,56 @@ The first synthesis gave 16,965 cells with eight lanes and 11,956 with four
 gives the planned throughput, so ``LANES`` is 8 and the block is about
 17,000 cells.
 
+Timing budgets
+--------------
+
+All figures are at the SS corner with the 5% late and early derates of the
+constraints. The scan flop (``SDFHx1``, LVT) takes about 70 ps from clock to
+output and about 30 ps of setup, and the setup uncertainty is 28 ps.
+
+* A register-to-register stage has 943 - 28 - 70 - 30 = 815 ps. The late
+  derate on the data path and the early derate on the capture clock (5% of a
+  clock latency of about 250 ps) leave about 770 ps of logic and wire. This
+  is the budget of every pipeline stage, and of each of the two cycles of the
+  T/U loop.
+* The macros have only a typical view and take a 10% derate, so their 218 ps
+  from clock to read data counts as about 240 ps. The read data register
+  beside each macro then has about 590 ps of wire, which is why the read data
+  is registered before it travels to the lanes.
+* A port budget counts from the mean clock arrival at the registers. What is
+  left inside is the period less the outside delay and the uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside (ps)
+     - inside (ps)
+     - inside path
+   * - ``w_*``
+     - 420
+     - 495
+     - pin to the input register, ``w_quad_ready`` register to pin
+   * - ``e_mask_*``
+     - 470
+     - 445
+     - output register to pin
+   * - ``e_pix_*``
+     - 380
+     - 535
+     - queue register to pin, ``e_pix_ready`` to the pop logic
+   * - north
+     - 510
+     - 405
+     - reset pin register, query result register to pin
+   * - every port in ``shift``
+     - 5,000
+     - 4,972
+     - scan paths
+
+Every port is registered beside its pins, so each inside path is one
+register, its clock-to-output and a short wire, well within these figures.
+
 Floorplan and power
 -------------------
 
