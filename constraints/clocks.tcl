@@ -19,5 +19,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # TEST MODE
 # Case analysis fixes the mode. scan_en is 0 in func, and 1 in shift, where it opens every clock gate and
-# selects the scan inputs of the flops.
-set_case_analysis $scan_mode [get_ports scan_en]
+# selects the scan inputs of the flops. The layout flow leaves it free, so that both modes get hold repair.
+if {$scan_mode ne "free"} {
+  set_case_analysis $scan_mode [get_ports scan_en]
+}

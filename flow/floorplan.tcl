@@ -261,6 +261,59 @@ foreach width [lrange $widths 0 end-1] {
   set x [expr {$x + $width}]
   lappend seams [expr {$core_left + [snap [expr {$x - $core_left}] $site_width]}]
 }
+
+# M5 TRACKS OFF THE MACRO PINS
+# A via dropped from M5 straight onto a macro pin leaves an M4 end next to the
+# macro's own supply stripes, which breaks the end-of-line rules (628 markers
+# in run r04). Each seam moves by whole sites until no M5 track passes over the
+# pins of either macro of its pair, so the router leaves the pins on M4.
+set m5_grid [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]]
+set m5_first [lindex $m5_grid 0]
+set m5_pitch [expr {[lindex $m5_grid 1] - $m5_first}]
+set pin_low ""
+set pin_high ""
+foreach mterm [$macro_master_db getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_box [$mterm getBBox]
+  if {$pin_low eq "" || [$pin_box xMin] < $pin_low} {
+    set pin_low [$pin_box xMin]
+  }
+  if {$pin_high eq "" || [$pin_box xMax] > $pin_high} {
+    set pin_high [$pin_box xMax]
+  }
+}
+set macro_width_dbu [$macro_master_db getWidth]
+set clearance_dbu [expr {round($pin_track_clearance * $dbu)}]
+
+proc track_clear {low high} {
+  upvar m5_first first m5_pitch pitch clearance_dbu clearance
+  set from [expr {$low - $clearance}]
+  set next [expr {$first + $pitch * (int(floor(($from - $first) / double($pitch))) + 1)}]
+  return [expr {$next >= $high + $clearance}]
+}
+
+set site_dbu [$site_db getWidth]
+set aligned {}
+foreach seam $seams {
+  set seam_dbu [expr {round($seam * $dbu)}]
+  set found ""
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$seam_dbu + $step * $site_dbu}]
+    set west_pins [list [expr {$candidate - $macro_width_dbu + $pin_low}] [expr {$candidate - $macro_width_dbu + $pin_high}]]
+    set east_pins [list [expr {$candidate + $macro_width_dbu - $pin_high}] [expr {$candidate + $macro_width_dbu - $pin_low}]]
+    if {[track_clear {*}$west_pins] && [track_clear {*}$east_pins]} {
+      set found $candidate
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "no seam near $seam keeps the M5 tracks off the macro pins"
+  }
+  lappend aligned [expr {$found / double($dbu)}]
+}
+set seams $aligned
 set bounds [list $core_left {*}$seams $core_right]
 
 # MACRO PLACEMENT
@@ -297,6 +350,9 @@ foreach name [lsort [array names macro_by_name]] {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     if {[lsearch -exact -integer -sorted $m4_tracks $pin_y] < 0} {
       error "macro [$inst getName] pin [[$iterm getMTerm] getName] is off the M4 tracks"
+    }
+    if {![track_clear [$pin_box xMin] [$pin_box xMax]]} {
+      error "macro [$inst getName] pin [[$iterm getMTerm] getName] lies under an M5 track"
     }
   }
   foreach other $placed_boxes {

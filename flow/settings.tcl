@@ -26,15 +26,19 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$release.lib.gz
+foreach corner {SS TT FF} {
+  set corner_libs($corner) {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+    }
+    lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+set slow_libs $corner_libs(SS)
 set macro_lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 set rc_script $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
 set track_script $platform_dir/openRoad/make_tracks.tcl
 
 # New cells stay out of SLVT so that the synthesized Vt mix holds its share.
@@ -58,6 +62,7 @@ set pair_order {zs_b0 color_b0 zs_b1 color_b1}   ;# back-to-back pairs, west to 
 # Four pairs take 83 um of a core that is 117 um wide at the first synthesis,
 # so a channel may be as narrow as 4 um (8 um between facing macros).
 set min_channel 4.0                  ;# least gap beside a macro pin edge, halo excluded
+set pin_track_clearance 0.008        ;# least distance from an M5 track to a macro pin
 
 # Hold buffers on the macro inputs are placed beside each pin edge.
 set macro_input_pins 146
@@ -114,3 +119,28 @@ set clock_layers M4-M7
 set place_density 0.62
 set scan_chain_count 16
 set scan_enable_max_fanout 64        ;# scan_en loads per driver after repair
+
+# CLOCK TREE
+# The tree is built from the flow's constraints, in which scan_en is free, so
+# that hold repair sees the shift paths as well as the functional ones.
+set flow_sdc_file constraints/rop_flow.sdc
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 25                ;# ps; port registers must stay within 30 ps of the mean
+set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
+
+# REPAIR
+set setup_margin 10                  ;# ps at SS
+set hold_margin 8                    ;# ps at FF
+set hold_buffer_limit 30             ;# percent of the cells
+
+# ROUTING
+# Each threshold voltage has its own fillers, and rows are filled next to cells of every flavor.
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavor
+  }
+}
+set route_layer_adjustment 0.25
