@@ -79,3 +79,27 @@ check-floorplan-fault:
 	  grep -q "$$fault" $(LAYOUT_DIR)/logs/floorplan_fault.log \
 	    || { echo "check-floorplan-fault: not reported: $$fault"; exit 1; }; done
 	@echo "check-floorplan-fault: every planted fault reported"
+
+# CLOCK TREE, ROUTING AND ECO
+$(LAYOUT_STAMPS)/cts.inputs: $(LAYOUT_DIR)/place/rop_placed.odb FORCE
+	$(call write_stamp,flow/cts.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/place.inputs,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/cts/rop_cts.odb: $(LAYOUT_STAMPS)/cts.inputs
+	$(call run_layout_stage,cts)
+
+$(LAYOUT_STAMPS)/route.inputs: $(LAYOUT_DIR)/cts/rop_cts.odb FORCE
+	$(call write_stamp,flow/route.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/cts.inputs,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/route/rop_routed.odb: $(LAYOUT_STAMPS)/route.inputs
+	$(call run_layout_stage,route)
+
+$(LAYOUT_STAMPS)/eco.inputs: $(LAYOUT_DIR)/route/rop_routed.odb FORCE
+	$(call write_stamp,flow/eco.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/route.inputs,$(LAYOUT_ENV))
+
+$(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v &: $(LAYOUT_STAMPS)/eco.inputs
+	$(call run_layout_stage,eco)
+
+.PHONY: layout-cts layout-route layout-final
+layout-cts: $(LAYOUT_DIR)/cts/rop_cts.odb
+layout-route: $(LAYOUT_DIR)/route/rop_routed.odb
+layout-final: $(LAYOUT_DIR)/final/rop.def
