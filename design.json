@@ -45,12 +45,12 @@
       "+test=workload",
       "+test=same_pixel",
       "+test=expand",
-      "+test=depth_only",
+      "+test=depth_only,color_only",
       "+test=stencil",
       "+test=state",
       "+test=tile",
       "+test=query",
-      "+test=reset",
+      "+test=reset_clear,reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=cases"

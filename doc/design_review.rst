@@ -7,6 +7,8 @@ concrete case and the plan was fixed before the specification was written.
 The last column names the test or run that covers the finding. A run name
 such as ``test=stencil`` is a run of the testbench (see the verification
 notes). Where the column says "open", the covering run has not been made yet.
+DR12 and DR13 needed no change, because the plan already settles them. Their
+rows keep the failing case and the run that shows the design meets it.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +74,13 @@ notes). Where the column says "open", the covering run has not been made yet.
      - medium
      - The least channel beside a pin edge is 4 um (8 um between facing macros). Hold buffers that do not fit beside a pin edge go to the band just above the macros. The channels widen by themselves if the logic grows.
      - CI floorplan check (regions within 10 points in both outlines), run r02; whether the hold buffers fit is open until the layout pass
+   * - DR12
+     - A color-only write over a previous tile. That tile left depth 000010 in pixel P's macro words. CLEAR sets the clear depth to FFFFFF and P's tag to cleared. With depth test LESS, depth write and stencil off, quad A passes on all of P at 400000 and makes it single. Quad B at 300000 comes ten or more cycles later, past the forward window, so P's words are read from the macros. Had they kept 000010, B would fail where it must pass. Quads closer together hide this, because the forward registers hold the clear depth.
+     - high
+     - None needed. A cleared pixel that leaves the cleared state stores all four depth/stencil words, with the clear values where its quad changes nothing, whatever its color mask and coverage.
+     - bench ``test=color_only`` (full and partial coverage, partial pass, color write off, probes 0, 10 and 20 idle cycles behind, then a random tile). It fails with the cleared term taken out of the writer's depth/stencil write mask, and with depth/stencil writes limited to states with depth write or stencil on.
+   * - DR13
+     - Reset marks every pixel cleared, and the clear values must then be defined too. A tile begun without CLEAR after the power-up reset, or after a reset that ends a tile with other clear values, would be tested and resolved against unknown values or the last tile's. With a clear depth of 000000 kept from the last tile, a quad at FFFFFE fails LESS where it must pass.
+     - medium
+     - None needed. Reset loads the clear values of the specification's reset table (FFFFFF, 00, 00000000).
+     - bench ``test=reset_clear`` (first after the power-up reset, then after resets between tiles, in mid-traffic and around a CLEAR drain, each followed by quads, a query and RESOLVE with no CLEAR). It fails with the reset taken out of the clear value registers, or with the old values kept through reset.

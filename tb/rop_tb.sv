@@ -823,6 +823,117 @@ module rop_tb;
     drain();
   endtask
 
+  // DR12: COLOR-ONLY WRITES OVER A PREVIOUS TILE
+  // The previous tile leaves depth 000010 and stencil 5A in every macro word.
+  task automatic dirty_tile();
+    render_state_t state = packet::default_state();
+    state.depth_test = 1'b1;
+    state.depth_write = 1'b1;
+    state.stencil = 1'b1;
+    state.front.pass_op = OP_REPLACE;
+    state.front.reference = 8'h5A;
+    state.back = state.front;
+    send(packet::clear(24'hFFFFFF, 8'h00, random.word()));
+    send(packet::state(state));
+    for (int qy = 0; qy < 8; qy++)
+      for (int qx = 0; qx < 8; qx++)
+        send(packet::quad(packet::flat_quad(qx, qy, 24'h000010, random.word())));
+    send(packet::simple(KIND_RESOLVE));
+  endtask
+
+  // First writes with depth write and stencil off take pixels out of the
+  // cleared state, and a probe follows each after 0, 10 or 20 idle cycles.
+  // From 10 on it reads the macros, not a forward register, so the macros
+  // must hold the clear depth and stencil in all four words.
+  task automatic test_color_only();
+    render_state_t color_only = packet::default_state();
+    render_state_t no_color;
+    render_state_t depth_probe;
+    render_state_t stencil_probe = packet::default_state();
+    quad_t first [7];
+    bit [31:0] first_masks [7];
+    bit [31:0] first_pixels [7];
+    bit [31:0] clear_color = 32'h40302010;
+    bit [31:0] color = 32'hC0B0A090;
+    junk = 1'b0;
+    pix_mode = PIX_HIGH;
+
+    color_only.depth_test = 1'b1;
+    color_only.depth_func = FUNC_LESS;
+    no_color = color_only;
+    no_color.color_write = 1'b0;
+    depth_probe = no_color;
+    stencil_probe.stencil = 1'b1;
+    stencil_probe.front.func = FUNC_EQUAL;
+    stencil_probe.back = stencil_probe.front;
+    stencil_probe.color_write = 1'b0;
+
+    // full; partial coverage; partial pass by slope; both; color off, full and
+    // partial; covered with every sample failing
+    first[0] = packet::flat_quad(0, 0, 24'h400000, color);
+    first[1] = packet::flat_quad(1, 0, 24'h400000, color);
+    first[1].raster = 16'h3333;
+    first[2] = packet::flat_quad(2, 0, 24'hFFFFFF, color);
+    first[2].dzdx = 27'd64;
+    first[3] = first[2];
+    first[3].qx = 3'd3;
+    first[3].raster = 16'h7777;
+    first[4] = packet::flat_quad(4, 0, 24'h400000, color);
+    first[5] = packet::flat_quad(5, 0, 24'h400000, color);
+    first[5].raster = 16'h1248;
+    first[6] = packet::flat_quad(6, 0, 24'hFFFFFF, color);
+    first_masks = '{32'hFFFFFFFF, 32'h33333333, 32'h5555FFFF, 32'h55557777,
+                    32'hFFFFFFFF, 32'h12481248, 32'h0000FFFF};
+    first_pixels[0] = color;
+    first_pixels[1] = sample::mean4(color, color, clear_color, clear_color);
+    first_pixels[2] = sample::mean4(color, clear_color, color, clear_color);
+    first_pixels[3] = first_pixels[2];
+    for (int i = 4; i < 7; i++)
+      first_pixels[i] = clear_color;
+
+    for (int round = 0; round < 3; round++) begin
+      int spacing = 10 * round;
+      dirty_tile();
+      send(packet::clear(24'hFFFFFF, 8'h00, clear_color));
+      for (int i = 0; i < 7; i++) begin
+        send(packet::state(i == 4 || i == 5 ? no_color : color_only));
+        send(packet::quad(first[i]));
+        hand_check($sformatf("first write %0d", i), last_quad_result, first_masks[i]);
+        send(packet::state(depth_probe), spacing);
+        send(packet::quad(packet::flat_quad(i, 0, 24'h300000, random.word())));
+        hand_check($sformatf("depth probe %0d after %0d idle cycles", i, spacing), last_quad_result, 32'hFFFFFFFF);
+      end
+      send(packet::state(stencil_probe));
+      for (int i = 0; i < 7; i++) begin
+        send(packet::quad(packet::flat_quad(i, 0, 24'h0, random.word())));
+        hand_check($sformatf("stencil probe %0d", i), last_quad_result, 32'hFFFFFFFF);
+        hand_check($sformatf("color of first write %0d", i), model.pixel(2 * i, 0), first_pixels[i]);
+      end
+      send(packet::simple(KIND_RESOLVE));
+    end
+
+    // random first writes over the whole tile, another clear depth and stencil
+    dirty_tile();
+    send(packet::clear(24'hE00000, 8'h3C, random.word()));
+    for (int i = 0; i < 40; i++) begin
+      color_only.color_write = random.below(3) != 0;
+      send(packet::state(color_only));
+      send(packet::quad(random.quad(random.below(8), random.below(8))));
+    end
+    send(packet::state(depth_probe), 12);
+    for (int qy = 0; qy < 8; qy++)
+      for (int qx = 0; qx < 8; qx++)
+        send(packet::quad(packet::flat_quad(qx, qy, 24'h300000, 32'h0)));
+    stencil_probe.front.reference = 8'h3C;
+    stencil_probe.back = stencil_probe.front;
+    send(packet::state(stencil_probe));
+    for (int qy = 0; qy < 8; qy++)
+      for (int qx = 0; qx < 8; qx++)
+        send(packet::quad(packet::flat_quad(qx, qy, 24'h0, 32'h0)));
+    send(packet::simple(KIND_RESOLVE));
+    drain();
+  endtask
+
   // DR1: STENCIL-ONLY PASSES
   task automatic test_stencil();
     render_state_t state;
@@ -1180,6 +1291,99 @@ module rop_tb;
     drain();
   endtask
 
+  // DR13: CLEAR VALUES AFTER RESET
+  // No CLEAR comes between the reset and these packets, so the masks, the
+  // count and the colors rest on the reset clear values (FFFFFF, 00, 00000000).
+  task automatic probe_reset_clear(string when);
+    render_state_t state = packet::default_state();
+    quad_t q;
+    state.depth_test = 1'b1;
+    state.depth_func = FUNC_LESS;
+    state.depth_write = 1'b1;
+    send(packet::state(state));
+    send(packet::quad(packet::flat_quad(0, 0, 24'hFFFFFF, 32'h11111111)));
+    hand_check({when, ": quad at the clear depth"}, last_quad_result, 32'h0000FFFF);
+    send(packet::quad(packet::flat_quad(1, 0, 24'hFFFFFE, 32'h22222222)));
+    hand_check({when, ": quad one step nearer"}, last_quad_result, 32'hFFFFFFFF);
+    q = packet::flat_quad(2, 0, 24'h800000, 32'h44444444);
+    q.raster = 16'h1111;
+    send(packet::quad(q));
+    hand_check({when, ": one sample per pixel"}, last_quad_result, 32'h11111111);
+
+    state = packet::default_state();
+    state.stencil = 1'b1;
+    state.front.func = FUNC_EQUAL;
+    state.back = state.front;
+    state.color_write = 1'b0;
+    send(packet::state(state));
+    send(packet::quad(packet::flat_quad(3, 0, 24'h0, 32'h0)));
+    hand_check({when, ": stencil equal to 00"}, last_quad_result, 32'hFFFFFFFF);
+    state.front.func = FUNC_NOTEQUAL;
+    state.back = state.front;
+    send(packet::state(state));
+    send(packet::quad(packet::flat_quad(4, 0, 24'h0, 32'h0)));
+    hand_check({when, ": stencil not equal to 00"}, last_quad_result, 32'h0000FFFF);
+
+    send(packet::simple(KIND_QUERY_END, 4'hD));
+    check_count({when, ": count"}, 32'd36);
+    hand_check({when, ": failed pixel"}, model.pixel(0, 0), 32'h00000000);
+    hand_check({when, ": passed pixel"}, model.pixel(3, 1), 32'h22222225);
+    hand_check({when, ": one sample written"}, model.pixel(4, 0), 32'h11111111);
+    hand_check({when, ": stencil probe"}, model.pixel(6, 0), 32'h00000000);
+    hand_check({when, ": untouched pixel"}, model.pixel(15, 15), 32'h00000000);
+    send(packet::simple(KIND_RESOLVE));
+  endtask
+
+  task automatic test_reset_clear();
+    junk = 1'b0;
+    pix_mode = PIX_HIGH;
+
+    // This is the power-up reset when the run starts with this test.
+    probe_reset_clear("first tile");
+
+    // a tile with other clear values, then reset between tiles, in mid-traffic
+    // with valid held high, or during and just after the CLEAR drain
+    for (int round = 0; round < 9; round++) begin
+      bit [23:0] depth = 24'(random.below(24'h100000));
+      bit [7:0] stencil = 8'(1 + random.below(255));
+      bit [31:0] color = random.word() | 32'h01010101;
+      string when = $sformatf("reset round %0d", round);
+      send(packet::clear(depth, stencil, color));
+      case (round % 3)
+        0: begin
+          send(packet::state(random.state()));
+          for (int i = 0; i < 12; i++)
+            send(packet::quad(random.quad(random.below(8), random.below(8))));
+          send(packet::simple(KIND_RESOLVE));
+          drain();
+          reset_block(4 + round % 4);
+        end
+        1: begin
+          send(packet::state(random.state()));
+          send(packet::simple(KIND_QUERY_BEGIN));
+          for (int i = 0; i < 8; i++)
+            send(packet::quad(random.quad(random.below(8), random.below(8))));
+          schedule_reset(random.below(2 * LATENCY), 4 + round % 4);
+        end
+        default:
+          schedule_reset(6 * (round / 3), 4 + round % 4);
+      endcase
+      if (round % 3 != 0) begin
+        do
+          send(packet::quad(random.quad(random.below(8), random.below(8))), 0, 1'b1);
+        while (send_done);
+        while (!in_reset || cycle <= reset_edge) begin
+          w_quad_valid = 1'b1;
+          w_quad_data = packet::quad(random.quad(random.below(8), random.below(8)));
+          tick();
+        end
+        w_quad_valid = 1'b0;
+      end
+      probe_reset_clear(when);
+    end
+    drain();
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random();
     int packets = 1600;
@@ -1227,7 +1431,7 @@ module rop_tb;
     int last = text.len() - 1;
     while (first <= last && (text[first] == " " || text[first] == "\t"))
       first++;
-    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r"))
+    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\015"))
       last--;
     return first > last ? "" : text.substr(first, last);
   endfunction
@@ -1341,8 +1545,18 @@ module rop_tb;
   endtask
 
   // MAIN
+  function automatic void split_tests(string text, ref string names [$]);
+    int first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
     int seed = 1;
+    string tests [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
@@ -1353,21 +1567,30 @@ module rop_tb;
     reset_to = 5;
     repeat (8) tick();
 
-    case (test_name)
-      "workload": test_workload();
-      "same_pixel": test_same_pixel();
-      "expand": test_expand();
-      "depth_only": test_depth_only();
-      "stencil": test_stencil();
-      "state": test_state();
-      "tile": test_tile();
-      "query": test_query();
-      "reset": test_reset();
-      "random": test_random();
-      "cases": test_cases();
-      default: fail({"unknown test ", test_name});
-    endcase
-    drain();
+    // Sign-off allows twelve runs, so one run can name several tests, each
+    // after the first from a reset of its own.
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (i > 0)
+        reset_block(4);
+      case (tests[i])
+        "workload": test_workload();
+        "same_pixel": test_same_pixel();
+        "expand": test_expand();
+        "depth_only": test_depth_only();
+        "color_only": test_color_only();
+        "stencil": test_stencil();
+        "state": test_state();
+        "tile": test_tile();
+        "query": test_query();
+        "reset": test_reset();
+        "reset_clear": test_reset_clear();
+        "random": test_random();
+        "cases": test_cases();
+        default: fail({"unknown test ", tests[i]});
+      endcase
+      drain();
+    end
 
     $display("rop_tb: %0d cycles, %0d transfers, %0d checks, %0d errors", cycle, transfers, checks, errors);
     $display("rop_tb: mask latency %0d, longest CLEAR wait %0d, longest RESOLVE wait %0d",
