@@ -1,5 +1,8 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views leave the driver out, since the level above counts its own (timing_view set).
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers, which is the clock edge itself until the

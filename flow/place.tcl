@@ -23,6 +23,83 @@ file mkdir $place_dir
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# A cell whose outputs drive nothing is removed, and so is each driver that it leaves unloaded.
+proc remove_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return
+      }
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        remove_unloaded $driver
+      }
+    }
+  }
+}
+
+# PORT BUFFERS
+# An input that reaches logic other than a register gets a buffer of its own next to its pin.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set logic_loads 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      incr logic_loads
+    }
+  }
+  if {$logic_loads == 0} {
+    continue
+  }
+  set port_name [$bterm getName]
+  set plain_name [string map {[ _ ] ""} $port_name]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$plain_name"]
+  set buffered_net [odb::dbNet_create $block "${plain_name}_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  # Repair must not take the buffer out again.
+  $buffer setDoNotTouch 1
+  puts "place: input $port_name reaches logic, buffered"
+}
+
 # SCAN CHAINS
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -85,23 +162,13 @@ if {$stitched == 0} {
       puts $chain_report "$chain [$inst getName]"
     }
 
-    # The RTL ties scan_out low; the tie cell gives way to a buffer from the last flop.
+    # The RTL ties scan_out low; the tie and its port buffer give way to a buffer from the last flop.
     set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$scan_out_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
         $iterm disconnect
-        if {[string match TIE* [[$driver getMaster] getName]]} {
-          set loaded 0
-          foreach other [$driver getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-              set loaded 1
-            }
-          }
-          if {!$loaded} {
-            odb::dbInst_destroy $driver
-          }
-        }
+        remove_unloaded $driver
       }
     }
     set last_inst [lindex $order end 3]

@@ -1,0 +1,17 @@
+# FULL SIGN-OFF
+# From a clean checkout this builds every stage to GDS and the hand-off views, runs the sign-off command on
+# the routed layout, and then the project's own checks of what the command does not measure. Each runs
+# even when an earlier one failed, and the target fails if any did.
+SIGNOFF_DIR := build/signoff/full
+OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault reports reports-fault
+
+.PHONY: signoff layout-all
+
+layout-all: layout-final gds views pictures-final
+
+signoff: layout-all
+	@status=0; \
+	$(SIGNOFF) run signoff/rop.toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; done; \
+	exit $$status
