@@ -2,10 +2,14 @@
 """Holds a placed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
-import os
 import re
-import subprocess
 import sys
+
+# Bytecode caching is off, so that importing the shared module leaves nothing in scripts/.
+sys.dont_write_bytecode = True
+from layout_common import (Report, cell_area_between, clip, core_box, free_area, keepouts, macros_by_key,
+                           netlist_cell_area, placed_instances, read_def, read_lef_masters, read_settings,
+                           region_bounds, start_target)
 
 SETTINGS = [
     "revision", "tech_lef", "cell_lefs", "macro_lef", "macro_master", "macro_halo",
@@ -15,159 +19,6 @@ SETTINGS = [
 ]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def item(self, ok, name, text):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
-        if not ok:
-            self.failures += 1
-
-
-def read_settings(path):
-    words = " ".join(SETTINGS)
-    script = (f"source {{{path}}}\n"
-              f"foreach name {{{words}}} {{ puts \"$name\\t[set $name]\" }}\n")
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
-    if result.returncode != 0:
-        sys.exit(f"cannot read {path}: {result.stderr.strip()}")
-    settings = {}
-    for line in result.stdout.splitlines():
-        name, _, value = line.partition("\t")
-        settings[name] = value
-    return settings
-
-
-def read_lef_masters(paths):
-    masters = {}
-    sites = {}
-    for path in paths:
-        name = None
-        site = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "SITE" and name is None:
-                    site = words[1]
-                elif site and words[0] == "SIZE":
-                    sites[site] = (float(words[1]), float(words[3]))
-                    site = None
-                elif words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"class": "", "size": (0.0, 0.0), "inputs": [], "outputs": []}
-                    pin = None
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                elif name and pin and words[0] == "DIRECTION":
-                    masters[name]["inputs" if words[1] == "INPUT" else "outputs"].append(pin)
-                elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                    for kind in ("inputs", "outputs"):
-                        if pin in masters[name][kind]:
-                            masters[name][kind].remove(pin)
-                    pin = None
-                elif name and words[0] == "CLASS":
-                    masters[name]["class"] = words[1]
-                elif name and words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    return masters, sites
-
-
-def section(text, name):
-    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
-    return match.group(1) if match else ""
-
-
-def read_def(path):
-    text = open(path).read()
-    design = {}
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(
-        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    design["die"] = die
-
-    rows = []
-    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        site, x, y, count_x, count_y, step_x, step_y = match.groups()
-        rows.append((site, float(x) / units, float(y) / units, int(count_x), int(count_y),
-                     float(step_x) / units, float(step_y) / units))
-    design["rows"] = rows
-
-    components = {}
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section(text, "COMPONENTS"), re.M | re.S):
-        name, master, rest = match.groups()
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-        location = None
-        if place:
-            location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
-        components[name.replace("\\", "")] = (master, location)
-    design["components"] = components
-
-    pins = {}
-    for block in re.split(r"\n\s*-\s+", section(text, "PINS"))[1:]:
-        name = block.split()[0].replace("\\", "")
-        use = re.search(r"\+ USE (\S+)", block)
-        layer = re.search(r"\+ LAYER (\S+)", block)
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", block)
-        pins[name] = {
-            "use": use.group(1) if use else "SIGNAL",
-            "layer": layer.group(1) if layer else None,
-            "location": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
-        }
-    design["pins"] = pins
-
-    nets = {}
-    layers_used = set()
-    for block in re.split(r"\n\s*-\s+", section(text, "NETS"))[1:]:
-        name = block.split()[0].replace("\\", "")
-        connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)
-                       if not re.match(r"-?\d+$", inst)]
-        nets[name] = connections
-        layers_used.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", block))
-    design["nets"] = nets
-    design["routed_layers"] = layers_used
-    return design
-
-
-def rectangle_union_area(rectangles):
-    xs = sorted({x for r in rectangles for x in (r[0], r[2])})
-    area = 0.0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((r[1], r[3]) for r in rectangles if r[0] <= left and r[2] >= right)
-        covered, top = 0.0, None
-        for low, high in spans:
-            if top is None or low > top:
-                covered += high - low
-                top = high
-            elif high > top:
-                covered += high - top
-                top = high
-        area += covered * (right - left)
-    return area
-
-
-def clip(rectangle, bounds):
-    left, bottom, right, top = rectangle
-    result = (max(left, bounds[0]), max(bottom, bounds[1]), min(right, bounds[2]), min(top, bounds[3]))
-    return result if result[0] < result[2] and result[1] < result[3] else None
-
-
-def netlist_cell_area(path, masters):
-    area = 0.0
-    pattern = re.compile(r"^\s*([A-Za-z0-9_]+)\s+\S+\s*\($")
-    with open(path) as netlist:
-        for line in netlist:
-            match = pattern.match(line)
-            if match and match.group(1) in masters and masters[match.group(1)]["class"] == "CORE":
-                width, height = masters[match.group(1)]["size"]
-                area += width * height
-    return area
 
 
 def layer_range(text):
@@ -230,13 +81,12 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, SETTINGS)
     lefs = settings["cell_lefs"].split() + [settings["macro_lef"]]
     masters, sites = read_lef_masters(lefs)
     design = read_def(args.def_file)
     revision = settings["revision"]
     halo = float(settings["macro_halo"])
-    tap_cell = settings["tap_cell"]
 
     # LAYERS
     for name in ("signal_layers", "clock_layers"):
@@ -250,39 +100,17 @@ def main():
     rows = design["rows"]
     if not rows:
         sys.exit("no rows in the DEF")
-    boxes = []
-    for site, x, y, count_x, count_y, step_x, step_y in rows:
-        width, height = sites[site]
-        boxes.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
-    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    core = core_box(design, sites)
     die = design["die"]
-    macros = {}
-    cells = []
-    for name, (master, location) in design["components"].items():
-        if master not in masters:
-            report.item(False, "cells", f"{name} has unknown master {master}")
-            continue
-        if location is None:
-            report.item(False, "cells", f"{name} is not placed")
-            continue
-        width, height = masters[master]["size"]
-        if location[2] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = (location[0], location[1], location[0] + width, location[1] + height)
-        if masters[master]["class"] == "BLOCK":
-            macros[name] = (master, box, location[2])
-        elif master != tap_cell:
-            cells.append((name, box))
+    macros, cells, _, faults = placed_instances(design, masters)
+    for fault in faults:
+        report.item(False, "cells", fault)
 
     expected = []
     for pair in settings["pair_order"].split():
         expected.append((f"u_{pair}_h0", "R0"))
         expected.append((f"u_{pair}_h1", "MY"))
-    named = {}
-    for name, macro in macros.items():
-        match = re.search(r"u_(zs|color)_b([01])_h([01])", name)
-        if match:
-            named[f"u_{match.group(1)}_b{match.group(2)}_h{match.group(3)}"] = (name, *macro)
+    named = macros_by_key(macros)
     report.item(len(macros) == 8 and len(named) == 8, "macros", f"{len(macros)} macros, {len(named)} named by bank and half")
 
     previous_right = core[0]
@@ -308,19 +136,17 @@ def main():
     report.item(order_ok, "macros", "pairs west to east in the order " + settings["pair_order"])
 
     # HALOS
-    keepouts = {name: (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for name, (_, box, _) in macros.items()}
+    macro_keepouts = keepouts(macros, halo)
     intruders = []
     for name, box in cells:
-        for macro, keepout in keepouts.items():
+        for macro, keepout in macro_keepouts.items():
             if clip(box, keepout):
                 intruders.append(f"{name} in {macro}")
     report.item(not intruders, "halos", f"{len(intruders)} cells inside a macro halo" + (f", such as {intruders[0]}" if intruders else ""))
 
     # UTILIZATION
-    blocked = [clip(keepout, core) for keepout in keepouts.values()]
-    blocked = [box for box in blocked if box]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    free_area = core_area - rectangle_union_area(blocked)
+    blocked = list(macro_keepouts.values())
+    core_free = free_area(core, blocked)
     placed_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box in cells)
     if args.netlist:
         start_area = netlist_cell_area(args.netlist, masters)
@@ -328,26 +154,20 @@ def main():
     else:
         start_area = placed_area
         source = "placed cells, no netlist given"
-    target = float(settings["target_utilization"])
-    if revision == "revb":
-        target = target / (1 - float(settings["revb_strip_share"]) / 100)
-    utilization = 100 * start_area / free_area
+    target = start_target(settings)
+    utilization = 100 * start_area / core_free
     tolerance = float(settings["utilization_tolerance"])
     report.item(abs(utilization - target) <= tolerance, "utilization",
-                f"{utilization:.1f}% of {free_area:.0f} um2 free ({source}), target {target:.1f} +-{tolerance:g}")
-    print(f"     placed cells {placed_area:.0f} um2, {100 * placed_area / free_area:.1f}% of the free area")
+                f"{utilization:.1f}% of {core_free:.0f} um2 free ({source}), target {target:.1f} +-{tolerance:g}")
+    print(f"     placed cells {placed_area:.0f} um2, {100 * placed_area / core_free:.1f}% of the free area")
 
     # REGIONS
-    seams = sorted(box[2] for key, (_, _, box, _) in named.items() if key.endswith("_h0"))
-    bounds = [core[0]] + seams + [core[2]]
+    bounds = region_bounds(core, named)
     region_tolerance = float(settings["region_tolerance"])
     scale = start_area / placed_area if placed_area else 0.0
     for index, (left, right) in enumerate(zip(bounds, bounds[1:])):
-        region = (left, core[1], right, core[3])
-        region_free = (right - left) * (core[3] - core[1]) - rectangle_union_area(
-            [b for b in (clip(box, region) for box in blocked) if b])
-        region_cells = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box in cells
-                           if left <= (box[0] + box[2]) / 2 < right)
+        region_free = free_area((left, core[1], right, core[3]), blocked)
+        region_cells = cell_area_between(cells, left, right)
         share = 100 * region_cells * scale / region_free if region_free > 0 else float("inf")
         report.item(abs(share - target) <= region_tolerance, "regions",
                     f"region {index} x {left:.1f}-{right:.1f}: {share:.1f}% at the start"
@@ -360,7 +180,7 @@ def main():
     if revision == "base":
         share = float(settings["revb_strip_share"]) / 100
         row_height = sites[rows[0][0]][1]
-        strip = round(share * free_area / (core[2] - core[0]) / row_height) * row_height
+        strip = round(share * core_free / (core[2] - core[0]) / row_height) * row_height
     side_limit = core[3] - strip
     faults = []
     for name, pin in sorted(design["pins"].items()):

@@ -7,6 +7,8 @@ import pathlib
 import re
 import sys
 
+from layout_common import Report
+
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 CHAIN_COUNT = 16
 
@@ -70,16 +72,6 @@ def write_header(args):
 
 
 # CHECK OF THE DUMP
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def item(self, ok, name, text):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
-        if not ok:
-            self.failures += 1
-
-
 def read_dump(path):
     outputs = {}
     inputs = {}
