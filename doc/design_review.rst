@@ -43,7 +43,7 @@ rows keep the failing case and the run that shows the design meets it.
      - The synchronous reset never reached flops behind clock gates whose enables are functional, so tags, state copies and the sweep stayed unknown after reset and ``w_quad_ready`` was X.
      - high
      - Every clock gate's enable includes its local reset.
-     - four-state reset simulation (open until the layout pass); gate-level simulation from random starts in sign-off (open until the layout pass)
+     - four-state reset simulation (``make reset-x``) on the RTL, the synthesized and the routed netlist, and ``reset-x-fault``; sign-off ``gatesim`` from random and all-ones starts, run r05
    * - DR6
      - Revision B re-placed and re-stitched the scan chains, so its netlist and chain order differed from the frozen base.
      - medium
@@ -68,12 +68,12 @@ rows keep the failing case and the run that shows the design meets it.
      - The macro's Liberty charges about 5.8 mW per macro at 1.06 GHz and sign-off adds the specified 3 mW, so a grid pitched for 3 mW shows nearly twice the drop near the macros.
      - medium
      - Grid sized for Liberty power plus 3 mW; M5 straps pitched so that every macro gets a VDD and a VSS strap over its M4 supply stripes.
-     - open: sign-off ``ir`` on the routed layout; the power grid section of the floorplan document
+     - sign-off ``ir`` on the routed layout, run r05: 0.80% on VDD and 0.76% on VSS at 80.8 mW, against 3%
    * - DR11
      - The first synthesis gave 2,653 um2 of cells, not 6,000, so the core is 116 um wide and the four macro pairs with halos take 82.9 um of it. Channels of 8 um beside every pin edge need 122.9 um and do not fit.
      - medium
      - The least channel beside a pin edge is 4 um (8 um between facing macros). Hold buffers that do not fit beside a pin edge go to the band just above the macros. The channels widen by themselves if the logic grows.
-     - CI floorplan check (regions within 10 points in both outlines), run r02; whether the hold buffers fit is open until the layout pass
+     - CI floorplan check (regions within 10 points in both outlines), run r02; run r05 routed with no marker after hold repair added about 3,000 buffers
    * - DR12
      - A color-only write over a previous tile. That tile left depth 000010 in pixel P's macro words. CLEAR sets the clear depth to FFFFFF and P's tag to cleared. With depth test LESS, depth write and stencil off, quad A passes on all of P at 400000 and makes it single. Quad B at 300000 comes ten or more cycles later, past the forward window, so P's words are read from the macros. Had they kept 000010, B would fail where it must pass. Quads closer together hide this, because the forward registers hold the clear depth.
      - high
@@ -84,3 +84,8 @@ rows keep the failing case and the run that shows the design meets it.
      - medium
      - None needed. Reset loads the clear values of the specification's reset table (FFFFFF, 00, 00000000).
      - bench ``test=reset_clear`` (first after the power-up reset, then after resets between tiles, in mid-traffic and around a CLEAR drain, each followed by quads, a query and RESOLVE with no CLEAR). It fails with the reset taken out of the clear value registers, or with the old values kept through reset.
+   * - DR14
+     - Macro pins are 24 nm deep on the M4 edge, and the macro's own M4 supply stripes start 24 nm behind them. Where an M5 track crossed a pin, the router dropped a V4 via onto it, and its M4 landing broke end-of-line and corner spacing against the stripe ends (628 markers in run r04).
+     - high
+     - Each pair seam moves by whole sites until no M5 track passes within 8 nm of a pin of either macro; the floorplan stage stops if a pin still lies under a track.
+     - run r04 (628 markers, then 0 with the seams moved); floorplan stage check

@@ -63,7 +63,10 @@ it, a color pair:
 In every pair the west macro is placed R0 with its pins facing west, and the
 east macro is mirrored (MY) with its pins facing east. The two macros meet
 at a seam with no pins on either side of it, so each pin edge faces its own
-channel of logic. The script finds the macros by their instance names
+channel of logic. Each seam is moved by whole sites until no M5 track passes
+within 8 nm of a macro pin, so the router reaches the pins along M4. A via
+dropped onto a pin from an M5 track leaves an M4 landing against the ends of
+the macro's own supply stripes (run r04). The script finds the macros by their instance names
 (``u_zs_b<b>_h<h>`` and ``u_color_b<b>_h<h>``) and takes every coordinate
 from the core edges, so revision B places them at the same positions.
 
@@ -219,6 +222,44 @@ still drives more than 64 pins). The chain order goes to
 ``place/scan_chains.txt``. Revision B starts from the stitched netlist of the
 base outline, and the place stage keeps its chains as they are.
 
+Clock tree and routing
+----------------------
+
+One tree is built from ``clk`` at the middle of the north edge, with a
+BUFx12f root and BUFx4 to BUFx12f buffers, aimed at 25 ps of skew and 55 ps
+of slew at SS. Clock wires are estimated on M5, where the tree is routed.
+The macros' clock pins are sinks of the same tree as the registers, and the
+90 clock gates are balanced against the free branches. After the tree the
+constraints are read again, so the port budgets count from the tree's mean
+arrival, and then setup is repaired at SS and hold at FF.
+
+The layout stages read their own constraints (``rop_flow.sdc``), with
+``scan_en`` free and the scan ports' setup checks left to the shift mode. Hold
+repair therefore sees the shift paths, which need most of the hold buffers.
+Signal nets are routed on M2 to M7 and the clock on M4 to M7. Fill covers
+every row. The ECO stage reads the routed database with its extraction and
+repairs only if setup or hold fails; in run r05 it had nothing to do.
+
+.. list-table:: Clock tree, run r05, routed and extracted
+   :header-rows: 1
+
+   * - corner
+     - register arrival (min, mean, max)
+     - skew
+     - worst clock pin slew
+   * - SS
+     - 200.7, 206.3, 214.0 ps
+     - 13.3 ps
+     - 51.9 ps
+   * - TT
+     - 143.9, 148.0, 155.0 ps
+     - 11.0 ps
+     - 35.2 ps
+   * - FF
+     - 111.3, 114.9, 120.7 ps
+     - 9.4 ps
+     - 26.9 ps
+
 Checks in the flow
 ------------------
 
@@ -228,8 +269,8 @@ Every stage stops with an error on the following:
   with an empty list (when the constraints are read);
 - an unconstrained endpoint, a port without a delay, or an unclocked
   register (``check_setup``, at the floorplan and after placement);
-- a macro outside the core, with a pin off the M4 tracks, or overlapping
-  another, or a channel narrower than 4 um;
+- a macro outside the core, with a pin off the M4 tracks or under an M5
+  track, or overlapping another, or a channel narrower than 4 um;
 - an unconnected supply shape (``check_power_grid`` on VDD and VSS, after
   the grid and after placement), a supply pin of any cell off its net, or a
   macro without its M5 straps;

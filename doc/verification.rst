@@ -83,8 +83,13 @@ line counts such cases apart.
 Runs
 ----
 
-The twelve runs of the bench are selected by ``+test`` (and ``+seed``). All of
-them together take under one second of simulation at either lane count.
+The twelve runs of the bench are selected by ``+test`` (and ``+seed``). A run
+can name several tests with commas between them, and the bench resets the
+block before each test after the first. Sign-off allows twelve runs, so
+``color_only`` runs behind ``depth_only`` (``+test=depth_only,color_only``) and
+``reset_clear`` ahead of ``reset`` (``+test=reset_clear,reset``), where it
+starts from the power-up reset. All runs together take under one second of
+simulation at either lane count.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +109,9 @@ them together take under one second of simulation at either lane count.
    * - ``+test=depth_only``
      - depth pre-pass with color write off on cleared pixels (full and partial), then a farther quad and an equal one with color on
      - DR1
+   * - ``+test=color_only``
+     - a tile that leaves depth 000010 and stencil 5A in every macro word, then first writes on cleared pixels with depth write and stencil off (full and partial coverage, a partial pass from a slope, color write off, every covered sample failing), each probed at 300000 by a quad 0, 10 or 20 idle cycles behind it and then by a stencil EQUAL 00; last, random first writes over the whole tile probed the same way
+     - DR12
    * - ``+test=stencil``
      - stencil marking with color off then EQUAL, NEVER with stencil-fail REPLACE then EQUAL, depth-fail INCR on a single and an expanded pixel from both faces, then random stencil states
      - DR1
@@ -119,6 +127,9 @@ them together take under one second of simulation at either lane count.
    * - ``+test=reset``
      - reset in mid-traffic with valid held high, during a resolve stalled by ``e_pix_ready``, during a CLEAR drain and right after a transfer, for 4 to 7 cycles; a QUAD, CLEAR or RESOLVE goes in at edge H+4 and must see a cleared tile with the default state
      - DR7
+   * - ``+test=reset_clear``
+     - with no CLEAR, a depth test LESS, stencil EQUAL and NOTEQUAL probes against 00, a QUERY_END and a RESOLVE, first after the power-up reset, then after a tile with other clear values ended by a reset between tiles, in mid-traffic or around the CLEAR drain (nine rounds); masks, count and colors must follow FFFFFF, 00 and 00000000
+     - DR13
    * - ``+test=random +seed=1``, ``+seed=2``
      - 1,600 packets of every kind, random idle cycles, random junk while ready is low, random ``e_pix_ready`` and up to three resets
      -
@@ -157,9 +168,11 @@ Four lanes
 The same bench is built a second time with ``ROP_LANES=4`` (DR3, DR4), by a
 second sign-off configuration (``signoff/rop_lanes4.toml`` with
 ``designs/rop_lanes4.json``). The RTL and the bench read the same define, so
-no parameter is overridden. It runs the same twelve runs with the random
-seeds 3 and 4. Its goals are not judged, because the locked throughput goal
-is that of eight lanes. CI runs its design and bench checks.
+no parameter is overridden. It runs the same tests with the random seeds 3
+and 4, except ``color_only`` and ``reset_clear``, which its run list does not
+name. Both pass at four lanes when run by hand. Its goals are not judged,
+because the locked throughput goal is that of eight lanes. CI runs its design
+and bench checks.
 
 Mutants
 -------
@@ -197,6 +210,188 @@ ends with a summary line (cycles, transfers, checks, errors) and then
 cycle and the expected and actual values. A watchdog ends a run that passes
 60,000 cycles.
 
+Gate-level simulation
+---------------------
+
+Two simulations run on netlists in four states, with the kit's cell models
+and no timing. Every flop, clock gate latch and macro word starts unknown, so
+a netlist has to leave that state through its own reset or scan path. The kit
+models only its RVT cells. ``scripts/gate_cells.py`` writes a copy of them
+under the LVT and SLVT names into the build folder, since a cell's function
+does not depend on its threshold voltage. The macros use the model in
+tb/models/. Each target takes its netlist from a make variable and fails when
+the netlist or chain file is missing.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` shifts all 16 chains of ``SCAN_NETLIST`` at once, in the
+order given by ``SCAN_CHAINS``. Both default to the routed results,
+``build/rop/final/rop.v`` and ``build/rop/final/scan_chains.txt``. The harness
+``tb/gate/rop_scan_tb.sv`` holds ``scan_en`` high and clocks at 10 ns. It
+drives zeros and then ones, each for four edges more than the longest chain,
+and then a pseudo-random stream of its own on each chain.
+``scripts/scan_shift.py`` writes the harness's list of flops from the chain
+file and checks the dump of the run:
+
+* the chain file has 16 chains whose lengths differ by one at most, every
+  scan flop of the netlist is listed once and every listed name is in the
+  netlist;
+* once a chain is full, its ``scan_out`` carries its ``scan_in`` delayed by
+  the chain length, inverted when the length is odd because the scan flop has
+  only a QN output;
+* at each of the last 16 edges every flop holds the bit that its position in
+  the chain file predicts, which checks the order as well as the length.
+
+``make scan-shift-fault`` runs the same check on copies made with the faults
+of ``tests/cases/scan_shift_fault.txt``. SI of two flops in chains 2 and 9 is
+exchanged in the netlist, and one flop of chain 5 is left out of the chain
+file. The target passes only if the check fails with the balance and coverage
+lines and the stream and order lines of those chains, while chain 0 passes.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``make reset-x`` runs ``tb/gate/rop_reset_x_tb.sv`` on the RTL, on the
+synthesized netlist and on ``GATE_NETLIST``, which is the routed netlist by
+default. ``rst_n`` is low for exactly the specified 4 edges from power-on,
+with ``scan_en`` and every other input at 0. The harness checks every cycle
+for 400 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle from edge
+     - check
+   * - before R
+     - the four control outputs are unknown, or the run did not start from unknown flops
+   * - R
+     - none, the outputs are as before reset
+   * - R+1 to H+2
+     - ``w_quad_ready``, ``e_mask_valid``, ``e_pix_valid`` and ``n_occl_valid`` are 0
+   * - H+3
+     - ``w_quad_ready`` is 1 and the three valids are 0
+   * - H+4 on
+     - the four control outputs are 0 or 1, and each data output is known while its valid is high
+
+From H+3 on, ``e_pix_ready`` follows a pseudo-random sequence and eleven
+packets are offered, the first one taken at H+4: a QUAD that makes a pixel
+single and one that expands it, a STATE with the depth test on, a query
+around a passing and a failing QUAD, RESOLVE, CLEAR, a QUAD and a second
+QUERY_END. The run also fails unless every packet is taken and 5 masks, 2
+query results and 128 pairs with one ``last`` leave the block.
+
+The specification defines a data output only together with its valid, so
+``e_mask_data``, ``e_pix_data``, ``n_occl_id`` and ``n_occl_count`` may be
+unknown while their valid is low. In the RTL and in every netlist
+``e_mask_data`` and ``n_occl_id`` stay unknown until the first mask and the
+first query result.
+``scan_out`` is not checked, because it shows flops without reset and is read
+only in shift mode.
+
+``make reset-x-fault`` runs a copy of the synthesized netlist in which the
+flop ``u_input.drain_count[0]`` feeds back its own value, as a state flop
+left out of the reset would, and expects ``w_quad_ready`` to be reported
+unknown. The drain counter is read only while a CLEAR or RESOLVE waits, so the
+fault shows from H+23, after the RESOLVE, and not in the idle cycles after
+reset. This is why the harness sends traffic.
+
+The testbench itself runs on the synthesized and the routed netlist under
+the sign-off command (``gatesim``), from random and all-ones starts, so it is
+not repeated here.
+
+Results
+~~~~~~~
+
+On the routed netlist of run r05 the 4,659 scan flops form 16 chains of 291
+and 292 flops. The check compared 613 or 614 bits at each ``scan_out`` over
+904 shift edges. 1,292 of the SI pins are reached through buffers or inverter
+pairs that hold repair added, and the chains still shift with the expected
+polarity and order. The reset check passed on the RTL, the synthesized and
+the routed netlist of r05, and both fault targets reported their faults. Each
+simulation takes under 4 s.
+
+These runs leave out:
+
+* timing, since the cells are zero-delay models and no delays are annotated;
+* scan capture, since only shift mode is simulated;
+* a reset in mid-traffic from unknown state, since the harness applies only
+  the power-on reset (the bench's ``reset`` run covers resets in mid-traffic
+  on a netlist that has already left the unknown state).
+
+Layout reports
+--------------
+
+Three scripts report on a placed, clock tree or routed DEF. ``make reports``
+runs all of them on ``REPORT_DEF`` (by default ``build/rop/final/rop.def``)
+and fails if any of them fails. It reads the DEF as it stands and does not
+build it, so a missing DEF fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - fails on
+   * - ``scripts/utilization.py``
+     - utilization of the whole core and of the five regions
+     - a region more than 10 points or the core more than 2 points from the starting target, an unknown or unplaced cell
+   * - ``scripts/vt_share.py``
+     - share of SLVT, LVT and RVT cells, by the master suffix ``_SL``, ``_L`` or ``_R``
+     - SLVT above 32% of the standard cells, a master that is not in the LEF or has no Vt suffix
+   * - ``scripts/clock_report.py``
+     - clock insertion delay, skew and clock pin slew at SS, TT and FF, and the arrival at the port registers
+     - a figure that cannot be measured
+
+Utilization is the area of the standard cells over the free core area, which
+is the core less the macros and their 2 um halos, as in the floorplan
+document. Taps, fill, decap and end cap cells are not counted, since
+synthesis never makes them, and the script prints how many it left out. The
+regions are cut at the seams of the macro pairs. The targets are stated only
+for the start (49% for the base outline, 49 / 0.91 for revision B), so, as in
+the floorplan check, the counted area is scaled back to the synthesized area
+of ``REPORT_NETLIST`` before it is compared. The unscaled share is printed
+beside it and has no limit.
+
+The Vt share counts the same cells, from a DEF or a flat netlist. Leaving out
+taps and fill can only raise the SLVT share.
+
+The clock report runs one OpenROAD session for each corner, because a session
+with several corners mixes them. Each reads the kit's Liberty for its corner
+(the macro's typical view at every corner), the DEF and
+``constraints/rop_func.sdc`` with ``clock_tree_built`` set, so the clock is
+propagated. A routed DEF is extracted with the kit's rules, and any other DEF
+gets parasitics estimated from placement. An arrival is taken midway between
+the early and late arrival of the rising edge. The report gives, at each
+corner:
+
+- the least, mean and greatest arrival at the register clock pins and at the
+  macro clock pins, and the skew between the registers;
+- the worst slew at those pins;
+- the registers behind the input ports and in front of the output ports
+  (``clk`` and the scan ports left out), and how far each lies from the mean
+  register arrival. The full list goes to
+  ``clock_<corner>_port_registers.txt``.
+
+The limits on these figures (clock pin slew at TT, and the port registers'
+distance from the mean) belong to the clock check of sign-off, so the report
+gives the figures without a verdict. It fails when the clock port drives a
+clock pin directly (no tree was built), when a clock pin has no clock, when a
+register takes the falling edge, when no macro clock pin or no port register
+is found, and on a session that fails, times out or leaves an incomplete
+record. ``--ideal`` reports a placed DEF with an ideal clock, which only
+tries out the script.
+
+``make reports-fault`` writes faulty layouts with ``tests/cases/report_faults.py``
+and expects each script to fail and to name every planted fault:
+
+- utilization: one region overfull, one empty, one that only decap cells
+  would bring to the target, an unknown master and an unplaced cell;
+- Vt share: four SLVT cells of nine and a master that no LEF holds;
+- clock report: three flops on the clock port with no tree, one of them on
+  the falling edge, a flop with no clock and no macro;
+- a missing DEF.
+
 What is not checked
 -------------------
 
@@ -208,8 +403,7 @@ What is not checked
 * The exact cycle at which a pair is first offered, beyond order, content,
   stability and the 128-cycle sweep.
 * Wrap of the 32-bit occlusion counter, which no run reaches.
-* Scan shift and ``scan_out``, and unknown values after reset. The bench
-  holds ``scan_en`` and ``scan_in`` at 0 and runs in two states. The scan
-  shift simulation and the four-state reset simulation that cover them are
-  not written yet.
+* Scan shift and ``scan_out``, and unknown values after reset, in the bench.
+  It holds ``scan_en`` and ``scan_in`` at 0 and runs in two states. The gate
+  level simulations above cover both on the netlists.
 * The outputs in the first cycle of the power-on reset, which are undefined.

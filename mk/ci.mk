@@ -1,8 +1,9 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
-CI_STEPS ?= signoff-function signoff-lanes4 cases-check ci-flow check-floorplan check-floorplan-fault equivalence signoff-early
+CI_STEPS ?= signoff-function signoff-lanes4 cases-check ci-flow check-floorplan check-floorplan-fault equivalence signoff-early \
+  ci-gate reports-fault
 
-.PHONY: ci signoff-function signoff-lanes4 signoff-early
+.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -16,3 +17,8 @@ signoff-lanes4:
 
 signoff-early: ci-flow
 	$(SIGNOFF) run signoff/rop.toml --early build/rop/place/rop_placed.def --out build/signoff/early
+
+# The gate-level checks run on the placed netlist, the last one that the CI flow builds.
+ci-gate: ci-flow
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault SCAN_NETLIST=$(PLACE_NETLIST) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt
+	$(MAKE) --no-print-directory reset-x reset-x-fault GATE_NETLIST=$(PLACE_NETLIST)

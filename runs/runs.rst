@@ -3,7 +3,8 @@ Runs
 
 Each run names the commit whose files it used. Slack is at the SS corner in
 the functional mode with 5% derates and the setup and hold uncertainty of the
-constraints. Until the clock tree exists, clocks are ideal.
+constraints. Until the clock tree exists, clocks are ideal. From r04 on,
+slack is that of the sign-off command on the extracted layout, hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,23 @@ constraints. Until the clock tree exists, clocks are ideal.
      - n/a
      - as r02
      - r03_check_faults.rst
+   * - r04
+     - 1c4c561
+     - routed, GDS, full sign-off
+     - 0 (worst +45.4)
+     - 0
+     - +6.6
+     - none
+     - 628, then 696, then 0 router markers
+     - 22,271 cells placed, 69.5% utilization
+     - r04_first_layout_pass.rst
+   * - r05
+     - 08b6384
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - 0 (worst +29.8)
+     - 0
+     - +6.9
+     - none
+     - 0
+     - 22,368 cells placed, 3,435 um2, 69.5% utilization
+     - r05_signoff.rst
