@@ -101,6 +101,28 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN CHAINS
+# Groups flops by their clock net, orders the groups by mean height and each
+# group's flops by height, both in the given direction.
+proc by_clock_gate {entries direction} {
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 4] $entry
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set height_sum 0
+    foreach member $members {
+      incr height_sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {$height_sum / [llength $members]}] $clock $members]
+  }
+  set order {}
+  foreach group [lsort -integer $direction -index 0 [lsort -index 1 $keyed]] {
+    lappend order {*}[lsort -integer $direction -index 1 [lsort -index 2 [lindex $group 2]]]
+  }
+  return $order
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -117,10 +139,14 @@ if {$stitched == 0} {
   # Flops split into strips west to east by count, so chain lengths differ by one
   # at most. Each chain runs down the west half of its strip and back up the
   # east half, from its scan_in pin to its scan_out pin on the north edge.
+  # Within a half, the flops of one clock gate follow each other, so that few
+  # shift paths cross between gated branches, whose skew needs hold buffers.
   set located {}
   foreach inst $scan_flops {
     set box [$inst getBBox]
-    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$inst getName] $inst [$clock_net getName]]
   }
   set located [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $located]]]
   set flop_count [llength $located]
@@ -143,7 +169,7 @@ if {$stitched == 0} {
         lappend up $entry
       }
     }
-    set order [concat [lsort -integer -decreasing -index 1 $down] [lsort -integer -index 1 $up]]
+    set order [concat [by_clock_gate $down -decreasing] [by_clock_gate $up -increasing]]
 
     set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$scan_in_net eq "NULL"} {
