@@ -212,9 +212,13 @@ After timing-driven global placement the flops are stitched by location into
 - Each chain runs from ``scan_in[i]`` down the west half of its strip (north
   to south) and back up the east half, so it starts and ends near its own
   north pins.
+- Within each half, the flops of one clock gate follow each other, groups in
+  order of their mean height. A shift path between two gated branches needs
+  hold buffers for the skew between them, and grouping cut the hold buffers
+  from about 3,650 to 2,700 (run r06).
 - Ties are broken by instance name, so the order is reproducible.
-- ``scan_out[i]`` is tied low in the RTL. The tie cell is removed, and a
-  BUFx2 from the last flop drives the port.
+- ``scan_out[i]`` is tied low in the RTL. The tie cell and its port buffer
+  are removed, and a BUFx2 from the last flop drives the port.
 
 ``SDFHx*`` has only ``QN``, so each chain inverts from one flop to the next.
 Repair then builds a buffer tree on ``scan_en`` (the stage fails if the port
@@ -238,9 +242,9 @@ The layout stages read their own constraints (``rop_flow.sdc``), with
 repair therefore sees the shift paths, which need most of the hold buffers.
 Signal nets are routed on M2 to M7 and the clock on M4 to M7. Fill covers
 every row. The ECO stage reads the routed database with its extraction and
-repairs only if setup or hold fails; in run r05 it had nothing to do.
+repairs only if setup or hold fails; in runs r05 and r06 it had nothing to do.
 
-.. list-table:: Clock tree, run r05, routed and extracted
+.. list-table:: Clock tree, run r06, routed and extracted
    :header-rows: 1
 
    * - corner
@@ -248,17 +252,17 @@ repairs only if setup or hold fails; in run r05 it had nothing to do.
      - skew
      - worst clock pin slew
    * - SS
-     - 200.7, 206.3, 214.0 ps
-     - 13.3 ps
-     - 51.9 ps
+     - 192.0, 198.3, 207.1 ps
+     - 15.1 ps
+     - 50.9 ps
    * - TT
-     - 143.9, 148.0, 155.0 ps
+     - 138.0, 142.8, 149.0 ps
      - 11.0 ps
-     - 35.2 ps
+     - 34.6 ps
    * - FF
-     - 111.3, 114.9, 120.7 ps
-     - 9.4 ps
-     - 26.9 ps
+     - 107.3, 111.2, 115.7 ps
+     - 8.4 ps
+     - 26.4 ps
 
 Checks in the flow
 ------------------

@@ -7,7 +7,8 @@ that reaches logic other than a register (``w_quad_valid``,
 ``scan_out`` low are removed with their port buffers. The whole flow from
 synthesis to GDS took about 3 minutes, the sign-off run 9 minutes.
 
-.. image:: r05_routed.png
+The layout picture of the base is kept with run r06, which differs from this
+one only in the order of the scan chains.
 
 ``signoff run signoff/rop.toml --record``::
 

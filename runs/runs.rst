@@ -79,3 +79,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 22,368 cells placed, 3,435 um2, 69.5% utilization
      - r05_signoff.rst
+   * - r06
+     - 032e805
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - 0 (worst +33.7)
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 21,436 cells placed, 3,370 um2, 68.7% utilization
+     - r06_scan_order.rst
