@@ -72,11 +72,49 @@ after the quad was accepted. The retire logic has no buffering, so it must
 take a mask in every cycle. Throughput control is on the west port only,
 where ``w_quad_ready`` is a register.
 
+Hand-off views
+--------------
+
+``make signoff`` (or ``make layout-all``) writes the views of the routed
+block. None of them is committed. They are rebuilt from the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``build/rop/final/rop.gds``
+     - the kit's cells merged, the register-file macros as black boxes
+   * - placed and routed database
+     - ``build/rop/final/rop.def``
+     -
+   * - netlist
+     - ``build/rop/final/rop.v``
+     - scan-inserted, without taps and fill
+   * - parasitics
+     - ``build/rop/final/rop.spef``
+     - the kit's single set of extraction rules
+   * - constraints
+     - ``build/rop/final/rop.sdc``
+     - as the flow read them, with ``scan_en`` free
+   * - abstract
+     - ``build/rop/views/rop.lef``
+     - every layer in use blocked over the die, supply pins on M9
+   * - timing views
+     - ``build/rop/views/rop_ss.lib``, ``rop_tt.lib``, ``rop_ff.lib``
+     - each from a session with its own corner alone, and without the
+       input driving cell, which the top counts itself
+   * - pin order
+     - ``build/rop/views/rop_pins.txt``
+     - one line per signal pin: name, edge, offset from the south-west
+       corner along the edge, layer
+
 Pin order
 ---------
 
-The pin order file written by the layout flow (one line per pin, edge and
-offset from the south-west corner) is part of the hand-off. West, east and
+The pin order file is part of the hand-off. West, east and
 south pins keep their exact positions in revision B. North pins keep their
 order and offsets from the west end on revision B's lower north edge. There
 are no south pins.
@@ -87,7 +125,8 @@ Static IR drop
 The specification allows 3% of the supply on VDD and on VSS. That figure
 covers this block alone, measured from its M9 pins. The drop of the chip's
 grid down to those pins adds to it, so the top's grid must be planned with
-its own share.
+its own share. The routed block drops 0.80% on VDD and 0.76% on VSS at
+80.7 mW (run r06).
 
 Revision B
 ----------

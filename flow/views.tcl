@@ -20,3 +20,46 @@ write_timing_model -library_name rop_[string tolower $corner] $view_dir/rop_[str
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/rop.lef
 }
+
+# PIN ORDER
+# One line a signal pin: name, edge, offset along the edge from the south-west corner, layer. The supply
+# pins are the M9 mesh, given by the LEF.
+if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] <= [$die xMin]} {
+          set edge west
+          set offset $y
+        } elseif {[$box xMax] >= [$die xMax]} {
+          set edge east
+          set offset $y
+        } elseif {[$box yMax] >= [$die yMax]} {
+          set edge north
+          set offset $x
+        } elseif {[$box yMin] <= [$die yMin]} {
+          set edge south
+          set offset $x
+        } else {
+          error "pin [$bterm getName] is not on the die edge"
+        }
+        lappend lines [list $edge [expr {$offset / double($dbu)}] [$bterm getName] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set pin_file [open $view_dir/rop_pins.txt w]
+  foreach line [lsort -index 0 [lsort -real -index 1 $lines]] {
+    lassign $line edge offset name layer
+    puts $pin_file [format "%-24s %-5s %9.3f %s" $name $edge $offset $layer]
+  }
+  close $pin_file
+}
