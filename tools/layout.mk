@@ -105,7 +105,7 @@ layout-route: $(LAYOUT_DIR)/route/rop_routed.odb
 layout-final: $(LAYOUT_DIR)/final/rop.def
 
 # HAND-OFF VIEWS
-# Liberty at each corner, in a session of its own, and the LEF abstract with the slow one.
+# Liberty at each corner, in a session of its own, and the LEF abstract and pin order with the slow one.
 VIEW_DIR := $(LAYOUT_DIR)/views
 
 $(VIEW_DIR)/rop_%.lib: $(LAYOUT_DIR)/final/rop.odb flow/views.tcl $(LAYOUT_COMMON)
@@ -113,7 +113,7 @@ $(VIEW_DIR)/rop_%.lib: $(LAYOUT_DIR)/final/rop.odb flow/views.tcl $(LAYOUT_COMMO
 	$(LAYOUT_ENV) ROP_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT_TOOL) -exit flow/views.tcl \
 	  > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/rop.lef: $(VIEW_DIR)/rop_ss.lib
+$(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt: $(VIEW_DIR)/rop_ss.lib
 
 .PHONY: views
-views: $(VIEW_DIR)/rop_ss.lib $(VIEW_DIR)/rop_tt.lib $(VIEW_DIR)/rop_ff.lib $(VIEW_DIR)/rop.lef
+views: $(VIEW_DIR)/rop_ss.lib $(VIEW_DIR)/rop_tt.lib $(VIEW_DIR)/rop_ff.lib $(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt
