@@ -24,7 +24,10 @@ packets of the next tile can never change them. B and L come from the same
 L = 10 with four lanes).
 
 The bench keeps its own random generator, seeded by ``+seed``, so that a run
-repeats exactly whatever the simulator does with its own seeds.
+repeats exactly whatever the simulator does with its own seeds. Values are
+drawn one at a time in a fixed order, never two within one argument list and
+never in a branch that a simulator may evaluate without taking it, so every
+simulator runs the same stimulus for a seed.
 
 What the scoreboard models
 --------------------------

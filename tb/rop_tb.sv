@@ -51,6 +51,7 @@ module rop_tb;
   );
 
   // CLOCK
+  int cycle = 0;
   real period_ns = 0.943;
   real high_ns;
   real low_ns;
@@ -74,8 +75,8 @@ module rop_tb;
 
   // SCOREBOARD STATE
   stimulus random = new(1);
+  stimulus pix_random = new(1);         // e_pix_ready alone, so its draws never interleave with the test's
   rop_model model = new();
-  int cycle = 0;
   int errors = 0;
   int checks = 0;
   int model_errors = 0;
@@ -410,7 +411,7 @@ module rop_tb;
     case (pix_mode)
       PIX_HIGH: e_pix_ready = 1'b1;
       PIX_LOW: e_pix_ready = 1'b0;
-      default: e_pix_ready = random.below(100) < pix_percent;
+      default: e_pix_ready = pix_random.below(100) < pix_percent;
     endcase
     ->checked;
     #0.001;
@@ -447,7 +448,10 @@ module rop_tb;
       end else if (w_quad_ready === 1'b1) begin
         bubbles++;
         w_quad_valid = 1'b0;
-        w_quad_data = junk ? random.packet() : d;
+        // junk overrides d, since an if-else may draw in both branches
+        w_quad_data = d;
+        if (junk)
+          w_quad_data = random.packet();
       end else if (junk) begin
         w_quad_valid = random.below(2) == 1;
         w_quad_data = random.packet();
@@ -503,6 +507,14 @@ module rop_tb;
     if (pair_queue.size() > 0)
       fail($sformatf("%0d pixel pairs never left, next expected index %0d", pair_queue.size(), pair_queue[0][70:64]));
   endtask
+
+  // a CLEAR with random values
+  function automatic packet_t random_clear(packet_t filler = '0);
+    bit [23:0] depth = 24'(random.word());
+    bit [7:0] stencil = 8'(random.word());
+    bit [31:0] color = random.word();
+    return packet::clear(depth, stencil, color, filler);
+  endfunction
 
   // WORKLOAD
   // Triangles are rasterized at the sample positions of the render state, so
@@ -577,7 +589,8 @@ module rop_tb;
           end
           q.depth[p] = z < 0 ? 24'h0 : (z > 24'hFFFFFF ? 24'hFFFFFF : 24'(z));
           q.color[p] = base_color + {8'(px * 3), 8'(py * 5), 8'(px + py), 8'h00};
-          q.alpha[p] = alpha_random ? 8'(random.word()) : 8'hFF;
+          if (alpha_random)
+            q.alpha[p] = 8'(random.word());
         end
         if (q.raster == 0)
           continue;
@@ -669,7 +682,9 @@ module rop_tb;
       int idle = round % 4;
       state = packet::default_state();
       state.depth_test = 1'b1;
-      state.depth_func = round < 4 ? FUNC_LESS : 3'(random.below(8));
+      state.depth_func = FUNC_LESS;
+      if (round >= 4)
+        state.depth_func = 3'(random.below(8));
       state.depth_write = 1'b1;
       state.stencil = round >= 2;
       state.front.func = round[0] ? FUNC_EQUAL : FUNC_GEQUAL;
@@ -686,7 +701,7 @@ module rop_tb;
         int qx = pick == 1 ? 4 : 3;
         int qy = pick == 2 ? 3 : 2;
         q = random.quad(qx, qy);
-        send(packet::quad(q), random.below(3) == 0 ? random.below(4) : idle);
+        send(packet::quad(q), random.below_or(3, 4, idle));
       end
       send(packet::simple(KIND_RESOLVE), idle);
     end
@@ -754,8 +769,11 @@ module rop_tb;
       // random partial quads over few pixels
       for (int i = 0; i < 30; i++) begin
         q = random.quad(random.below(2), 1);
-        q.raster = random.below(2) == 0 ? 16'(random.word()) : 16'hFFFF;
-        send(packet::quad(q), random.below(3) == 0 ? random.below(4) : idle);
+        if (random.below(2) == 0)
+          q.raster = 16'(random.word());
+        else
+          q.raster = 16'hFFFF;
+        send(packet::quad(q), random.below_or(3, 4, idle));
       end
       pix_mode = idle[0] ? PIX_RANDOM : PIX_HIGH;
       send(packet::simple(KIND_RESOLVE), idle);
@@ -918,7 +936,7 @@ module rop_tb;
     for (int i = 0; i < 40; i++) begin
       color_only.color_write = random.below(3) != 0;
       send(packet::state(color_only));
-      send(packet::quad(random.quad(random.below(8), random.below(8))));
+      send(packet::quad(random.quad_within(8)));
     end
     send(packet::state(depth_probe), 12);
     for (int qy = 0; qy < 8; qy++)
@@ -1045,7 +1063,7 @@ module rop_tb;
     quad_t q;
     junk = 1'b0;
     for (int round = 0; round < 4; round++) begin
-      send(packet::clear(24'(random.word()), 8'(random.word()), random.word()), round);
+      send(random_clear(), round);
       for (int i = 0; i < 60; i++) begin
         render_state_t state = random.state();
         send(packet::state(state, random.packet()));
@@ -1075,7 +1093,8 @@ module rop_tb;
       q = random.quad(7, 7);
       q.dzdx = 27'(random.word());
       q.dzdy = 27'(random.word());
-      q.alpha = {8'(random.word()), 8'(random.word()), 8'(random.word()), 8'(random.word())};
+      for (int p = 0; p < 4; p++)
+        q.alpha[p] = 8'(random.word());
       send(packet::quad(q));
     end
     send(packet::simple(KIND_RESOLVE));
@@ -1093,7 +1112,7 @@ module rop_tb;
     pix_percent = 50;
     send(packet::simple(KIND_RESOLVE));
     for (int i = 0; i < 40; i++)
-      send(packet::quad(random.quad(random.below(8), random.below(8))));
+      send(packet::quad(random.quad_within(8)));
     send(packet::simple(KIND_RESOLVE));
 
     // long stall, then next-tile packets while pairs are still queued
@@ -1101,7 +1120,7 @@ module rop_tb;
     pix_mode = PIX_LOW;
     send(packet::clear(24'hFFFFFF, 8'h00, 32'h01020304));
     for (int i = 0; i < 30; i++)
-      send(packet::quad(random.quad(random.below(8), random.below(8))));
+      send(packet::quad(random.quad_within(8)));
     send(packet::simple(KIND_RESOLVE));
     idle_cycles(200);
     pix_mode = PIX_HIGH;
@@ -1109,7 +1128,7 @@ module rop_tb;
     pix_mode = PIX_LOW;
     send(packet::clear(24'h000000, 8'hFF, 32'hFFFFFFFF));
     for (int i = 0; i < 20; i++)
-      send(packet::quad(random.quad(random.below(8), random.below(8))));
+      send(packet::quad(random.quad_within(8)));
     idle_cycles(20);
     pix_mode = PIX_HIGH;
     idle_cycles(8);
@@ -1122,10 +1141,10 @@ module rop_tb;
     pix_percent = 80;
     for (int round = 0; round < 6; round++) begin
       for (int i = 0; i < 12; i++)
-        send(packet::quad(random.quad(random.below(8), random.below(8))));
-      send(packet::clear(24'(random.word()), 8'(random.word()), random.word()));
+        send(packet::quad(random.quad_within(8)));
+      send(random_clear());
       for (int i = 0; i < 12; i++)
-        send(packet::quad(random.quad(random.below(8), random.below(8))));
+        send(packet::quad(random.quad_within(8)));
       send(packet::simple(KIND_RESOLVE));
       if (round % 2 == 1)
         send(packet::simple(KIND_RESOLVE));
@@ -1135,7 +1154,7 @@ module rop_tb;
     // stall with e_pix_ready toggling every cycle
     pix_mode = PIX_HIGH;
     for (int i = 0; i < 16; i++)
-      send(packet::quad(random.quad(random.below(8), random.below(8))));
+      send(packet::quad(random.quad_within(8)));
     send(packet::simple(KIND_RESOLVE));
     for (int i = 0; i < 300; i++) begin
       pix_mode = i[0] ? PIX_HIGH : PIX_LOW;
@@ -1176,21 +1195,25 @@ module rop_tb;
     // around tile ends, with depth tests failing part of the samples
     for (int round = 0; round < 12; round++) begin
       render_state_t state = packet::default_state();
+      int idle;
       state.depth_test = 1'b1;
       state.depth_func = FUNC_LESS;
       state.depth_write = 1'b1;
       send(packet::state(state));
-      send(packet::clear(24'h800000, 8'h00, random.word()), random.below(2));
+      idle = random.below(2);
+      send(packet::clear(24'h800000, 8'h00, random.word()), idle);
       if (round % 3 != 2)
         send(packet::simple(KIND_QUERY_BEGIN, 4'(round)), random.below(3));
-      for (int i = 0; i < 10 + random.below(10); i++)
-        send(packet::quad(random.quad(random.below(4), random.below(4))), random.below(2) == 0 ? 0 : random.below(4));
+      repeat (10 + random.below(10)) begin
+        q = random.quad_within(4);
+        send(packet::quad(q), random.below_or(2, 4, 0));
+      end
       send(packet::simple(KIND_QUERY_END, 4'(round)));
       pix_mode = round[0] ? PIX_RANDOM : PIX_HIGH;
       send(packet::simple(KIND_RESOLVE), random.below(2));
       send(packet::simple(KIND_QUERY_END, 4'(round + 1)));
       for (int i = 0; i < 4; i++)
-        send(packet::quad(random.quad(random.below(4), random.below(4))));
+        send(packet::quad(random.quad_within(4)));
       send(packet::clear(24'hFFFFFF, 8'h00, random.word()));
       send(packet::simple(KIND_QUERY_END, 4'(round + 2)));
       send(packet::simple(KIND_QUERY_BEGIN, 4'(round)));
@@ -1214,16 +1237,21 @@ module rop_tb;
       send(packet::clear(24'h000000, 8'h55, 32'h87654321));
       send(packet::state(state));
       send(packet::simple(KIND_QUERY_BEGIN));
-      for (int i = 0; i < 6 + round; i++)
-        send(packet::quad(random.quad(random.below(8), random.below(8))), round < 4 ? 0 : random.below(3));
+      for (int i = 0; i < 6 + round; i++) begin
+        int idle = 0;
+        if (round >= 4)
+          idle = random.below(3);
+        q = random.quad_within(8);
+        send(packet::quad(q), idle);
+      end
       schedule_reset(random.below(2 * LATENCY), length);
       do
-        send(packet::quad(random.quad(random.below(8), random.below(8))), 0, 1'b1);
+        send(packet::quad(random.quad_within(8)), 0, 1'b1);
       while (send_done);
       // offers at edges R and R+1 are lost with the reset
       while (!in_reset || cycle <= reset_edge) begin
         w_quad_valid = 1'b1;
-        w_quad_data = packet::quad(random.quad(random.below(8), random.below(8)));
+        w_quad_data = packet::quad(random.quad_within(8));
         tick();
       end
       // this quad goes in at edge H+4: default state, cleared tile
@@ -1243,7 +1271,7 @@ module rop_tb;
     // during a resolve stalled by e_pix_ready, a RESOLVE in the first cycle after it
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 20; i++)
-        send(packet::quad(random.quad(random.below(8), random.below(8))));
+        send(packet::quad(random.quad_within(8)));
       pix_mode = PIX_HIGH;
       send(packet::simple(KIND_RESOLVE));
       idle_cycles(10 + 17 * round);
@@ -1270,15 +1298,15 @@ module rop_tb;
     for (int round = 0; round < 6; round++) begin
       junk = round[0];
       for (int i = 0; i < 8; i++)
-        send(packet::quad(random.quad(random.below(8), random.below(8))));
+        send(packet::quad(random.quad_within(8)));
       case (round % 3)
         0: send(packet::simple(KIND_RESOLVE));
-        1: send(packet::clear(24'(random.word()), 8'(random.word()), random.word()));
+        1: send(random_clear());
         default: send(packet::quad(random.quad(1, 1)));
       endcase
       schedule_reset(round / 3, 4);
       while (cycle <= reset_from || in_reset || cycle < release_edge + 3) begin
-        w_quad_valid = junk && random.below(2) == 1 && cycle >= reset_from;
+        w_quad_valid = random.below(2) == 1 && junk && cycle >= reset_from;
         w_quad_data = random.packet();
         tick();
       end
@@ -1353,7 +1381,7 @@ module rop_tb;
         0: begin
           send(packet::state(random.state()));
           for (int i = 0; i < 12; i++)
-            send(packet::quad(random.quad(random.below(8), random.below(8))));
+            send(packet::quad(random.quad_within(8)));
           send(packet::simple(KIND_RESOLVE));
           drain();
           reset_block(4 + round % 4);
@@ -1362,7 +1390,7 @@ module rop_tb;
           send(packet::state(random.state()));
           send(packet::simple(KIND_QUERY_BEGIN));
           for (int i = 0; i < 8; i++)
-            send(packet::quad(random.quad(random.below(8), random.below(8))));
+            send(packet::quad(random.quad_within(8)));
           schedule_reset(random.below(2 * LATENCY), 4 + round % 4);
         end
         default:
@@ -1370,11 +1398,11 @@ module rop_tb;
       endcase
       if (round % 3 != 0) begin
         do
-          send(packet::quad(random.quad(random.below(8), random.below(8))), 0, 1'b1);
+          send(packet::quad(random.quad_within(8)), 0, 1'b1);
         while (send_done);
         while (!in_reset || cycle <= reset_edge) begin
           w_quad_valid = 1'b1;
-          w_quad_data = packet::quad(random.quad(random.below(8), random.below(8)));
+          w_quad_data = packet::quad(random.quad_within(8));
           tick();
         end
         w_quad_valid = 1'b0;
@@ -1385,6 +1413,11 @@ module rop_tb;
   endtask
 
   // RANDOM TRAFFIC
+  function automatic packet_t random_simple(bit [2:0] kind);
+    bit [3:0] id = 4'(random.word());
+    return packet::simple(kind, id, random.packet());
+  endfunction
+
   task automatic test_random();
     int packets = 1600;
     int resets = 0;
@@ -1392,31 +1425,34 @@ module rop_tb;
     pix_mode = PIX_RANDOM;
     for (int i = 0; i < packets; i++) begin
       int pick = random.below(100);
-      int idle = random.below(3) == 0 ? random.below(5) : 0;
-      packet_t d;
+      int idle = random.below_or(3, 5, 0);
+      // Each branch sends its own packet. Branches that only assign one
+      // variable can become ?:, and every branch would then draw.
       if (pick < 72) begin
-        int qx = random.below(2) == 0 ? random.below(2) : random.below(8);
-        int qy = random.below(2) == 0 ? random.below(2) : random.below(8);
-        d = packet::quad(random.quad(qx, qy));
-      end else if (pick < 80)
-        d = packet::state(random.state(), random.packet());
-      else if (pick < 83)
-        d = packet::clear(24'(random.word()), 8'(random.word()), random.word(), random.packet());
+        int qx = random.position();
+        int qy = random.position();
+        send(packet::quad(random.quad(qx, qy)), idle);
+      end else if (pick < 80) begin
+        render_state_t state = random.state();
+        send(packet::state(state, random.packet()), idle);
+      end else if (pick < 83)
+        send(random_clear(random.packet()), idle);
       else if (pick < 86)
-        d = packet::simple(KIND_RESOLVE, 4'h0, random.packet());
+        send(packet::simple(KIND_RESOLVE, 4'h0, random.packet()), idle);
       else if (pick < 90)
-        d = packet::simple(KIND_QUERY_BEGIN, 4'(random.word()), random.packet());
+        send(random_simple(KIND_QUERY_BEGIN), idle);
       else if (pick < 96)
-        d = packet::simple(KIND_QUERY_END, 4'(random.word()), random.packet());
+        send(random_simple(KIND_QUERY_END), idle);
       else
-        d = packet::simple(random.below(2) == 0 ? 3'd0 : 3'd7, 4'(random.word()), random.packet());
-      send(d, idle);
+        send(random_simple(random.below(2) == 0 ? 3'd0 : 3'd7), idle);
       if (random.below(200) == 0)
         pix_percent = 10 + random.below(91);
       if (random.below(400) == 0)
         pix_mode = pix_mode == PIX_RANDOM ? PIX_HIGH : PIX_RANDOM;
-      if (resets < 3 && random.below(500) == 0) begin
-        schedule_reset(random.below(12), 4 + random.below(4));
+      if (random.below(500) == 0 && resets < 3) begin
+        int delay = random.below(12);
+        int edges = 4 + random.below(4);
+        schedule_reset(delay, edges);
         resets++;
       end
     end
@@ -1555,11 +1591,13 @@ module rop_tb;
   endfunction
 
   initial begin
-    int seed = 1;
+    int seed;
     string tests [$];
+    seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
+    pix_random = new(seed + 1000);
     $display("rop_tb: test %s, LANES %0d (B %0d, L %0d), period %0.3f ns", test_name, LANES, BEATS, LATENCY, period_ns);
 
     // reset from power-on

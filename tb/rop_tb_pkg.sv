@@ -294,6 +294,11 @@ package rop_tb_pkg;
 
   // RANDOM STIMULUS
   // An own generator keeps every run repeatable whatever seeds the simulator.
+  // Two draws never share an argument list or an expression, because their
+  // order is left to the simulator. A draw in an argument is made before those
+  // of the callee, so nesting is safe. Keep wide draws out of ?: and out of an
+  // if-else that only assigns one variable, which a simulator may turn into ?:
+  // and then evaluate in both branches.
   class stimulus;
     bit [63:0] value;
 
@@ -331,10 +336,17 @@ package rop_tb_pkg;
         1: q.raster = 16'hFFFF ^ (16'h1 << below(16));
         default: q.raster = 16'hFFFF;
       endcase
-      q.shader = below(6) == 0 ? 16'(word()) : 16'hFFFF;
+      q.shader = 16'hFFFF;
+      if (below(6) == 0)
+        q.shader = 16'(word());
       for (int p = 0; p < 4; p++) begin
-        q.alpha[p] = below(3) == 0 ? 8'hFF : 8'(word());
-        q.depth[p] = below(8) == 0 ? 24'(word()) : 24'h800000 + 24'(below(64)) - 24'd32;
+        q.alpha[p] = 8'hFF;
+        if (below(3) != 0)
+          q.alpha[p] = 8'(word());
+        if (below(8) == 0)
+          q.depth[p] = 24'(word());
+        else
+          q.depth[p] = 24'h800000 + 24'(below(64)) - 24'd32;
         q.color[p] = word();
       end
       case (below(4))
@@ -354,12 +366,39 @@ package rop_tb_pkg;
       return q;
     endfunction
 
+    function quad_t quad_within(int size);
+      int qx = below(size);
+      int qy = below(size);
+      return quad(qx, qy);
+    endfunction
+
+    // a quad column or row, half the time 0 or 1 so that quads meet often
+    function int position();
+      if (below(2) == 0)
+        return below(2);
+      return below(8);
+    endfunction
+
+    // below(n) once in one_in calls, otherwise the given value
+    function int below_or(int one_in, int n, int otherwise);
+      if (below(one_in) != 0)
+        return otherwise;
+      return below(n);
+    endfunction
+
     function face_t face();
       face_t result;
       result.func = 3'(below(8));
-      result.reference = below(2) == 0 ? 8'(below(4)) : 8'(word());
-      result.read_mask = below(2) == 0 ? 8'hFF : 8'(word());
-      result.write_mask = below(2) == 0 ? 8'hFF : 8'(word());
+      if (below(2) == 0)
+        result.reference = 8'(below(4));
+      else
+        result.reference = 8'(word());
+      result.read_mask = 8'hFF;
+      if (below(2) != 0)
+        result.read_mask = 8'(word());
+      result.write_mask = 8'hFF;
+      if (below(2) != 0)
+        result.write_mask = 8'(word());
       result.fail_op = 3'(below(8));
       result.depth_fail_op = 3'(below(8));
       result.pass_op = 3'(below(8));
