@@ -27,7 +27,11 @@ The bench keeps its own random generator, seeded by ``+seed``, so that a run
 repeats exactly whatever the simulator does with its own seeds. Values are
 drawn one at a time in a fixed order, never two within one argument list and
 never in a branch that a simulator may evaluate without taking it, so every
-simulator runs the same stimulus for a seed.
+simulator runs the same stimulus for a seed. ``make bench-simulators`` (in CI) runs every
+run of the bench on the RTL in the second simulator and requires the same
+summary line (cycles, transfers, checks) as the sign-off command's run.
+``make bench-simulators-fault`` edits one summary and removes another, and
+expects both to be reported.
 
 What the scoreboard models
 --------------------------

@@ -1,9 +1,9 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
-CI_STEPS ?= signoff-function signoff-lanes4 cases-check ci-flow check-floorplan check-floorplan-fault equivalence signoff-early \
+CI_STEPS ?= signoff-function ci-bench signoff-lanes4 cases-check ci-flow check-floorplan check-floorplan-fault equivalence signoff-early \
   ci-gate reports-fault
 
-.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate
+.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -22,3 +22,7 @@ signoff-early: ci-flow
 ci-gate: ci-flow
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault SCAN_NETLIST=$(PLACE_NETLIST) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt
 	$(MAKE) --no-print-directory reset-x reset-x-fault GATE_NETLIST=$(PLACE_NETLIST)
+
+# The bench runs of signoff-function, repeated in the other simulator, must give the same summaries.
+ci-bench:
+	$(MAKE) --no-print-directory bench-simulators bench-simulators-fault
