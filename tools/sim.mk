@@ -113,3 +113,35 @@ reset-x-fault: $(CELL_MODELS)
 	@for message in $(RESET_X_FAULT_MESSAGES); do \
 	  grep -qF "$$message" $(RESET_X_DIR)/fault/sim.log || { echo "reset-x-fault: not reported: $$message"; exit 1; }; done
 	@echo "reset-x-fault: the flop without reset was reported"
+
+# BENCH IN BOTH SIMULATORS
+# Every run of design.json on the RTL, here and under the sign-off command, must give the same summary.
+BENCH_REFERENCE ?= build/signoff/function/bench
+BENCH_COMPARE_DIR ?= $(SIM_DIR)/bench
+BENCH_FAULT_DIR ?= $(SIM_DIR)/bench_fault
+BENCH_FAULT_MESSAGES := "FAIL run.test=workload.log: 'rop_tb: 5284 cycles" "FAIL run.test=cases.log:" "PASS run.test=expand.log"
+
+.PHONY: bench-simulators bench-simulators-fault
+
+bench-simulators:
+	@test -d $(BENCH_REFERENCE) || { echo "$@: $(BENCH_REFERENCE) is missing, run signoff-function first"; exit 1; }
+	rm -rf $(BENCH_COMPARE_DIR)
+	mkdir -p $(BENCH_COMPARE_DIR)
+	python3 scripts/compare_bench.py runs --design $(DESIGN_JSON) | while read -r name plusargs; do \
+	  $(POPPY_RUN) $(RTL_SIM_FILES) tb/rop_tb_pkg.sv tb/rop_tb.sv --top rop_tb $$plusargs > $(BENCH_COMPARE_DIR)/$$name 2>&1 || true; \
+	done
+	python3 scripts/compare_bench.py compare --design $(DESIGN_JSON) --reference $(BENCH_REFERENCE) --other $(BENCH_COMPARE_DIR)
+
+# One run's cycle count is raised by one and another's summary removed, and both must be reported.
+bench-simulators-fault:
+	@test -d $(BENCH_COMPARE_DIR) || { echo "$@: $(BENCH_COMPARE_DIR) is missing, run bench-simulators first"; exit 1; }
+	rm -rf $(BENCH_FAULT_DIR)
+	cp -r $(BENCH_COMPARE_DIR) $(BENCH_FAULT_DIR)
+	sed -i 's/^rop_tb: 5284 cycles/rop_tb: 5285 cycles/' $(BENCH_FAULT_DIR)/run.test=workload.log
+	sed -i '/^rop_tb: .* cycles, /d' $(BENCH_FAULT_DIR)/run.test=cases.log
+	@if python3 scripts/compare_bench.py compare --design $(DESIGN_JSON) --reference $(BENCH_REFERENCE) \
+	  --other $(BENCH_FAULT_DIR) > $(BENCH_FAULT_DIR)/check.txt; then \
+	  echo "bench-simulators-fault: the comparison passed the edited logs"; exit 1; fi
+	@for message in $(BENCH_FAULT_MESSAGES); do \
+	  grep -qF -- "$$message" $(BENCH_FAULT_DIR)/check.txt || { echo "bench-simulators-fault: not reported: $$message"; exit 1; }; done
+	@echo "bench-simulators-fault: both edited runs reported"
