@@ -66,3 +66,7 @@ Clock report on the routed DEF, in ps::
     FF          4,659   107.3   111.2   115.7    8.4   26.4       16   111.4   114.6   117.6   19.4
 
 The 582 port registers lie between -2.2 and +5.0 ps of the mean at SS.
+
+After the bench's draws were put in a fixed order (commit 36b55e2), the whole
+sign-off ran again on the same layout: SIGNOFF PASS, 29 checks passed, the
+record check among them (every figure within 2% of ``runs/signoff.csv``).
