@@ -1,6 +1,6 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
-CI_STEPS ?= signoff-function ci-bench signoff-lanes4 cases-check ci-flow check-floorplan check-floorplan-fault equivalence signoff-early \
+CI_STEPS ?= ci-flow signoff-function ci-bench signoff-lanes4 cases-check check-floorplan check-floorplan-fault equivalence signoff-early \
   ci-gate reports-fault
 
 .PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench
@@ -8,8 +8,10 @@ CI_STEPS ?= signoff-function ci-bench signoff-lanes4 cases-check ci-flow check-f
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-signoff-function:
-	$(SIGNOFF) run signoff/rop.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+# The die-area goal is judged on the placed outline, which the placement check measures.
+signoff-function: ci-flow
+	$(SIGNOFF) run signoff/rop.toml --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D layout_def=$(PLACE_DEF) --out build/signoff/function
 
 # The four-lane build runs the same bench; its goals are not judged, since the locked throughput is that of eight lanes.
 signoff-lanes4:

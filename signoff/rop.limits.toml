@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 34000                       # twice the corrected estimate of 17,000 cells at eight lanes
 
 [limits]
 ir_drop_pct = 3.0                   # static drop on VDD and on VSS
@@ -79,3 +79,8 @@ max = 128
 [[goal]]
 figure = "bench_mask_latency"       # FIGURE mask_latency: accepting edge to e_mask_valid, in cycles
 max = 12
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"             # base outline at 49% starting utilization: 120.528 x 75.330 um
+max = 9080

@@ -1,9 +1,13 @@
 include = "signoff/rop.limits.toml"
 design = "design.json"
 
+# CI reads the placed outline here, since its flow ends at placement.
+[vars]
+layout_def = "build/rop/final/rop.def"
+
 [files]
 synth = "build/rop/synth/rop.v"
-def = "build/rop/final/rop.def"
+def = "$layout_def"
 gds = "build/rop/final/rop.gds"
 
 [[mode]]
