@@ -522,10 +522,49 @@ bit write mask) behind the wrapper ``rop_sram``. Both macro clocks are
 Size
 ----
 
-The first synthesis gave 16,965 cells with eight lanes and 11,956 with four
-(run r01), against an estimate of 50,000. Eight lanes is the nearer count and
-gives the planned throughput, so ``LANES`` is 8 and the block is about
-17,000 cells.
+The plan estimated about 50,000 cells. At eight lanes, the most that this
+specification accepts, the first synthesis gave 16,965 cells (11,956 with
+four lanes), so the planned size is corrected to about 17,000 cells. The
+limits' cell ceiling of 34,000 is twice that figure. The area-by-module table
+of run r01 shows where the cells go:
+
+.. list-table:: Cells by module at eight lanes, run r01
+   :header-rows: 1
+
+   * - module
+     - cells
+     - what they hold
+   * - ``rop_lane`` (8)
+     - 4,819
+     - per-sample depth, depth and stencil tests and updates, 602 cells a lane
+   * - ``rop_tag``
+     - 3,460
+     - the 256 two-bit pixel tags of the tile, in flops
+   * - ``rop_plane``
+     - 2,905
+     - sample positions times slopes and the 24-bit depth add and clamp
+   * - ``rop_writer`` (2)
+     - 1,596
+     - color and depth/stencil write data and masks, one per bank
+   * - ``rop_resolve``
+     - 1,099
+     - the two-pixel resolve and its read queue
+   * - ``rop_input``
+     - 831
+     - the input registers and the render state
+   * - ``rop_sram`` (8)
+     - 752
+     - read registers beside each macro
+   * - the rest
+     - 1,503
+     - forwarding, query counter, mask output, reset tree, clock gates and
+       the pipeline copies in the top level
+
+The estimate was set mostly by the sample lanes, and it assumed far more
+logic per lane than a lane needs. The depth, stencil and color of the tile
+live in the eight macros, not in flops. Nothing was added to the RTL or
+removed from it to reach a number: eight lanes is the nearer count and gives
+the planned throughput of one quad every two cycles, so ``LANES`` is 8.
 
 Timing budgets
 --------------
