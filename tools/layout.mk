@@ -49,7 +49,8 @@ $(LAYOUT_DIR)/pdn/rop_pdn.odb: $(LAYOUT_STAMPS)/pdn.inputs
 $(LAYOUT_STAMPS)/place.inputs: $(LAYOUT_DIR)/pdn/rop_pdn.odb FORCE
 	$(call write_stamp,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/pdn.inputs,$(LAYOUT_ENV))
 
-$(LAYOUT_DIR)/place/rop_placed.odb $(LAYOUT_DIR)/place/rop_placed.def $(LAYOUT_DIR)/place/rop_placed.v &: \
+$(LAYOUT_DIR)/place/rop_placed.odb $(LAYOUT_DIR)/place/rop_placed.def $(LAYOUT_DIR)/place/rop_placed.v \
+    $(LAYOUT_DIR)/place/rop_stitched.v &: \
     $(LAYOUT_STAMPS)/place.inputs
 	$(call run_layout_stage,place)
 
