@@ -28,7 +28,7 @@ report_clock_skew > $cts_dir/clock_skew_before_repair.rpt
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 global_connect

@@ -32,7 +32,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 0 {*}$setup_repair_options
   repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_limit
   detailed_placement
   global_route -end_incremental

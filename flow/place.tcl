@@ -20,6 +20,64 @@ set db [ord::get_db]
 set place_dir $build_dir/place
 file mkdir $place_dir
 
+# STITCHED NETLIST
+# A netlist stitched in an earlier run (revision B) keeps its chains, so their order is traced before
+# placement repair can buffer them, and its port and scan_out buffers stay as they are.
+proc stitched_flops {block} {
+  set flops {}
+  set stitched 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+      if {[[$inst findITerm SI] getNet] ne "NULL"} {
+        incr stitched
+      }
+    }
+  }
+  return [list $flops $stitched]
+}
+
+lassign [stitched_flops $block] scan_flops stitched
+if {$stitched == [llength $scan_flops]} {
+  set chain_report [open $place_dir/scan_chains.txt w]
+  set traced 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while 1 {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([string match scan_out_buffer_* [[$iterm getInst] getName]] && $pin eq "A")} {
+          lappend next $iterm
+        }
+      }
+      if {[llength $next] != 1} {
+        error "chain $chain: [llength $next] scan loads on net [$net getName]"
+      }
+      set inst [[lindex $next 0] getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        break
+      }
+      puts $chain_report "$chain [$inst getName]"
+      incr traced
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[$inst getName] ne "scan_out_buffer_$chain"} {
+      error "chain $chain ends at [$inst getName], not at scan_out_buffer_$chain"
+    }
+  }
+  close $chain_report
+  if {$traced != [llength $scan_flops]} {
+    error "the chains hold $traced of [llength $scan_flops] scan flops"
+  }
+  puts "scan: $traced flops traced in $scan_chain_count chains"
+  foreach inst [$block getInsts] {
+    if {[string match port_buffer_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -84,6 +142,16 @@ foreach bterm [$block getBTerms] {
   }
   set port_name [$bterm getName]
   set plain_name [string map {[ _ ] ""} $port_name]
+
+  # A netlist stitched in an earlier run (revision B) brings its port buffers along.
+  set buffer [$block findInst "port_buffer_$plain_name"]
+  if {$buffer ne "NULL"} {
+    set pin_box [$bterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    continue
+  }
   set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$plain_name"]
   set buffered_net [odb::dbNet_create $block "${plain_name}_buffered"]
   foreach iterm [$net getITerms] {
@@ -123,18 +191,7 @@ proc by_clock_gate {entries direction} {
   return $order
 }
 
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_flops $inst
-  }
-}
-set stitched 0
-foreach inst $scan_flops {
-  if {[[$inst findITerm SI] getNet] ne "NULL"} {
-    incr stitched
-  }
-}
+lassign [stitched_flops $block] scan_flops stitched
 if {$stitched == 0} {
   # Flops split into strips west to east by count, so chain lengths differ by one
   # at most. Each chain runs down the west half of its strip and back up the
@@ -212,6 +269,9 @@ if {$stitched == 0} {
 } else {
   puts "scan: chains kept as stitched"
 }
+
+# The stitched netlist is the start of revision B.
+write_verilog -remove_cells [list $tap_cell] $place_dir/rop_stitched.v
 
 # REPAIR
 estimate_parasitics -placement

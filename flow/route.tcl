@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 check_placement

@@ -49,6 +49,7 @@ set site asap7sc7p5t
 set aspect_ratio 1.6                 ;# die width over height
 set target_utilization 49.0          ;# percent of the free core area, base outline
 set revb_strip_share 9.0             ;# percent of the free core area taken by the north strip
+set revb_target_utilization 54.0     ;# percent of revision B's free core area at the start
 set region_tolerance 10.0            ;# points around the target for each region
 set utilization_tolerance 2.0        ;# points around the target, whole core
 set core_margin 2.16                 ;# die to core on every side, a multiple of M4 and row pitch
@@ -134,6 +135,12 @@ set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
 set setup_margin 10                  ;# ps at SS
 set hold_margin 8                    ;# ps at FF
 set hold_buffer_limit 30             ;# percent of the cells
+
+# Revision B keeps the base's logic, so its setup repair sizes and buffers but rebuilds no gates.
+set setup_repair_options {}
+if {$revision eq "revb"} {
+  set setup_repair_options {-skip_pin_swap}
+}
 
 # ROUTING
 # Each threshold voltage has its own fillers, and rows are filled next to cells of every flavor.

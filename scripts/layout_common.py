@@ -246,11 +246,10 @@ def region_bounds(core, named):
 
 
 def start_target(settings):
-    """Starting utilization in percent of the free area; the north strip of revision B takes its share."""
-    target = float(settings["target_utilization"])
+    """Starting utilization in percent of the free area, for the revision in the settings."""
     if settings["revision"] == "revb":
-        target = target / (1 - float(settings["revb_strip_share"]) / 100)
-    return target
+        return float(settings["revb_target_utilization"])
+    return float(settings["target_utilization"])
 
 
 def region_names(pair_order):

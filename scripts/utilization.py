@@ -13,7 +13,7 @@ from layout_common import (Report, cell_area_between, core_box, free_area, keepo
 
 SETTINGS = [
     "revision", "cell_lefs", "macro_lef", "macro_halo", "pair_order", "target_utilization",
-    "revb_strip_share", "utilization_tolerance", "region_tolerance",
+    "revb_strip_share", "revb_target_utilization", "utilization_tolerance", "region_tolerance",
 ]
 
 
