@@ -1,9 +1,9 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
 CI_STEPS ?= ci-flow signoff-function ci-bench signoff-lanes4 cases-check check-floorplan check-floorplan-fault equivalence signoff-early \
-  ci-gate reports-fault
+  ci-gate reports-fault ci-revb
 
-.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench
+.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -28,3 +28,10 @@ ci-gate: ci-flow
 # The bench runs of signoff-function, repeated in the other simulator, must give the same summaries.
 ci-bench:
 	$(MAKE) --no-print-directory bench-simulators bench-simulators-fault
+
+# Revision B through placement: its floorplan check, its chains against the base's and its pins against the
+# base's on the placed outlines.
+ci-revb: ci-flow
+	$(MAKE) --no-print-directory revb-check-floorplan
+	$(MAKE) --no-print-directory chain-compare chain-compare-fault
+	$(MAKE) --no-print-directory pin-compare-def PIN_BASE_DEF=$(PLACE_DEF) PIN_REVB_DEF=build/$(TOP)_revb/place/$(TOP)_placed.def
