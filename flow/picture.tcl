@@ -10,8 +10,11 @@ set kind [setting_from_env ROP_PICTURE_KIND placed]
 set options {}
 
 if {$kind eq "placed"} {
-  # Cells and macros only; the grid and the wiring would hide them at this scale.
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  # Macros, cells and the pins on M3 to M7; rails, vias and the grid would hide them at this scale.
+  foreach option {Nets/Power Nets/Ground Instances/Physical/Welltap} {
+    lappend options -display_option [list $option false]
+  }
+  foreach layer {M1 M2 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
   }
 } elseif {$kind eq "routed"} {
@@ -32,4 +35,4 @@ if {$kind eq "placed"} {
 } else {
   error "unknown picture kind $kind"
 }
-save_image {*}$options -width 640 $::env(ROP_PICTURE)
+save_image {*}$options -width 800 $::env(ROP_PICTURE)

@@ -8,7 +8,7 @@ picture: $(PICTURE)
 $(PICTURE): $(PICTURE_DEF) flow/picture.tcl
 	$(call draw_picture,$(PICTURE_DEF),placed)
 
-pictures-final: $(BUILD)/pictures/routed.png $(BUILD)/pictures/congestion.png
+pictures-final: $(BUILD)/pictures/placed.png $(BUILD)/pictures/routed.png $(BUILD)/pictures/congestion.png
 
 $(BUILD)/pictures/routed.png: $(FINAL_DEF) flow/picture.tcl
 	$(call draw_picture,$(FINAL_DEF),routed)
