@@ -106,7 +106,8 @@ layout-route: $(LAYOUT_DIR)/route/rop_routed.odb
 layout-final: $(LAYOUT_DIR)/final/rop.def
 
 # HAND-OFF VIEWS
-# Liberty at each corner, in a session of its own, and the LEF abstract and pin order with the slow one.
+# Liberty at each corner and the SDC of each mode come from a session of their own. The LEF abstract and
+# the pin order are written with the slow corner.
 VIEW_DIR := $(LAYOUT_DIR)/views
 
 $(VIEW_DIR)/rop_%.lib: $(LAYOUT_DIR)/final/rop.odb flow/views.tcl $(LAYOUT_COMMON)
@@ -116,5 +117,12 @@ $(VIEW_DIR)/rop_%.lib: $(LAYOUT_DIR)/final/rop.odb flow/views.tcl $(LAYOUT_COMMO
 
 $(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt: $(VIEW_DIR)/rop_ss.lib
 
+$(VIEW_DIR)/rop_func.sdc $(VIEW_DIR)/rop_shift.sdc: $(VIEW_DIR)/rop_%.sdc: $(LAYOUT_DIR)/final/rop.odb flow/mode_sdc.tcl \
+    flow/read_corners.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) ROP_VIEW_MODE=$* $(LAYOUT_TOOL) -exit flow/mode_sdc.tcl \
+	  > $(LAYOUT_DIR)/logs/sdc_$*.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/sdc_$*.log; exit 1; }
+
 .PHONY: views
-views: $(VIEW_DIR)/rop_ss.lib $(VIEW_DIR)/rop_tt.lib $(VIEW_DIR)/rop_ff.lib $(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt
+views: $(VIEW_DIR)/rop_ss.lib $(VIEW_DIR)/rop_tt.lib $(VIEW_DIR)/rop_ff.lib $(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt \
+  $(VIEW_DIR)/rop_func.sdc $(VIEW_DIR)/rop_shift.sdc
