@@ -36,6 +36,7 @@ chain-compare-fault:
 
 # CLOCK INSERTION DELAY
 # Revision B's mean register arrival and port register arrivals stay within 10 ps of the base's at every corner.
+# The fault case puts the SS mean 12 ps after the base's.
 
 .PHONY: clock-compare clock-compare-fault
 
@@ -46,7 +47,7 @@ clock-compare:
 
 clock-compare-fault:
 	@mkdir -p $(REVB_REPORT_DIR)/fault
-	python3 tests/cases/clock_faults.py $(REVB_REPORT_DIR)/clock.txt $(REVB_REPORT_DIR)/fault/clock.txt
+	python3 tests/cases/clock_faults.py $(BUILD)/reports/clock.txt $(REVB_REPORT_DIR)/clock.txt $(REVB_REPORT_DIR)/fault/clock.txt
 	@if python3 scripts/compare_clocks.py $(BUILD)/reports/clock.txt $(REVB_REPORT_DIR)/fault/clock.txt \
 	  > $(REVB_REPORT_DIR)/fault/clock_compare.txt 2>&1; then echo "clock-compare-fault: the comparison passed"; exit 1; fi
 	@grep -qE '^SS +mean .*FAIL$$' $(REVB_REPORT_DIR)/fault/clock_compare.txt \

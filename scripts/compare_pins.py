@@ -8,6 +8,7 @@ import sys
 EDGES = ("west", "east", "south", "north")
 PIN_EDGES = ("west", "east", "north")   # the floorplan puts no pins on the south edge
 SUPPLY_USES = ("POWER", "GROUND")
+PIN_FILE_HEADER = re.compile(r"# name edge order x y layer\b.*\bdie (\S+) x (\S+) um")
 
 # DEF orientation of a pin port, applied to its shape offsets
 ORIENTATIONS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
@@ -30,11 +31,13 @@ def read_outline(path):
     if not os.path.isfile(path):
         raise InputError(f"{path} is missing")
     text = open(path).read()
+    if PIN_FILE_HEADER.match(text):
+        return read_pin_file(path, text)
     if re.search(r"^\s*DIEAREA\b", text, re.M):
         return read_def(path, text)
     if re.search(r"^\s*MACRO\s", text, re.M):
         return read_lef(path, text)
-    raise InputError(f"{path} is neither a DEF nor a LEF abstract")
+    raise InputError(f"{path} is neither a DEF, a LEF abstract nor a pin order file")
 
 
 # DEF
@@ -176,6 +179,40 @@ def read_lef(path, text):
     return {"format": "LEF", "units": units, "die": die, "west": 0, "west_edge": "west die edge", "pins": pins}
 
 
+# PIN ORDER FILE
+# Each pin becomes a shape of no size at its centre, and keeps the edge that the file gives.
+def read_pin_file(path, text):
+    header, *lines = text.splitlines()
+    size = PIN_FILE_HEADER.match(header)
+    units = 1000
+    die = (0, 0, number(size.group(1), units, path), number(size.group(2), units, path))
+    pins = {}
+    for line_number, line in enumerate(lines, 2):
+        where = f"{path}:{line_number}"
+        words = line.split()
+        if len(words) != 6 or words[1] not in EDGES or not words[2].isdigit():
+            raise InputError(f"{where}: cannot read '{line.strip()}'")
+        name, edge, order, x, y, layer = words
+        if name in pins:
+            raise InputError(f"{where}: {name} is listed twice")
+        x, y = number(x, units, where), number(y, units, where)
+        gaps = dict(zip(EDGES, (x, die[2] - x, y, die[3] - y)))
+        if min(gaps.values()) < 0 or any(gap <= gaps[edge] for other, gap in gaps.items() if other != edge):
+            raise InputError(f"{where}: {name} is not inside the die, nearest its {edge} edge")
+        along = y if edge in ("west", "east") else x
+        pins[name] = {"direction": None, "use": "SIGNAL", "edge": edge, "order": int(order), "along": along,
+                      "shapes": [(layer, x, y, x, y)]}
+
+    for edge in EDGES:
+        listed = sorted((pin["order"], pin["along"]) for pin in pins.values() if pin["edge"] == edge)
+        if [order for order, _ in listed] != list(range(1, len(listed) + 1)):
+            raise InputError(f"{path}: the {edge} pins are not numbered 1 to {len(listed)}")
+        if any(first[1] > second[1] for first, second in zip(listed, listed[1:])):
+            raise InputError(f"{path}: the order of the {edge} pins does not follow their positions")
+    return {"format": "pin order", "units": units, "die": die, "west": 0, "west_edge": "west die edge",
+            "pins": pins}
+
+
 # COMPARISON
 def bounds(shapes):
     return (min(shape[1] for shape in shapes), min(shape[2] for shape in shapes),
@@ -188,6 +225,8 @@ def centre(shapes):
 
 
 def edge_of(pin, die):
+    if "edge" in pin:
+        return pin["edge"]
     left, bottom, right, top = bounds(pin["shapes"])
     touched = [edge for edge, hit in zip(EDGES, (left == die[0], right == die[2], bottom == die[1], top == die[3]))
                if hit]
@@ -310,7 +349,9 @@ def compare(base, revb):
             print(f"PASS {edge}: no pins in either outline")
         else:
             print(f"PASS {edge}: {base_count} pins unchanged")
-    if not supplies[0] or not supplies[1]:
+    if base["format"] == "pin order":
+        print("supply: not listed in a pin order file")
+    elif not supplies[0] or not supplies[1]:
         fail("supply: an outline has no supply pins")
     elif supplies[0] == supplies[1]:
         straps = ", ".join(f"{name} {len(shapes)}" for name, shapes in sorted(supplies[0].items())) or "none"
@@ -322,7 +363,7 @@ def compare(base, revb):
 
 def main():
     parser = argparse.ArgumentParser(description="Compares the pins of the base outline and revision B.")
-    parser.add_argument("base", help="DEF or LEF abstract of the base outline")
+    parser.add_argument("base", help="DEF, LEF abstract or pin order file of the base outline")
     parser.add_argument("revb", help="the same view of revision B")
     args = parser.parse_args()
 
@@ -339,9 +380,10 @@ def main():
         width, height = ((outline["die"][2] - outline["die"][0]) / outline["units"],
                          (outline["die"][3] - outline["die"][1]) / outline["units"])
         print(f"{label}: {path}, {outline['format']}, die {width:.3f} x {height:.3f} um, {len(outline['pins'])} pins")
-    if base["format"] == "LEF":
+    if base["format"] != "DEF":
         # Both outlines have the same core margin, so these offsets differ from the DEF's by that margin alone.
-        print("north offsets are taken from the west die edge, since a LEF abstract has no core")
+        view = "a LEF abstract" if base["format"] == "LEF" else "a pin order file"
+        print(f"north offsets are taken from the west die edge, since {view} has no core")
 
     failures = compare(base, revb)
     plural = "" if len(failures) == 1 else "s"

@@ -116,14 +116,52 @@ def lef_fault(text, pitches):
     return text, messages
 
 
+# PIN ORDER FILE
+def pin_file_fault(text, pitches):
+    units = 1000
+    header, *lines = text.splitlines()
+    pins = {}
+    for line in lines:
+        if len(line.split()) != 6:
+            fail(f"cannot read the pin order line '{line}'")
+        name, edge, order, x, y, layer = line.split()
+        pins[name] = {"edge": edge, "order": int(order), "x": round(float(x) * units), "y": round(float(y) * units),
+                      "layer": layer}
+    if WEST_PIN not in pins or NORTH_PIN not in pins:
+        fail(f"{WEST_PIN} or {NORTH_PIN} is missing from the pin order file")
+
+    pin = pins[WEST_PIN]
+    before = centre_text(pin["x"], pin["y"], units)
+    pin["y"] += round(pitches[pin["layer"]] * units)
+    messages = [f"FAIL west: {WEST_PIN} moved from {before} to {centre_text(pin['x'], pin['y'], units)}"]
+
+    first = pins[NORTH_PIN]
+    neighbour = next(name for name, other in pins.items()
+                     if other["edge"] == "north" and other["order"] == first["order"] + 1)
+    second = pins[neighbour]
+    first["x"], first["y"], second["x"], second["y"] = second["x"], second["y"], first["x"], first["y"]
+    messages.append(f"FAIL north order: {NORTH_PIN} and {neighbour} swapped")
+
+    # Renumbered by position, since the comparison rejects a file whose order disagrees with its positions.
+    lines = [header]
+    for edge in sorted({pin["edge"] for pin in pins.values()}):
+        along = "y" if edge in ("west", "east") else "x"
+        names = sorted((pin[along], name) for name, pin in pins.items() if pin["edge"] == edge)
+        for order, (_, name) in enumerate(names, 1):
+            pin = pins[name]
+            lines.append(f"{name:24} {edge:5} {order:3} {pin['x'] / units:9.3f} {pin['y'] / units:9.3f} {pin['layer']}")
+    return "\n".join(lines) + "\n", messages
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes revision B views with a west pin moved and two north pins "
                                                  "swapped.")
     parser.add_argument("out", help="folder for the faulty files and their expected messages")
     parser.add_argument("--def", dest="def_path", required=True, help="revision B DEF")
     parser.add_argument("--lef", help="revision B LEF abstract")
+    parser.add_argument("--pins", help="revision B pin order file")
     args = parser.parse_args()
-    for path in (args.def_path, args.lef):
+    for path in (args.def_path, args.lef, args.pins):
         if path and not os.path.isfile(path):
             fail(f"{path} is missing")
     os.makedirs(args.out, exist_ok=True)
@@ -132,11 +170,15 @@ def main():
     open(os.path.join(args.out, "pin_fault.def"), "w").write(text)
     open(os.path.join(args.out, "messages_def.txt"), "w").write("\n".join(messages) + "\n")
 
-    # The abstract has no tracks, so its pin moves by the DEF's pitch for the same layer.
+    # The abstract and the pin order file have no tracks, so their pin moves by the DEF's pitch for its layer.
     if args.lef:
         text, messages = lef_fault(open(args.lef).read(), pitches)
         open(os.path.join(args.out, "pin_fault.lef"), "w").write(text)
         open(os.path.join(args.out, "messages_lef.txt"), "w").write("\n".join(messages) + "\n")
+    if args.pins:
+        text, messages = pin_file_fault(open(args.pins).read(), pitches)
+        open(os.path.join(args.out, "pin_fault.pins"), "w").write(text)
+        open(os.path.join(args.out, "messages_pins.txt"), "w").write("\n".join(messages) + "\n")
 
 
 if __name__ == "__main__":
