@@ -9,6 +9,11 @@ such as ``test=stencil`` is a run of the testbench (see the verification
 notes). Where the column says "open", the covering run has not been made yet.
 DR12 and DR13 needed no change, because the plan already settles them. Their
 rows keep the failing case and the run that shows the design meets it.
+DR15 to DR19 come from a second review of the revision B plan (the section
+"Revision B" of the floorplan notes), read with the requirements alone. One more
+finding, that revision B would fail outline limits set for the base, did not
+hold: the limits' only outline entry is the die-area goal of at most
+9,080 um2, and revision B's die is 8,591 um2.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +53,7 @@ rows keep the failing case and the run that shows the design meets it.
      - Revision B re-placed and re-stitched the scan chains, so its netlist and chain order differed from the frozen base.
      - medium
      - The base's stitched netlist is the frozen netlist of both revisions; revision B does no scan reordering.
-     - open: revision B equivalence to the base netlist and the scan shift simulation on both revisions
+     - runs r07 and r08: chain comparison of the two chain files (``make chain-compare``, ``chain-compare-fault``), scan shift of revision B's routed netlist against the base's chain file (``make revb-scan-shift``), sign-off ``equiv`` against the base's final netlist and ``frozen`` (ports, logic) against its stitched netlist
    * - DR7
      - Reset at the ports was loose. The pipelined reset let masks out for several cycles after ``rst_n`` fell, and a reset during a stalled resolve cut the pixel stream without ``last``.
      - medium
@@ -89,3 +94,28 @@ rows keep the failing case and the run that shows the design meets it.
      - high
      - Each pair seam moves by whole sites until no M5 track passes within 8 nm of a pin of either macro; the floorplan stage stops if a pin still lies under a track.
      - run r04 (628 markers, then 0 with the seams moved); floorplan stage check
+   * - DR15
+     - The revision B plan said only that the pin comparison "prints every difference". Every north pin moves by -4.05 um in y and every M9 supply pin is 4.05 um shorter, so such a report always lists differences and passes or fails by eye.
+     - medium
+     - West, east and south pins must match in name, layer and shape. North pins must keep their west-to-east order, layer, shape and x offset from the west core edge, and stand on their outline's own north edge. Supply pins keep layer, x and width. Any other difference fails, on the DEFs and on the LEF abstracts.
+     - ``make pin-compare`` and ``pin-compare-fault`` (a west pin moved by one track, two north neighbours swapped), run r08
+   * - DR16
+     - The plan held only the mean register arrival at SS within 10 ps of the base's. A port register may stand 30 ps from the mean, so revision B could pass with a port register 46 ps from the base's earliest one, and FF, where the top checks hold, was not compared.
+     - medium
+     - The mean register arrival and the earliest and latest port register arrivals are compared at SS, TT and FF, each within 10 ps of the base's. Each outline ships its own timing views, so the top times revision B with its own clock-to-output and setup and hold.
+     - ``make clock-compare`` and ``clock-compare-fault``, run r08
+   * - DR17
+     - The chain order file of revision B is written at placement, before the clock tree and about 2,400 hold buffers change the netlist, and equivalence runs only with ``scan_en`` low. A swap of two flops after placement would pass both.
+     - medium
+     - Revision B's routed netlist is shifted with the base's chain file. The shift check reads every flop by name in each of 16 snapshots, so a flop out of the base's order fails its chain.
+     - ``make revb-scan-shift`` (order items of all 16 chains) and ``scan-shift-fault``, run r08
+   * - DR18
+     - The floorplan notes gave region predictions from the module weights (61% in the west band, 28% in the east band) that are outside 54 +-10 in revision B, while the measured regions are within a few points. The notes did not say which figure the region check judges.
+     - low
+     - The region check judges the placed cells of each region, scaled to the synthesized area, in each outline. The weights only set the seams.
+     - utilization report on both routed layouts (``make reports``, ``make revb-reports``), run r08
+   * - DR19
+     - The plan did not say which straps revision B drops. An M8 strap 1.6 um wide that crossed the new core edge would be neither kept nor dropped.
+     - low
+     - The grid starts from the core's south-west corner with the same pitches and offsets, and the grid generator keeps only the straps that lie wholly inside the core. Revision B keeps 21 VDD and 22 VSS M9 pins at the base's x positions.
+     - pin comparison of the supply pins, sign-off ``grid`` and ``ir`` on revision B, run r08

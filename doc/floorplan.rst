@@ -117,9 +117,10 @@ ZS1 | C1    77.9-104.0   48.0%  53.8%
 east band   104.0-118.4  46.8%  53.3%
 ==========  ===========  =====  ==========
 
-The weights alone predict a wider spread (28% in the east band and 61% in the
-west band), but the placer spreads the cells to an even density, so the
-measured regions stay within 3 points of the target. The placed cell area is
+The weights only set the seams. The placer spreads the cells to an even
+density, so the regions come out nearer the target than the weights predict.
+The region check judges the placed cells of each region, scaled to the
+synthesized area, in each outline. The placed cell area is
 17% above the synthesized area in both outlines (57% and 63% of the free
 area).
 
@@ -224,7 +225,107 @@ After timing-driven global placement the flops are stitched by location into
 Repair then builds a buffer tree on ``scan_en`` (the stage fails if the port
 still drives more than 64 pins). The chain order goes to
 ``place/scan_chains.txt``. Revision B starts from the stitched netlist of the
-base outline, and the place stage keeps its chains as they are.
+base outline, and the place stage keeps its chains as they are (see Revision
+B below).
+
+Revision B
+----------
+
+Revision B is the same block in a lower outline. The north neighbour takes a
+full-width strip; everything else that chip integration sees stays as in the
+base outline. The plan below fixes what is redone, what is frozen and how
+each is checked.
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+- The die keeps its width (120.528 um) and loses 15 rows (4.05 um) at the
+  north edge: 120.528 x 71.280 um, core 116.208 x 66.960 um.
+- The strip is 9% of the base's free core area (477 um2, or 4.11 um over
+  the core width), rounded to the nearest whole row. 15 rows remove 471 um2,
+  8.9% of the free area; 14 rows would remove 8.3%.
+- Starting utilization is the base's synthesized cell area over the new free
+  area: 2,592 / 4,831 um2 = 53.7%, against the specification's 54%.
+- The macros, their halos and the four seams keep their base positions: the
+  macros stand on the south core edge and are 35.6 um tall with the halo, far
+  below the new north edge (69.12 um).
+- The five regions keep their x bounds and lose height only. Each region's
+  starting utilization must lie within 10 points of 54%.
+
+Pins
+~~~~
+
+- West and east pins were placed from the start between 2 um above the south
+  core edge and 2 um below the north core edge of revision B, so both
+  outlines place them at the same positions, layers and shapes.
+- South has no pins in either outline.
+- North pins keep their order, layers (M5, M7) and x offsets from the west
+  core edge, on the new die edge (y = 71.280 um).
+- A script compares the two outlines pin by pin, on the routed DEFs and on
+  the LEF abstracts, and fails on any difference other than the north pins'
+  new y and the supply pins' new length. It prints each difference.
+
+Power grid
+~~~~~~~~~~
+
+- The grid is built from the same pitches and offsets from the core's south
+  west corner. The grid generator keeps only the straps that lie wholly
+  inside the core, so the straps that fell in the strip are dropped and no
+  strap moves.
+- The supply pins are the M9 straps, 21 on VDD and 22 on VSS, at the same x
+  positions in both outlines and shorter by the strip.
+
+Frozen netlist
+~~~~~~~~~~~~~~
+
+- Revision B starts from the base's scan-stitched netlist
+  (``place/rop_stitched.v`` of the base build): the base's synthesis, scan
+  flops, port buffers and the 16 chains in the base's order, written after
+  global placement and before the base's repair.
+- There is no new synthesis, flop swap or stitching. The place stage finds
+  the chains already stitched, keeps them and writes their order by tracing
+  each chain from ``scan_in[i]`` to ``scan_out[i]``.
+- Redone in revision B: placement, repair buffers and sizing, the clock tree,
+  routing and fill. Setup repair there sizes gates and adds or removes
+  buffers, but rebuilds no gates and swaps no pins. In run r07 it rebuilt
+  about a hundred cones, which the frozen logic check failed.
+- A script compares the two chain order files and fails on any difference in
+  a chain's flops or their order.
+- The clock tree and hold repair add buffers to the chains after that. The
+  scan shift simulation of revision B's routed netlist therefore reads the
+  base's chain file, and fails if any flop holds its bit out of that order.
+
+Frozen clocks and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Both outlines read the same constraint files for both modes (``func`` and
+  ``shift``), so the clock definitions, budgets and uncertainties are equal.
+- "Latency" covers two things, and both are checked:
+
+  - the cycle latency at the ports: quad accepted to mask out is 8 cycles,
+    which the bench asserts on every quad. Sign-off's gate-level simulation
+    runs every bench run on revision B's routed netlist.
+  - the clock insertion delay: the mean clock arrival at the registers, and
+    the earliest and latest arrival at a port register, stay within 10 ps
+    of the base's at SS, TT and FF. 10 ps is about the clock's hold
+    uncertainty (8 ps). Each outline ships its own timing views, so the top
+    times revision B with its own clock-to-output and setup and hold.
+
+Flow and checks
+~~~~~~~~~~~~~~~
+
+- The same stage scripts run for both outlines; ``LAYOUT_REVISION=revb``
+  chooses the outline, and results go to their own build folder
+  (``build/rop_revb``). The base's results must not change: a base rebuild
+  after the revision B change must give the same placed and final DEF.
+- Revision B has its own sign-off configuration. It includes the
+  specification's limits, adds a goal on its own die area and a frozen table
+  against the base's stitched netlist (ports and logic), and proves
+  equivalence against the base's final netlist in functional mode.
+- The project's own checks run on revision B as on the base: scan shift
+  through all 16 chains of the routed netlist, the four-state reset check,
+  utilization overall and by region, the SLVT share, the clock report, and
+  the chain and pin comparisons.
 
 Clock tree and routing
 ----------------------

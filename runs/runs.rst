@@ -89,3 +89,23 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 21,436 cells placed, 3,370 um2, 68.7% utilization
      - r06_scan_order.rst
+   * - r07
+     - e54fb1b
+     - revision B routed, GDS, full sign-off: SIGNOFF FAIL (frozen, record); setup repair not yet limited
+     - 0 (worst +35.9)
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 21,503 cells placed
+     - r07_revb_first_pass.rst
+   * - r08
+     - 6e84bb0
+     - both outlines routed, GDS, views, full sign-off: SIGNOFF PASS for rop and rop_revb
+     - 0 (worst +33.7 base, +35.6 revision B)
+     - 0
+     - +8.5 base, +8.1 revision B
+     - none
+     - 0
+     - 21,436 and 21,565 cells placed, 3,370 and 3,371 um2
+     - r08_both_outlines.rst

@@ -14,3 +14,18 @@ rop,setup_slack_ns,0.033743
 rop,synth_cells,16957
 rop,timed_endpoints,21436
 rop,wire_length_um,168542
+rop_revb,bench_cycles_per_quad,2
+rop_revb,bench_mask_latency,8
+rop_revb,bench_resolve_cycles,128
+rop_revb,cell_area_um2,3371.48
+rop_revb,core_area_um2,7781.29
+rop_revb,die_area_um2,8591.24
+rop_revb,excepted_endpoints,0
+rop_revb,exceptions,1
+rop_revb,hold_slack_ns,0.008147
+rop_revb,period_ns,0.943
+rop_revb,power_mw,80.7426
+rop_revb,setup_slack_ns,0.035559
+rop_revb,synth_cells,21436
+rop_revb,timed_endpoints,21436
+rop_revb,wire_length_um,165830
