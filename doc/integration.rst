@@ -72,52 +72,66 @@ after the quad was accepted. The retire logic has no buffering, so it must
 take a mask in every cycle. Throughput control is on the west port only,
 where ``w_quad_ready`` is a register.
 
-Hand-off views
---------------
+Outlines
+--------
 
-``make signoff`` (or ``make layout-all``) writes the views of the routed
-block. None of them is committed. They are rebuilt from the checkout.
+Both outlines ship until the top settles on the neighbour's floorplan.
+Revision B gives a full-width strip of the north edge (15 rows, 4.05 um) to
+the neighbouring texture cache. It has the same scan-inserted netlist, clock
+definitions, budgets, cycle latency and scan chains as the base outline;
+only placement, repair buffers and sizes, the clock tree, routing and fill
+were redone. Figures are from run r08.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - notes
-   * - layout
-     - ``build/rop/final/rop.gds``
-     - the kit's cells merged, the register-file macros as black boxes
-   * - placed and routed database
-     - ``build/rop/final/rop.def``
-     -
-   * - netlist
-     - ``build/rop/final/rop.v``
-     - scan-inserted, without taps and fill
-   * - parasitics
-     - ``build/rop/final/rop.spef``
-     - the kit's single set of extraction rules
-   * - constraints
-     - ``build/rop/final/rop.sdc``
-     - as the flow read them, with ``scan_en`` free
-   * - abstract
-     - ``build/rop/views/rop.lef``
-     - every layer in use blocked over the die, supply pins on M9
-   * - timing views
-     - ``build/rop/views/rop_ss.lib``, ``rop_tt.lib``, ``rop_ff.lib``
-     - each from a session with its own corner alone, and without the
-       input driving cell, which the top counts itself
-   * - pin order
-     - ``build/rop/views/rop_pins.txt``
-     - one line per signal pin: name, edge, offset from the south-west
-       corner along the edge, layer
+   * - item
+     - base
+     - revision B
+   * - die (um)
+     - 120.528 x 75.330
+     - 120.528 x 71.280
+   * - core (um, from 2.16, 2.16)
+     - 116.208 x 71.010
+     - 116.208 x 66.960
+   * - west pins
+     - 354 on M4 and M6, ``w_*``
+     - the same positions, layers and shapes
+   * - east pins
+     - 107 on M4 and M6, ``e_*``
+     - the same positions, layers and shapes
+   * - north pins
+     - 72 on M5 and M7 at y = 75.330
+     - the same order, layers and x at y = 71.280
+   * - south pins
+     - none
+     - none
+   * - supply pins
+     - M9 straps, 21 VDD and 22 VSS
+     - the same x positions, 4.05 um shorter
+   * - clock entry
+     - ``clk`` on M7 at x = 60.24, north edge
+     - the same x on the new north edge
+   * - mean clock arrival at the registers, SS, TT, FF
+     - 198.3, 142.8, 111.2 ps
+     - 192.6, 138.4, 107.9 ps
+   * - port registers against that mean, SS
+     - -2.2 to +5.0 ps
+     - -3.9 to +1.7 ps
+   * - clock skew at SS
+     - 15.8 ps
+     - 17.2 ps
+   * - static IR drop, VDD and VSS
+     - 0.80% and 0.76%
+     - 0.80% and 0.76%
 
-Pin order
----------
-
-The pin order file is part of the hand-off. West, east and
-south pins keep their exact positions in revision B. North pins keep their
-order and offsets from the west end on revision B's lower north edge. There
-are no south pins.
+The west, east and south edges of revision B are unchanged, and its north
+pins keep their order and x offsets from the west core edge. The pin
+comparison (``make pin-compare``) found no difference on the final DEFs, the
+LEF abstracts or the pin order files (run r08). Revision B's clock arrivals
+are within 10 ps of the base's at every corner (``make clock-compare``); the
+largest change is a port register 9.0 ps earlier at SS. Each outline ships its
+own timing views, and the top must time each outline with its own.
 
 Static IR drop
 --------------
@@ -125,13 +139,151 @@ Static IR drop
 The specification allows 3% of the supply on VDD and on VSS. That figure
 covers this block alone, measured from its M9 pins. The drop of the chip's
 grid down to those pins adds to it, so the top's grid must be planned with
-its own share. The routed block drops 0.80% on VDD and 0.76% on VSS at
-80.7 mW (run r06).
+its own share. The routed block drops 0.80% on VDD and 0.76% on VSS in both
+outlines at 80.7 mW on the workload (run r08), a quarter of the 3%. These
+are estimates, because the macro's Liberty is typical only and sign-off adds
+the specified 3 mW a macro to it.
 
-Revision B
-----------
+Scan chains
+-----------
 
-Revision B gives a full-width strip of the north edge to the neighbouring
-texture cache. It uses the same scan-inserted netlist, clock definitions,
-latency and scan chain order as the base outline. Both outlines are delivered
-until the top settles on the neighbour's floorplan.
+The chains are the same in both outlines: the same flops in the same order,
+and ``scan_in[i]`` and ``scan_out[i]`` on M7 over strip ``i`` of the north
+edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
+``QN``). Positions are pin centres, x from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - 292
+     - 6.672
+     - 8.656
+   * - 1
+     - 292
+     - 13.712
+     - 15.696
+   * - 2
+     - 292
+     - 20.688
+     - 22.672
+   * - 3
+     - 291
+     - 27.728
+     - 29.712
+   * - 4
+     - 291
+     - 34.704
+     - 36.688
+   * - 5
+     - 291
+     - 41.744
+     - 43.728
+   * - 6
+     - 291
+     - 48.720
+     - 50.768
+   * - 7
+     - 291
+     - 55.760
+     - 57.744
+   * - 8
+     - 291
+     - 62.800
+     - 64.784
+   * - 9
+     - 291
+     - 69.776
+     - 71.760
+   * - 10
+     - 291
+     - 76.816
+     - 78.800
+   * - 11
+     - 291
+     - 83.792
+     - 85.840
+   * - 12
+     - 291
+     - 90.832
+     - 92.816
+   * - 13
+     - 291
+     - 97.808
+     - 99.856
+   * - 14
+     - 291
+     - 104.848
+     - 106.832
+   * - 15
+     - 291
+     - 111.888
+     - 113.872
+
+Hand-off views
+--------------
+
+``make signoff`` writes the views of both outlines, under ``build/rop`` for
+the base and ``build/rop_revb`` for revision B. ``make layout-all`` builds the
+base's alone, and ``make revb-layout-all`` revision B's. None of them is
+committed. They are rebuilt from the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in each build folder
+     - make target (base, revision B)
+     - how it is made
+   * - layout
+     - ``final/rop.gds``
+     - ``gds``, ``revb-gds``
+     - KLayout merges the routed DEF with the kit's cell layouts. The
+       register-file macros have no layout in the kit and stay black boxes,
+       taken from their LEF.
+   * - netlist
+     - ``final/rop.v``
+     - ``layout-final``, ``revb-layout-final``
+     - scan-inserted, routed, without taps and fill
+   * - placed and routed design
+     - ``final/rop.def``
+     - ``layout-final``, ``revb-layout-final``
+     -
+   * - parasitics
+     - ``final/rop.spef``
+     - ``layout-final``, ``revb-layout-final``
+     - one extraction serves SS, TT and FF, since the kit has one set of
+       extraction rules; sign-off uses the same
+   * - constraints
+     - ``views/rop_func.sdc``, ``views/rop_shift.sdc``
+     - ``views``, ``revb-views``
+     - each mode read on the final database in a session of its own and
+       written out, with propagated clocks
+   * - abstract
+     - ``views/rop.lef``
+     - ``views``, ``revb-views``
+     - pins, every layer in use blocked over the die, supply pins on M9
+   * - timing views
+     - ``views/rop_ss.lib``, ``rop_tt.lib``, ``rop_ff.lib``
+     - ``views``, ``revb-views``
+     - each from a session with its own corner alone, and without the input
+       driving cell, which the top counts itself
+   * - pin order
+     - ``views/rop_pins.txt``
+     - ``views``, ``revb-views``
+     - one line per signal pin: name, edge, order along the edge, centre x
+       and y, layer
+
+The pin order file is generated from each final layout, not read by the
+pin placement. The floorplan script places the pins by rule (see the
+floorplan notes), and revision B's pin comparison reads both outlines' pin
+order files as well as their DEFs and LEF abstracts.
+
+Not checked on the views: the timing views against the layout, and the two
+outlines' timing views against each other port by port; the LEF abstract
+against the GDS; the GDS with real macro layouts. Sign-off checks the routed
+DEF, GDS, netlist and parasitics themselves.

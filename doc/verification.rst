@@ -355,7 +355,7 @@ is the core less the macros and their 2 um halos, as in the floorplan
 document. Taps, fill, decap and end cap cells are not counted, since
 synthesis never makes them, and the script prints how many it left out. The
 regions are cut at the seams of the macro pairs. The targets are stated only
-for the start (49% for the base outline, 49 / 0.91 for revision B), so, as in
+for the start (49% for the base outline, 54% for revision B), so, as in
 the floorplan check, the counted area is scaled back to the synthesized area
 of ``REPORT_NETLIST`` before it is compared. The unscaled share is printed
 beside it and has no limit.
@@ -398,6 +398,35 @@ and expects each script to fail and to name every planted fault:
 - clock report: three flops on the clock port with no tree, one of them on
   the falling edge, a flop with no clock and no macro;
 - a missing DEF.
+
+Revision B against the base
+---------------------------
+
+Revision B is laid out from the base's stitched netlist, and the checks
+above run on it as ``make revb-TARGET`` (for example ``make revb-reports``).
+Its scan shift reads the base's chain file, so each flop of its routed
+netlist must hold its bit in the base's order. Three scripts compare it
+with the base and fail on any difference outside their rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - compares
+     - planted fault (``*-fault``)
+   * - ``make chain-compare``
+     - the chain order files of both placements, flop by flop
+     - two neighbours of chain 3 swapped, the last flop of chain 7 moved to chain 8
+   * - ``make clock-compare``
+     - the clock reports: mean register arrival and the earliest and latest port register arrival at SS, TT and FF, each within 10 ps
+     - revision B's SS mean put 12 ps after the base's
+   * - ``make pin-compare``
+     - the final DEFs, the LEF abstracts and the pin order files, pin by pin: west, east and south exact, north in the same order at the same x on the new edge, supply pins at the same x
+     - ``w_quad_data[12]`` moved by one track, ``scan_in[3]`` swapped with its east neighbour, in each of the three formats
+
+In run r08 all three passed, and each fault target reported its faults. The
+clock comparison's first fault case, which delayed revision B's mean by
+12 ps from its own value, passed there and was replaced.
 
 What is not checked
 -------------------
