@@ -11,7 +11,9 @@ In revision B, setup repair now skips pin swaps and so rebuilds no gates
 (r07 failed the frozen logic check), and the frozen table compares against
 the base's stitched netlist. The base's placed and final DEFs, final netlist
 and chain file were byte-identical to those built before the revision B
-change.
+change (sha256 of ``place/rop_placed.def`` 67baf6fe..., ``final/rop.def``
+d8ed5046..., ``final/rop.v`` 4b57c33c..., ``place/scan_chains.txt``
+50265352...).
 
 .. image:: r08_revb_placed.png
 

@@ -109,3 +109,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 21,436 and 21,565 cells placed, 3,370 and 3,371 um2
      - r08_both_outlines.rst
+   * - r09
+     - 10e999b
+     - fresh clone to GDS and views of both outlines, ``signoff run --release``: SIGNOFF PASS for rop and rop_revb
+     - 0 (worst +33.7 base, +35.6 revision B)
+     - 0
+     - +8.5 base, +8.1 revision B
+     - none
+     - 0
+     - as r08, the same DEFs
+     - r09_release.rst
