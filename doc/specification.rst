@@ -621,3 +621,31 @@ Floorplan and power
 
 The floorplan, power grid and their sizes are derived in the floorplan
 document.
+
+Revision B
+----------
+
+Revision B is the same block in an outline 15 rows (4.05 um) lower, the
+strip at the north edge going to the neighbouring texture cache. Its
+netlist, clock definitions and latency are frozen to the base's:
+
+- The netlist is the base's scan-stitched netlist. Placement, repair
+  buffers and sizes, the clock tree, routing and fill are redone, and
+  nothing else changes. Equivalence is proved against the base's final
+  netlist in functional mode, and the 16 chains hold the base's flops in the
+  base's order.
+- The clock definitions are the same constraint files for the ``func`` and
+  ``shift`` modes.
+- Latency covers two things. The cycle latency at the ports is unchanged:
+  a mask leaves exactly 8 cycles after its quad was accepted, and every
+  other port timing of this specification holds as written. The clock
+  insertion delay stays within 10 ps of the base's: the mean clock arrival
+  at the registers, and the earliest and latest arrival at a register behind
+  an input or in front of an output port, at SS, TT and FF. 10 ps is about
+  the clock's hold uncertainty (8 ps), so a top balanced to the base's
+  clock arrival sees revision B's within that margin. Each outline still
+  ships its own timing views.
+
+West, east and south pins keep their exact positions, and north pins keep
+their order, layers and offsets from the west core edge on the new edge.
+The floorplan document gives the outline and the checks.

@@ -23,6 +23,6 @@ four-state reset, floorplan check of revision B, utilization by region, SLVT
 share, clock report, and the chain, clock and pin comparisons (DEF, LEF and
 pin order file), and each fault target reported its planted faults.
 
-Release 1.0 is tagged on the commit that adds this record. It differs from
-10e999b only in the README, ``tools/README.rst``, a log excerpt in ``tools/``
-and ``runs/``.
+Release 1.0 is tagged on the commit that completes these records. It differs from
+10e999b only in documents: the README, the specification's revision B
+section, ``tools/README.rst``, a log excerpt in ``tools/`` and ``runs/``.
