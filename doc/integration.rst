@@ -283,7 +283,15 @@ pin placement. The floorplan script places the pins by rule (see the
 floorplan notes), and revision B's pin comparison reads both outlines' pin
 order files as well as their DEFs and LEF abstracts.
 
-Not checked on the views: the timing views against the layout, and the two
-outlines' timing views against each other port by port; the LEF abstract
-against the GDS; the GDS with real macro layouts. Sign-off checks the routed
-DEF, GDS, netlist and parasitics themselves.
+Not checked on the views: the timing views against the layout; the LEF
+abstract against the GDS; the GDS with real macro layouts. Sign-off checks
+the routed DEF, GDS, netlist and parasitics themselves.
+
+The two outlines' timing views were compared once by a probe that is not a
+project check (run r08 views). The setup and hold constraints at the input
+pins differ by up to 71 ps at SS and 35 ps at FF, since each placement gives
+its own paths from the pins to the first registers. Both outlines meet the
+same port budgets, which sign-off checks on each. The clock-to-output tables
+of ``w_quad_ready`` and several ``scan_out`` bits use other table indices in
+the two views and were not compared value by value. The top must therefore
+time each outline with its own views.

@@ -113,5 +113,6 @@ in the layout:
   the run, and the views had been written in the old format. With the views
   written again, both passed on all three formats (DEF, LEF, pin order).
 
-Not checked here: the timing views against each other port by port; each
+Not checked here: the timing views against each other port by port (a later
+probe is in the integration notes); each
 outline ships its own.

@@ -25,4 +25,5 @@ pin order file), and each fault target reported its planted faults.
 
 Release 1.0 is tagged on the commit that completes these records. It differs from
 10e999b only in documents: the README, the specification's revision B
-section, ``tools/README.rst``, a log excerpt in ``tools/`` and ``runs/``.
+section, the integration notes, ``tools/README.rst``, a log excerpt in
+``tools/`` and ``runs/``.
