@@ -12,11 +12,23 @@ set block [ord::get_db_block]
 set cts_dir $build_dir/cts
 file mkdir $cts_dir
 
+# PLANNED OFFSETS
+# The tree builds each pin's latency as skew, then removes the latency. The west registers are those that
+# a west input reaches through at most two cells.
+set west_ends [get_fanout -from [get_ports {w_quad_valid w_quad_data*}] -endpoints_only -levels 2]
+set west_registers [get_cells -of_objects [get_pins $west_ends -filter "is_hierarchical == 0"]]
+set west_clock_pins [get_pins -of_objects $west_registers -filter "is_register_clock == 1"]
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock == 1"]
+puts "cts: [llength $west_clock_pins] west register clock pins at $west_register_clock_offset ps,\
+  [llength $macro_clock_pins] macro clock pins at $macro_clock_offset ps"
+set_clock_latency $west_register_clock_offset $west_clock_pins
+set_clock_latency $macro_clock_offset $macro_clock_pins
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's average.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -latency_as_skew
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -29,7 +41,9 @@ report_clock_skew > $cts_dir/clock_skew_before_repair.rpt
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+unset_dont_use $hold_buffer_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
+set_dont_use $hold_buffer_cells
 detailed_placement
 global_connect
 check_placement

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/port_buffers.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/pdn/rop_pdn.odb
@@ -152,19 +153,7 @@ foreach bterm [$block getBTerms] {
     $buffer setDoNotTouch 1
     continue
   }
-  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$plain_name"]
-  set buffered_net [odb::dbNet_create $block "${plain_name}_buffered"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $buffered_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered_net
-  set pin_box [$bterm getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  # Repair must not take the buffer out again.
-  $buffer setDoNotTouch 1
+  insert_port_buffer $block $bterm $port_buffer_master
   puts "place: input $port_name reaches logic, buffered"
 }
 

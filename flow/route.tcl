@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/port_buffers.tcl
 set_thread_count $thread_count
 source flow/read_corners.tcl
 
@@ -21,7 +22,33 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+unset_dont_use $hold_buffer_cells
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
+set_dont_use $hold_buffer_cells
+
+# PORT BUFFERS AFTER HOLD REPAIR
+# Every switching input needs a buffer before its first logic or register. Hold repair puts one on most
+# inputs that go straight into a register; an input that it left without one gets a buffer at its pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    set lib_cell [lindex [get_lib_cells */$master_name] 0]
+    if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+      incr unbuffered
+    }
+  }
+  if {$unbuffered == 0} {
+    continue
+  }
+  insert_port_buffer $block $bterm $port_buffer_master
+  puts "route: input [$bterm getName] left unbuffered by hold repair, buffered"
+}
 detailed_placement
 check_placement
 global_route -start_incremental
