@@ -47,7 +47,7 @@ $(LAYOUT_DIR)/pdn/rop_pdn.odb: $(LAYOUT_STAMPS)/pdn.inputs
 	$(call run_layout_stage,pdn)
 
 $(LAYOUT_STAMPS)/place.inputs: $(LAYOUT_DIR)/pdn/rop_pdn.odb FORCE
-	$(call write_stamp,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/pdn.inputs,$(LAYOUT_ENV))
+	$(call write_stamp,flow/place.tcl flow/port_buffers.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/pdn.inputs,$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/place/rop_placed.odb $(LAYOUT_DIR)/place/rop_placed.def $(LAYOUT_DIR)/place/rop_placed.v \
     $(LAYOUT_DIR)/place/rop_stitched.v &: \
@@ -89,7 +89,7 @@ $(LAYOUT_DIR)/cts/rop_cts.odb: $(LAYOUT_STAMPS)/cts.inputs
 	$(call run_layout_stage,cts)
 
 $(LAYOUT_STAMPS)/route.inputs: $(LAYOUT_DIR)/cts/rop_cts.odb FORCE
-	$(call write_stamp,flow/route.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/cts.inputs,$(LAYOUT_ENV))
+	$(call write_stamp,flow/route.tcl flow/port_buffers.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/cts.inputs,$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/route/rop_routed.odb: $(LAYOUT_STAMPS)/route.inputs
 	$(call run_layout_stage,route)
@@ -126,3 +126,15 @@ $(VIEW_DIR)/rop_func.sdc $(VIEW_DIR)/rop_shift.sdc: $(VIEW_DIR)/rop_%.sdc: $(LAY
 .PHONY: views
 views: $(VIEW_DIR)/rop_ss.lib $(VIEW_DIR)/rop_tt.lib $(VIEW_DIR)/rop_ff.lib $(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt \
   $(VIEW_DIR)/rop_func.sdc $(VIEW_DIR)/rop_shift.sdc
+
+# HOLD DIAGNOSIS
+# What each hold buffer of the final layout protects, and the hold paths with those buffers taken out
+# (flow/hold_diagnosis.tcl). It reads the final database and never builds it, so that a diagnosis of an
+# older layout does not start the flow; a missing database fails.
+.PHONY: hold-diagnosis
+hold-diagnosis:
+	@test -s $(LAYOUT_DIR)/final/rop.odb || { echo "hold-diagnosis: $(LAYOUT_DIR)/final/rop.odb is missing"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/hold_diagnosis.tcl > $(LAYOUT_DIR)/logs/hold_diagnosis.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/hold_diagnosis.log; exit 1; }
+	@cat $(LAYOUT_DIR)/hold_diagnosis/hold_buffers_by_group.txt $(LAYOUT_DIR)/hold_diagnosis/hold_ends_before_repair.txt
