@@ -8,9 +8,12 @@ REPORT_DIR ?= $(BUILD)/reports
 REPORT_THREADS ?= $(or $(THREADS),4)
 REPORT_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
+# At most half of release 1.0's 2,700 hold buffers in the base outline. Revision B sets its own limit.
+REPORT_HOLD_BUFFER_LIMIT ?= 1350
+
 .PHONY: reports reports-fault
 
-# All three run, and the target fails if any of them failed.
+# All four run, and the target fails if any of them failed.
 reports:
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
@@ -18,7 +21,9 @@ reports:
 	  2>&1 | tee $(REPORT_DIR)/utilization.txt || status=1; echo; \
 	$(REPORT_PYTHON) scripts/vt_share.py $(REPORT_DEF) 2>&1 | tee $(REPORT_DIR)/vt_share.txt || status=1; echo; \
 	$(REPORT_PYTHON) scripts/clock_report.py $(REPORT_DEF) --out $(REPORT_DIR)/clock --threads $(REPORT_THREADS) \
-	  2>&1 | tee $(REPORT_DIR)/clock.txt || status=1; \
+	  2>&1 | tee $(REPORT_DIR)/clock.txt || status=1; echo; \
+	$(REPORT_PYTHON) scripts/hold_buffers.py $(REPORT_DEF) --max $(REPORT_HOLD_BUFFER_LIMIT) \
+	  2>&1 | tee $(REPORT_DIR)/hold_buffers.txt || status=1; \
 	exit $$status
 
 # FAULTS
@@ -32,7 +37,11 @@ VT_SHARE_FAULTS = "FAIL masters: 1 cells of unknown master or Vt: cell_9 (INVx1_
   "FAIL SLVT: 44.4% of the standard cells" "not counted: macros 1, taps, fill, decap and end caps 1"
 CLOCK_FAULTS = "the clock port drives 3 clock pins" "clock pins that no clock reaches: 1, such as flop_loose/CLK" \
   "registers on the falling edge, which the report does not measure: 1" "no macro clock pin has a clock arrival"
+HOLD_BUFFER_FAULTS = "FAIL hold buffers: 4, over the limit of 3" \
+  "hold cells of a master that is not a buffer of the cell LEFs: hold5 (INVx1_ASAP7_75t_R)" \
+  "share of the standard cells: 50.00% of 8 cells"
 MISSING_FAULTS = "is missing"
+NO_COMPONENTS_FAULTS = "has no COMPONENTS section"
 
 # $(call expect_report_failure,NAME,COMMAND,MESSAGES)
 define expect_report_failure
@@ -49,7 +58,10 @@ UTILIZATION_FAULT_RUN = ROP_REVISION=base $(REPORT_PYTHON) scripts/utilization.p
 VT_SHARE_FAULT_RUN = $(REPORT_PYTHON) scripts/vt_share.py $(REPORT_FAULT_DIR)/vt_share_fault.v
 CLOCK_FAULT_RUN = $(REPORT_PYTHON) scripts/clock_report.py $(REPORT_FAULT_DIR)/clock_fault.def \
   --sdc $(REPORT_FAULT_DIR)/clock_fault.sdc --corners SS --out $(REPORT_FAULT_DIR)/clock --threads $(REPORT_THREADS)
+HOLD_BUFFER_FAULT_RUN = $(REPORT_PYTHON) scripts/hold_buffers.py $(REPORT_FAULT_DIR)/hold_buffer_fault.def --max 3
 MISSING_FAULT_RUN = $(REPORT_PYTHON) scripts/utilization.py $(REPORT_FAULT_DIR)/missing.def
+HOLD_MISSING_FAULT_RUN = $(REPORT_PYTHON) scripts/hold_buffers.py $(REPORT_FAULT_DIR)/missing.def --max 3
+NO_COMPONENTS_FAULT_RUN = $(REPORT_PYTHON) scripts/hold_buffers.py $(REPORT_FAULT_DIR)/no_components.def --max 3
 
 reports-fault:
 	@rm -rf $(REPORT_FAULT_DIR)
@@ -58,4 +70,7 @@ reports-fault:
 	$(call expect_report_failure,utilization,$(UTILIZATION_FAULT_RUN),$(UTILIZATION_FAULTS))
 	$(call expect_report_failure,vt_share,$(VT_SHARE_FAULT_RUN),$(VT_SHARE_FAULTS))
 	$(call expect_report_failure,clock_report,$(CLOCK_FAULT_RUN),$(CLOCK_FAULTS))
+	$(call expect_report_failure,hold_buffers,$(HOLD_BUFFER_FAULT_RUN),$(HOLD_BUFFER_FAULTS))
 	$(call expect_report_failure,missing_def,$(MISSING_FAULT_RUN),$(MISSING_FAULTS))
+	$(call expect_report_failure,hold_missing_def,$(HOLD_MISSING_FAULT_RUN),$(MISSING_FAULTS))
+	$(call expect_report_failure,no_components,$(NO_COMPONENTS_FAULT_RUN),$(NO_COMPONENTS_FAULTS))

@@ -4,9 +4,11 @@
 REVB_BUILD := build/$(TOP)_revb
 STITCHED_NETLIST := $(BUILD)/place/$(TOP)_stitched.v
 BASE_CHAINS := $(BUILD)/place/scan_chains.txt
+# At most half of release 1.0's 2,910 hold buffers in revision B
+REVB_HOLD_BUFFER_LIMIT := 1455
 REVB_VARIABLES := BUILD=$(REVB_BUILD) LAYOUT_DIR=$(REVB_BUILD) LAYOUT_REVISION=revb LAYOUT_NETLIST=$(STITCHED_NETLIST) \
   LAYOUT_SIZING_NETLIST=$(SYNTH_NETLIST) LAYOUT_MODULE_AREAS=$(MODULE_TABLE) REPORT_NETLIST=$(SYNTH_NETLIST) \
-  REPORT_REVISION=revb SCAN_CHAINS=$(BASE_CHAINS)
+  REPORT_REVISION=revb REPORT_HOLD_BUFFER_LIMIT=$(REVB_HOLD_BUFFER_LIMIT) SCAN_CHAINS=$(BASE_CHAINS)
 
 # Any target of the base run for revision B, such as revb-layout-all or revb-reports. Revision B's scan shift
 # reads the base's chain file, so that its routed chains are held to the base's order.

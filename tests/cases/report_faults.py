@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the faulty layouts on which the utilization, Vt share and clock reports must fail."""
+"""Writes the faulty layouts on which the utilization, Vt share, clock and hold buffer reports must fail."""
 
 import os
 import sys
@@ -118,6 +118,26 @@ def clock_fault():
     return "\n".join(lines) + "\n"
 
 
+def hold_buffer_fault():
+    # Four hold buffers against a limit of three, and a hold-named inverter. The flop named hold_state
+    # is not a hold buffer, and the tap and decap are not standard cells, so the share is 4 of 8.
+    cells = [("hold1", "HB1xp67_ASAP7_75t_R"), ("hold2", "HB1xp67_ASAP7_75t_R"), ("hold3", "BUFx2_ASAP7_75t_R"),
+             ("hold4", "BUFx4_ASAP7_75t_L"), ("hold5", "INVx1_ASAP7_75t_R"), ("hold_state", "DFFHQNx1_ASAP7_75t_R"),
+             ("cell_0", "INVx1_ASAP7_75t_R"), ("cell_1", "INVx1_ASAP7_75t_R"), ("tap_0", TAP), ("decap_0", DECAP[0])]
+    lines = header(20.0, 10.0)
+    lines.append(row("ROW_0", CORE_BOTTOM, "FS", 200))
+    lines.append(f"COMPONENTS {len(cells)} ;")
+    for index, (name, master) in enumerate(cells):
+        lines.append(component(name, master, CORE_LEFT + 1.08 * index, CORE_BOTTOM))
+    lines += ["END COMPONENTS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def no_components():
+    lines = header(20.0, 10.0) + ["END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
 CLOCK_FAULT_SDC = """create_clock -name clk -period 943 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_input_delay 100 -clock clk [get_ports d_in]
@@ -135,6 +155,8 @@ def main():
         "vt_share_fault.v": vt_share_fault(),
         "clock_fault.def": clock_fault(),
         "clock_fault.sdc": CLOCK_FAULT_SDC,
+        "hold_buffer_fault.def": hold_buffer_fault(),
+        "no_components.def": no_components(),
     }
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as output:
