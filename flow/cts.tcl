@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 source flow/read_corners.tcl
+source flow/clock_offsets.tcl
 
 read_db $build_dir/place/rop_placed.odb
 read_sdc $flow_sdc_file
@@ -12,37 +13,101 @@ set block [ord::get_db_block]
 set cts_dir $build_dir/cts
 file mkdir $cts_dir
 
-# PLANNED OFFSETS
-# The tree builds each pin's latency as skew, then removes the latency. The west registers are those that
-# a west input reaches through at most two cells.
-set west_ends [get_fanout -from [get_ports {w_quad_valid w_quad_data*}] -endpoints_only -levels 2]
-set west_registers [get_cells -of_objects [get_pins $west_ends -filter "is_hierarchical == 0"]]
-set west_clock_pins [get_pins -of_objects $west_registers -filter "is_register_clock == 1"]
-set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock == 1"]
-puts "cts: [llength $west_clock_pins] west register clock pins at $west_register_clock_offset ps,\
-  [llength $macro_clock_pins] macro clock pins at $macro_clock_offset ps"
-set_clock_latency $west_register_clock_offset $west_clock_pins
-set_clock_latency $macro_clock_offset $macro_clock_pins
+# MACRO CLOCK PINS
+# The tree is built for the registers and clock gates alone; the macro clock pins join it afterwards.
+set macro_clock_iterms {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock == 1"] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  lappend macro_clock_iterms $iterm
+  $iterm disconnect
+}
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's average.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -latency_as_skew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 detailed_placement
-
-# Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $flow_sdc_file
 estimate_parasitics -placement
+
+# PLANNED OFFSETS
+# The macro clock pins are taken earlier than the mean flop arrival at SS, which stays as the tree built it.
+set tree_nets [ungated_tree_nets $block clk]
+set mean_arrival [mean_slow_arrival [flop_clock_pins $macro_master]]
+set reach [expr {$clock_tap_reach * [$block getDbUnitsPerMicron]}]
+
+# Macros: a buffer at each macro's clock pins, driven from the ungated net nearest the macro's offset.
+set macro_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach iterm $macro_clock_iterms {
+  set macro [$iterm getInst]
+  set plain [string map {. _ [ _ ] _} [$macro getName]]
+  set buffer [$block findInst "clkbuf_macro_$plain"]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$plain"]
+    set macro_net [odb::dbNet_create $block "clk_macro_$plain"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set target [expr {$mean_arrival + $macro_clock_offset - $macro_clock_buffer_delay}]
+    set tap [choose_tap $tree_nets $block clk [list [$pin_box xMin] [$pin_box yMin]] $target $reach]
+    puts "cts: [$macro getName] from [$tap getName]\
+      ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps)"
+    [$buffer findITerm A] connect $tap
+  }
+  $iterm connect [[$buffer findITerm Y] getNet]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each buffer's delay with its wire is now known; its input moves to the net that meets the offset best.
+set refined [dict create]
+foreach iterm $macro_clock_iterms {
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  if {[dict exists $refined [$buffer getName]]} {
+    continue
+  }
+  dict set refined [$buffer getName] 1
+  set input [$buffer findITerm A]
+  set delay [expr {[slow_arrival [iterm_name $iterm]] - [net_arrival [$input getNet] clk]}]
+  set target [expr {$mean_arrival + $macro_clock_offset - $delay}]
+  set tap [choose_tap $tree_nets $block clk [$buffer getLocation] $target $reach]
+  if {$tap ne [$input getNet]} {
+    puts "cts: [$buffer getName] from [[$input getNet] getName] to [$tap getName]\
+      ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps, [format %.1f $delay] ps behind)"
+    $input disconnect
+    $input connect $tap
+  }
+  # Repair keeps the buffer as planned.
+  $buffer setDoNotTouch 1
+}
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+read_sdc $flow_sdc_file
+estimate_parasitics -placement
 report_clock_skew > $cts_dir/clock_skew_before_repair.rpt
+
+# Offsets as built, at SS
+set offsets [open $cts_dir/clock_offsets.txt w]
+puts $offsets "mean register arrival [format %.1f [mean_slow_arrival [flop_clock_pins $macro_master]]] ps,\
+  [format %.1f $mean_arrival] ps before the moves"
+foreach iterm $macro_clock_iterms {
+  puts $offsets "[iterm_name $iterm] [format %+.1f [expr {[slow_arrival [iterm_name $iterm]] - $mean_arrival}]] ps,\
+  asked $macro_clock_offset ps"
+}
+close $offsets
+puts [exec cat $cts_dir/clock_offsets.txt]
 
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 unset_dont_use $hold_buffer_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit {*}$hold_repair_options
 set_dont_use $hold_buffer_cells
 detailed_placement
 global_connect

@@ -34,7 +34,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 {*}$setup_repair_options
   unset_dont_use $hold_buffer_cells
-  repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_buffer_limit
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_limit {*}$hold_repair_options
   set_dont_use $hold_buffer_cells
   detailed_placement
   global_route -end_incremental

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 unset_dont_use $hold_buffer_cells
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit {*}$hold_repair_options
 set_dont_use $hold_buffer_cells
 
 # PORT BUFFERS AFTER HOLD REPAIR

@@ -130,14 +130,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_wire_layer M5
 set clock_max_skew 25                ;# ps; port registers must stay within 30 ps of the mean
 set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
-# Planned offsets from the tree's mean arrival, built as skew by the tree (ps at SS, negative is earlier).
-# Hold at the west input registers needs about 42 ps at FF: the minimum input delay is 0 from the mean
-# arrival, and the derates, the uncertainty and the hold time add the rest. These registers stand within
-# 30 ps of the mean at every corner (the port-register bar), so they are taken 20 ps earlier.
-set west_register_clock_offset -20
-# The register file macros need 50 ps of hold at every input pin, and their input paths have over 180 ps
-# of setup slack at SS, so their clock pins are taken 65 ps earlier.
-set macro_clock_offset -65
+# Planned offset of the macro clock pins from the tree's mean flop arrival at SS (ps, negative is earlier).
+# The macros need 50 ps of hold at every input pin, and their input paths have over 180 ps of setup
+# slack at SS, so after the tree is built each macro's two clock pins get a buffer of their own, fed from
+# the net of the ungated tree that brings them nearest this offset.
+set macro_clock_offset -50
+set macro_clock_buffer_delay 25      ;# ps at SS, first guess for the buffer and its wires
+set clock_tap_reach 40               ;# um from a macro clock buffer to the driver of its net
 
 # REPAIR
 set setup_margin 10                  ;# ps at SS
@@ -146,6 +145,13 @@ set hold_margin 8                    ;# ps at FF
 # hold at a top is a few ps worse than in the block alone, so repair on global routes keeps more in hand.
 set route_hold_margin 12             ;# ps at FF
 set hold_buffer_limit 30             ;# percent of the cells
+# Options of the router's own are kept with the tools and read from there; without them, hold repair
+# takes its defaults.
+set hold_repair_options {}
+set tool_options [setting_from_env ROP_TOOL_OPTIONS ""]
+if {$tool_options ne ""} {
+  source $tool_options
+}
 # The kit's hold buffers give about twice the delay of BUFx4 on the same area (35 ps at FF for HB4xp67,
 # against 19 ps). dont_use_cells bars every *xp* cell, so they are freed for hold repair alone, in RVT,
 # the slowest flavor of the three.
