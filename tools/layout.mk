@@ -13,7 +13,7 @@ LAYOUT_REVISION ?= base
 
 LAYOUT_ENV = ROP_BUILD_DIR=$(LAYOUT_DIR) ROP_NETLIST=$(LAYOUT_NETLIST) ROP_SIZING_NETLIST=$(LAYOUT_SIZING_NETLIST) \
   ROP_SDC=$(LAYOUT_SDC) ROP_MODULE_AREAS=$(LAYOUT_MODULE_AREAS) \
-  ROP_REVISION=$(LAYOUT_REVISION) NUM_THREADS=$(NUM_THREADS)
+  ROP_REVISION=$(LAYOUT_REVISION) NUM_THREADS=$(NUM_THREADS) ROP_TOOL_OPTIONS=tools/layout_options.tcl
 
 # Runs one stage script and keeps its log; on failure the end of the log is shown.
 define run_layout_stage
@@ -26,7 +26,7 @@ endef
 # A stage is redone when the content of its script, settings or inputs changes (write_stamp in the Makefile).
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 LAYOUT_SDC_FILES := $(or $(SDC_SOURCES),$(LAYOUT_SDC))
-LAYOUT_COMMON := flow/settings.tcl $(LAYOUT_SDC_FILES)
+LAYOUT_COMMON := flow/settings.tcl tools/layout_options.tcl $(LAYOUT_SDC_FILES)
 
 $(LAYOUT_STAMPS)/floorplan.inputs: $(LAYOUT_NETLIST) FORCE
 	$(call write_stamp,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SIZING_NETLIST) $(wildcard $(LAYOUT_MODULE_AREAS)),$(LAYOUT_ENV),$(LAYOUT_TOOL) -version)
@@ -83,7 +83,7 @@ check-floorplan-fault:
 
 # CLOCK TREE, ROUTING AND ECO
 $(LAYOUT_STAMPS)/cts.inputs: $(LAYOUT_DIR)/place/rop_placed.odb FORCE
-	$(call write_stamp,flow/cts.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/place.inputs,$(LAYOUT_ENV))
+	$(call write_stamp,flow/cts.tcl flow/clock_offsets.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/place.inputs,$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/cts/rop_cts.odb: $(LAYOUT_STAMPS)/cts.inputs
 	$(call run_layout_stage,cts)
