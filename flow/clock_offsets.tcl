@@ -1,6 +1,6 @@
-# Planned clock offsets, after the tree is built: a clock pin is moved to an earlier net of the ungated
-# tree, so that it arrives a stated time before where the tree put it. Only the moved pins change; every
-# other sink keeps its arrival, and the tree's depth stays as built.
+# Planned clock offsets, after the tree is built: a clock pin gets a buffer of its own, fed from a net of
+# the ungated tree that brings the pin a stated time before the mean flop arrival. Only nets that drive
+# clock buffers alone are taken, so that no flop or clock gate sees the added load directly.
 
 # Late arrival at a pin at the slow corner, in ps.
 proc slow_arrival {pin_name} {
@@ -54,6 +54,16 @@ proc ungated_tree_nets {block clock_port} {
   return $found
 }
 
+# A net whose every load is the input of a buffer.
+proc drives_buffers_alone {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_buffer_master [[$iterm getInst] getMaster]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Arrival at a net's driver output (the port's arrival for the root), at the slow corner.
 proc net_arrival {net clock_port} {
   set driver [net_driver $net]
@@ -72,26 +82,39 @@ proc net_driver_location {net block clock_port} {
   return [[$driver getInst] getLocation]
 }
 
-# The ungated tree net, driven from within reach_dbu of the point, whose arrival is nearest the target.
+# Of the nets that drive buffers alone and whose driver stands within reach_dbu of the point, the latest
+# whose arrival is not after the target; failing that, the earliest.
 proc choose_tap {tree_nets block clock_port point target reach_dbu} {
   lassign $point x y
   set best {}
-  set best_gap {}
+  set best_arrival {}
+  set earliest {}
+  set earliest_arrival {}
   foreach net $tree_nets {
+    if {![drives_buffers_alone $net]} {
+      continue
+    }
     lassign [net_driver_location $net $block $clock_port] dx dy
     if {abs($dx - $x) + abs($dy - $y) > $reach_dbu} {
       continue
     }
-    set gap [expr {abs([net_arrival $net $clock_port] - $target)}]
-    if {$best eq {} || $gap < $best_gap} {
+    set arrival [net_arrival $net $clock_port]
+    if {$earliest eq {} || $arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
+    if {$arrival <= $target && ($best eq {} || $arrival > $best_arrival)} {
       set best $net
-      set best_gap $gap
+      set best_arrival $arrival
     }
   }
-  if {$best eq {}} {
+  if {$best ne {}} {
+    return $best
+  }
+  if {$earliest eq {}} {
     error "clock offsets: no ungated tree net within reach of ($x, $y)"
   }
-  return $best
+  return $earliest
 }
 
 # Clock pins of the flops, the macros left out.
@@ -105,6 +128,15 @@ proc flop_clock_pins {macro_master} {
   return $pins
 }
 
+# Mean early arrival at a list of pins at the fast corner, in ps.
+proc mean_fast_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # Mean slow arrival at a list of pins, in ps.
 proc mean_slow_arrival {pins} {
   set sum 0.0
@@ -112,23 +144,4 @@ proc mean_slow_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
-}
-
-# The clock gate or other non-buffer cell that drives a pin's clock, through buffers.
-proc clock_source_iterm {iterm} {
-  while 1 {
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq {}} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {![is_buffer_master [$inst getMaster]]} {
-      return $driver
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        set iterm $input
-      }
-    }
-  }
 }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+require_tool_options
 set_thread_count $thread_count
 source flow/read_corners.tcl
 source flow/clock_offsets.tcl
@@ -34,13 +35,22 @@ read_sdc $flow_sdc_file
 estimate_parasitics -placement
 
 # PLANNED OFFSETS
-# The macro clock pins are taken earlier than the mean flop arrival at SS, which stays as the tree built it.
+# The macro clock pins are taken earlier than the mean flop arrival at SS.
 set tree_nets [ungated_tree_nets $block clk]
-set mean_arrival [mean_slow_arrival [flop_clock_pins $macro_master]]
+set flop_pins [flop_clock_pins $macro_master]
+set mean_arrival [mean_slow_arrival $flop_pins]
+set arrival_before [dict create]
+foreach pin $flop_pins {
+  dict set arrival_before [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
 set reach [expr {$clock_tap_reach * [$block getDbUnitsPerMicron]}]
 
-# Macros: a buffer at each macro's clock pins, driven from the ungated net nearest the macro's offset.
+# Macros: each gets a BUFx12f at its two clock pins, fed by a small buffer that stands at the driver of an
+# ungated tree net. The small buffer keeps the long wire to the macro off that net. The flops below it
+# still move a little, which the limit at the end bounds.
 set macro_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set tap_buffer_master [[ord::get_db] findMaster $macro_tap_buffer]
+set tap_buffers {}
 foreach iterm $macro_clock_iterms {
   set macro [$iterm getInst]
   set plain [string map {. _ [ _ ] _} [$macro getName]]
@@ -53,11 +63,20 @@ foreach iterm $macro_clock_iterms {
     set pin_box [$iterm getBBox]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
+
+    set tap_buffer [odb::dbInst_create $block $tap_buffer_master "clkbuf_macro_${plain}_tap"]
+    set feed_net [odb::dbNet_create $block "clk_macro_${plain}_feed"]
+    $feed_net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
     set target [expr {$mean_arrival + $macro_clock_offset - $macro_clock_buffer_delay}]
     set tap [choose_tap $tree_nets $block clk [list [$pin_box xMin] [$pin_box yMin]] $target $reach]
     puts "cts: [$macro getName] from [$tap getName]\
       ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps)"
-    [$buffer findITerm A] connect $tap
+    [$tap_buffer findITerm A] connect $tap
+    $tap_buffer setLocation {*}[net_driver_location $tap $block clk]
+    $tap_buffer setPlacementStatus PLACED
+    lappend tap_buffers $tap_buffer
   }
   $iterm connect [[$buffer findITerm Y] getNet]
 }
@@ -65,26 +84,45 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each buffer's delay with its wire is now known; its input moves to the net that meets the offset best.
-set refined [dict create]
-foreach iterm $macro_clock_iterms {
-  set buffer [[[$iterm getNet] getFirstOutput] getInst]
-  if {[dict exists $refined [$buffer getName]]} {
-    continue
+# Each macro's delay behind its tap is now known, and its small buffer moves to the net that meets the
+# offset best. A move changes the loads of shared nets, so the choice is made twice.
+foreach pass {1 2} {
+  foreach tap_buffer $tap_buffers {
+    set input [$tap_buffer findITerm A]
+    set macro_buffer {}
+    foreach load [[[$tap_buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set macro_buffer [$load getInst]
+      }
+    }
+    set pin {}
+    foreach load [[[$macro_buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin $load
+      }
+    }
+    set delay [expr {[slow_arrival [iterm_name $pin]] - [net_arrival [$input getNet] clk]}]
+    set target [expr {$mean_arrival + $macro_clock_offset - $delay}]
+    set tap [choose_tap $tree_nets $block clk [$macro_buffer getLocation] $target $reach]
+    if {$tap ne [$input getNet]} {
+      puts "cts: [$tap_buffer getName] from [[$input getNet] getName] to [$tap getName]\
+        ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps, [format %.1f $delay] ps behind)"
+      $input disconnect
+      $input connect $tap
+      $tap_buffer setLocation {*}[net_driver_location $tap $block clk]
+    }
   }
-  dict set refined [$buffer getName] 1
-  set input [$buffer findITerm A]
-  set delay [expr {[slow_arrival [iterm_name $iterm]] - [net_arrival [$input getNet] clk]}]
-  set target [expr {$mean_arrival + $macro_clock_offset - $delay}]
-  set tap [choose_tap $tree_nets $block clk [$buffer getLocation] $target $reach]
-  if {$tap ne [$input getNet]} {
-    puts "cts: [$buffer getName] from [[$input getNet] getName] to [$tap getName]\
-      ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps, [format %.1f $delay] ps behind)"
-    $input disconnect
-    $input connect $tap
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach tap_buffer $tap_buffers {
+  # Repair keeps both buffers as planned.
+  $tap_buffer setDoNotTouch 1
+  foreach load [[[$tap_buffer findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      [$load getInst] setDoNotTouch 1
+    }
   }
-  # Repair keeps the buffer as planned.
-  $buffer setDoNotTouch 1
 }
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
@@ -92,16 +130,29 @@ read_sdc $flow_sdc_file
 estimate_parasitics -placement
 report_clock_skew > $cts_dir/clock_skew_before_repair.rpt
 
-# Offsets as built, at SS
+# Offsets as built, against the mean flop arrival after the moves: late at SS, early at FF. Only nets that
+# drive buffers alone took a load, and no flop may move by more than the limit.
+set mean_slow [mean_slow_arrival $flop_pins]
+set mean_fast [mean_fast_arrival $flop_pins]
+set largest_move 0.0
+foreach pin $flop_pins {
+  set move [expr {abs([get_property $pin arrival_max_rise] - [dict get $arrival_before [get_full_name $pin]])}]
+  set largest_move [expr {max($largest_move, $move)}]
+}
 set offsets [open $cts_dir/clock_offsets.txt w]
-puts $offsets "mean register arrival [format %.1f [mean_slow_arrival [flop_clock_pins $macro_master]]] ps,\
-  [format %.1f $mean_arrival] ps before the moves"
+puts $offsets "mean flop arrival [format %.1f $mean_slow] ps at SS, [format %.1f $mean_arrival] ps before the\
+  moves; largest move of a flop [format %.1f $largest_move] ps; [format %.1f $mean_fast] ps at FF"
+puts $offsets "pin offset_ss_ps offset_ff_ps (asked $macro_clock_offset ps at SS)"
 foreach iterm $macro_clock_iterms {
-  puts $offsets "[iterm_name $iterm] [format %+.1f [expr {[slow_arrival [iterm_name $iterm]] - $mean_arrival}]] ps,\
-  asked $macro_clock_offset ps"
+  set pin [get_pins [iterm_name $iterm]]
+  puts $offsets "[iterm_name $iterm] [format %+.1f [expr {[get_property $pin arrival_max_rise] - $mean_slow}]]\
+    [format %+.1f [expr {[get_property $pin arrival_min_rise] - $mean_fast}]]"
 }
 close $offsets
 puts [exec cat $cts_dir/clock_offsets.txt]
+if {$largest_move > $flop_move_limit} {
+  error "clock offsets: a flop moved by [format %.1f $largest_move] ps, over $flop_move_limit ps"
+}
 
 # REPAIR
 repair_design

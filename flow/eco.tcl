@@ -1,4 +1,5 @@
 source flow/settings.tcl
+require_tool_options
 set_thread_count $thread_count
 source flow/read_corners.tcl
 

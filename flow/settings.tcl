@@ -133,10 +133,13 @@ set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
 # Planned offset of the macro clock pins from the tree's mean flop arrival at SS (ps, negative is earlier).
 # The macros need 50 ps of hold at every input pin, and their input paths have over 180 ps of setup
 # slack at SS, so after the tree is built each macro's two clock pins get a buffer of their own, fed from
-# the net of the ungated tree that brings them nearest this offset.
+# the latest net of the ungated tree that brings them at least this early, through a small buffer at it.
 set macro_clock_offset -50
-set macro_clock_buffer_delay 25      ;# ps at SS, first guess for the buffer and its wires
+set macro_clock_buffer_delay 70      ;# ps at SS, first guess for the two buffers and their wires
+set macro_tap_buffer BUFx4_ASAP7_75t_L
 set clock_tap_reach 40               ;# um from a macro clock buffer to the driver of its net
+set flop_move_limit 5                ;# ps at SS that a flop may move when the macros join the tree,
+                                     ;# well inside the 10 ps that revision B may stand from the base
 
 # REPAIR
 set setup_margin 10                  ;# ps at SS
@@ -145,12 +148,17 @@ set hold_margin 8                    ;# ps at FF
 # hold at a top is a few ps worse than in the block alone, so repair on global routes keeps more in hand.
 set route_hold_margin 12             ;# ps at FF
 set hold_buffer_limit 30             ;# percent of the cells
-# Options of the router's own are kept with the tools and read from there; without them, hold repair
-# takes its defaults.
+# Options of the router's own are kept with the tools and read from there.
 set hold_repair_options {}
 set tool_options [setting_from_env ROP_TOOL_OPTIONS ""]
 if {$tool_options ne ""} {
   source $tool_options
+}
+# The stages that repair hold stop without them, since the result would not be the documented one.
+proc require_tool_options {} {
+  if {$::tool_options eq ""} {
+    error "ROP_TOOL_OPTIONS names no file of the router's own options; hold repair would pad beyond its margin"
+  }
 }
 # The kit's hold buffers give about twice the delay of BUFx4 on the same area (35 ps at FF for HB4xp67,
 # against 19 ps). dont_use_cells bars every *xp* cell, so they are freed for hold repair alone, in RVT,
