@@ -128,12 +128,12 @@ set flow_sdc_file constraints/rop_flow.sdc
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
-set clock_max_skew 25                ;# ps; port registers must stay within 30 ps of the mean
+set clock_max_skew 25                ;# ps; sign-off holds port registers within 47 ps (5%) of the mean
 set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
 # Planned offset of the macro clock pins from the tree's mean flop arrival at SS (ps, negative is earlier).
-# The macros need 50 ps of hold at every input pin, and their input paths have over 180 ps of setup
-# slack at SS, so after the tree is built each macro's two clock pins get a buffer of their own, fed from
-# the latest net of the ungated tree that brings them at least this early, through a small buffer at it.
+# The macros need 50 ps of hold at every input pin, and in release 1.0 their input paths had over 180 ps
+# of setup slack at SS. After the tree is built, each macro's two clock pins get a buffer of their own,
+# fed through a small buffer from the latest net of the ungated tree that brings them at least this early.
 set macro_clock_offset -50
 set macro_clock_buffer_delay 70      ;# ps at SS, first guess for the two buffers and their wires
 set macro_tap_buffer BUFx4_ASAP7_75t_L
