@@ -14,6 +14,11 @@ DR15 to DR19 come from a second review of the revision B plan (the section
 finding, that revision B would fail outline limits set for the base, did not
 hold: the limits' only outline entry is the die-area goal of at most
 9,080 um2, and revision B's die is 8,591 um2.
+DR20 to DR24 come from a review of release 1.1's clock and hold repair
+change, read with the requirements, the plan and the change as first laid
+out (run r11's stage scripts). The first two findings led to the clock tree
+of run r12. DR25 comes from a second review, of run r12's layout, and led to
+the clock tree of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +124,33 @@ hold: the limits' only outline entry is the die-area goal of at most
      - low
      - The grid starts from the core's south-west corner with the same pitches and offsets, and the grid generator keeps only the straps that lie wholly inside the core. Revision B keeps 21 VDD and 22 VSS M9 pins at the base's x positions.
      - pin comparison of the supply pins, sign-off ``grid`` and ``ir`` on revision B, run r08
+   * - DR20
+     - With the tree itself building the macro clock pins 65 ps early, the branch to the macros set the depth of the whole tree. Revision B's macros are 4 um nearer the clock entry, so its mean flop arrival came 10.3 ps before the base's at SS and its latest port register 13.1 ps, beyond the frozen 10 ps.
+     - high
+     - The tree is built for the flops and clock gates alone, as in 1.0. The macro clock pins join it afterwards through a buffer each, so the flops' arrivals and the tree's depth stay as built in each outline.
+     - ``make clock-compare`` failed in run r11 and passed in run r12 (largest change 3.7 ps)
+   * - DR21
+     - The same change moved the mean flop arrival from 198.3 to 229.2 ps at SS (+31 ps, +19 ps at FF) without a word to integration. A top balanced to 1.0's figures would launch ``w_quad_data`` 18.8 ps early at FF, and ``in_data[257]`` would miss hold by 7.5 ps.
+     - high
+     - The flops' arrival stays as in 1.0 (199.3 ps at SS in run r13, 198.3 in 1.0). The integration notes give 1.1's arrivals and input hold constraints, and say that 1.1's views replace 1.0's.
+     - clock reports of runs r12 and r13; integration notes
+   * - DR22
+     - The macro offset asked for (65 ps) was not what the tree built (56 ps at SS), and no report gave it.
+     - low
+     - The clock tree stage writes each macro clock pin's offset as built, at SS and FF against the mean after the moves, to ``cts/clock_offsets.txt``, and the clock report gives the macros' arrivals at each corner. The offset is a means to hold, not a limit, so no check fails on it.
+     - run r13 (offsets in its record)
+   * - DR23
+     - West registers 20 ps before the mean were held to the port-register bar (5% of the period, 47 ps, in sign-off's clock check) by no check of the flow, while the tree's own skew limit allowed more.
+     - low
+     - The west registers get no offset of their own. The bar stays with sign-off's clock check, which the project does not copy.
+     - sign-off ``clocks``, runs r12 and r13
+   * - DR24
+     - The worst hold end moved onto a macro input pin, whose 50 ps hold time comes from a typical-only view, and the record gave its slack without marking it as an estimate.
+     - low
+     - Figures that rest on the macro's view are marked as estimates in the run records and the README, as the sign-off report notes.
+     - run r13 record, README
+   * - DR25
+     - In run r12's revision B, the buffer of one macro took its clock from the leaf net that also clocks the gate of the 352 west input registers, 39 um away. That one load moved the west registers by 10.2 ps at SS. The clock comparison still passed, since it bounds only the earliest and latest port register, and the plan's statement that the flops keep the tree's arrival was false.
+     - medium
+     - A macro takes its clock only from a net that drives buffers alone, through a BUFx4 at that net's driver. The clock tree stage measures every flop's arrival before and after the macros join and stops past 5 ps.
+     - run r13 (flops moved 2.8 ps in the base and 4.2 ps in revision B); the stage stopped at 14.2 ps on a version without the BUFx4

@@ -92,7 +92,9 @@ of area by module. Each module is spread over the regions by the weights in
 Each macro pin edge also reserves room for the hold buffers on its inputs,
 146 inputs with five BUFx2 each (64 um2 per edge). A region gets free area in
 proportion to its demand, computed at a height halfway between the two
-outlines so that neither drifts further than the other.
+outlines so that neither drifts further than the other. Release 1.1 clocks
+the macros earlier and needs few of these buffers. The reserve is kept, so
+that the outline, the regions and the placement stay those of 1.0.
 
 The four pairs with their halos take 82.9 um of the 117 um core width, which
 leaves 34 um for the five channels. A channel beside a pin edge is therefore
@@ -333,37 +335,85 @@ Clock tree and routing
 One tree is built from ``clk`` at the middle of the north edge, with a
 BUFx12f root and BUFx4 to BUFx12f buffers, aimed at 25 ps of skew and 55 ps
 of slew at SS. Clock wires are estimated on M5, where the tree is routed.
-The macros' clock pins are sinks of the same tree as the registers, and the
-90 clock gates are balanced against the free branches. After the tree the
+The 90 clock gates are balanced against the free branches. After the tree the
 constraints are read again, so the port budgets count from the tree's mean
 arrival, and then setup is repaired at SS and hold at FF.
 
+The macros' clock pins join the tree after it is built, at least 50 ps
+before the mean flop arrival at SS (release 1.1, runs r10 to r13):
+
+- The macros need 50 ps of hold at every input (typical-only view). When the
+  tree balanced their clock pins with the flops, as in release 1.0, about
+  1,200 hold buffers stood on their inputs.
+- Their input paths have over 160 ps of setup slack at SS (read address), so
+  their clock can come earlier.
+- The tree is built for the flops and clock gates alone. Each macro then
+  gets a BUFx12f at its ``wclk`` and ``rclk`` pins. A BUFx4 at the driver of
+  an ungated tree net feeds it. Only nets that drive buffers alone are taken,
+  within 40 um of the macro's buffer, so that the long wire to the macro
+  loads no net of a flop or clock gate.
+- The net is the latest that brings the two pins at least 50 ps early. The
+  delay behind it, measured after a first choice, sets a second and a third.
+  The tree's levels are about 30 ps apart at SS, and the delay behind a new
+  net differs from the one measured, so the pins came 28 to 67 ps early at SS
+  in the base and 34 to 77 ps in revision B (11 to 36 ps at FF; run r13).
+- The flops still move a little, through the extra load on the shared nets.
+  The clock tree stage measures every flop's arrival before and after and
+  stops if one moved by more than 5 ps. It writes the offsets as built, at
+  SS and FF, to ``cts/clock_offsets.txt``.
+- Having the tree itself build the offsets was tried and rejected (run r11).
+  It raised the whole tree by about 30 ps and took 222 more clock buffers.
+  The standard cells then drew more power than in 1.0, and revision B's
+  arrivals moved more than 10 ps from the base's.
+- Feeding the macro buffers from any net of the tree, leaf nets included, was
+  signed off in run r12 and then changed. In revision B one macro took a leaf
+  net that also clocks the west input registers' gate, and moved those
+  registers by 10 ps.
+- The west port registers keep the tree's arrival. Their clock gate hangs two
+  levels below the root. One level is 45 to 50 ps at SS, which would put them
+  at the edge of the 47 ps (5% of the period) that sign-off allows a port
+  register from the mean.
+
 The layout stages read their own constraints (``rop_flow.sdc``), with
-``scan_en`` free and the scan ports' setup checks left to the shift mode. Hold
-repair therefore sees the shift paths, which need most of the hold buffers.
+``scan_en`` free and the scan ports' setup checks left to the shift mode, so
+hold repair also sees the shift paths.
+
+Hold repair uses the kit's hold buffers HB1xp67 to HB4xp67 in RVT, which
+give about twice the delay of a BUFx4 on the same area (35 ps at FF for
+HB4xp67). They are barred for every other step. Repair keeps 8 ps of hold
+slack at FF after the tree and 12 ps on global routes. Detailed routing and
+extraction took up to 6 ps off the global route figure (run r10), and a top
+loses a few more in flat timing. Repair pads no end beyond that margin. An
+input that hold repair leaves without a buffer gets a BUFx2 at its pin, since
+every switching input needs a buffer.
+
 Signal nets are routed on M2 to M7 and the clock on M4 to M7. Fill covers
 every row. The ECO stage reads the routed database with its extraction and
-repairs only if setup or hold fails; in runs r05 and r06 it had nothing to do.
+repairs only if setup or hold fails; from r05 to r12 it had nothing to do.
 
-.. list-table:: Clock tree, run r06, routed and extracted
+.. list-table:: Clock tree of the base, run r12, routed and extracted
    :header-rows: 1
 
    * - corner
-     - register arrival (min, mean, max)
+     - flop arrival (min, mean, max)
      - skew
      - worst clock pin slew
+     - macro clock pins (min, mean, max)
    * - SS
-     - 192.0, 198.3, 207.1 ps
-     - 15.1 ps
-     - 50.9 ps
+     - 191.7, 199.7, 209.4 ps
+     - 17.7 ps
+     - 50.6 ps
+     - 140.3, 154.1, 162.5 ps
    * - TT
-     - 138.0, 142.8, 149.0 ps
-     - 11.0 ps
-     - 34.6 ps
+     - 137.9, 143.5, 151.0 ps
+     - 13.1 ps
+     - 34.4 ps
+     - 101.1, 110.3, 116.0 ps
    * - FF
-     - 107.3, 111.2, 115.7 ps
-     - 8.4 ps
-     - 26.4 ps
+     - 107.0, 111.6, 119.2 ps
+     - 12.3 ps
+     - 26.2 ps
+     - 78.8, 85.6, 89.8 ps
 
 Checks in the flow
 ------------------

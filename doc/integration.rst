@@ -8,6 +8,96 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.1
+-----------
+
+Release 1.1 replaces release 1.0's hand-off views of both outlines: netlist,
+DEF, SPEF, GDS, LEF abstract, Liberty, SDC and pin order file. The ports,
+pins, outline, budgets, cycle latency and scan chains are unchanged, and
+so is the clock definition. The layout differs inside:
+
+- hold repair uses the kit's hold buffers;
+- the macros' clock pins come 28 to 77 ps before the mean flop arrival at SS,
+  through two buffers each;
+- there are fewer cells (about 1,500 fewer hold buffers).
+
+The top must time 1.1 with 1.1's views. The mean flop arrival moved by at
+most 2.4 ps against 1.0's in either outline. The ranges of the input hold
+constraints moved by up to 14 ps, and a single pin can move more. Both are given below (run r13, 1.0's from release 1.0's
+final layouts, each view written in a session of its own).
+
+.. list-table:: Clock arrival at the flops (ps, midway between early and late)
+   :header-rows: 1
+
+   * - corner
+     - base 1.0
+     - base 1.1
+     - rev. B 1.0
+     - rev. B 1.1
+   * - SS mean
+     - 198.3
+     - 199.3
+     - 192.6
+     - 195.0
+   * - TT mean
+     - 142.8
+     - 143.1
+     - 138.4
+     - 140.0
+   * - FF mean
+     - 111.2
+     - 111.4
+     - 107.9
+     - 109.1
+   * - port registers from the mean, SS
+     - -2.2 to +5.0
+     - -4.6 to +5.2
+     - -3.9 to +1.7
+     - -7.0 to +2.0
+   * - macro clock pins, SS (min to max)
+     - with the flops
+     - 142.4 to 175.9
+     - with the flops
+     - 129.1 to 166.8
+
+.. list-table:: Hold constraints at the inputs in the Liberty views (ps from ``clk``, largest table entry per pin, range over the pins)
+   :header-rows: 1
+
+   * - pins, corner
+     - base 1.0
+     - base 1.1
+     - rev. B 1.0
+     - rev. B 1.1
+   * - ``w_quad_data``, FF
+     - 78.7 to 97.8
+     - 72.2 to 97.0
+     - 76.6 to 101.0
+     - 76.0 to 101.8
+   * - ``w_quad_data``, SS
+     - 114.7 to 155.3
+     - 101.0 to 169.0
+     - 110.3 to 169.2
+     - 112.3 to 182.3
+   * - ``scan_in``, FF
+     - 69.9 to 88.9
+     - 73.5 to 87.9
+     - 79.6 to 93.3
+     - 78.1 to 92.0
+   * - ``e_pix_ready``, FF
+     - 73.0
+     - 78.1
+     - 84.9
+     - 79.3
+   * - ``rst_n``, FF
+     - 74.0
+     - 76.4
+     - 80.5
+     - 84.6
+
+The hold constraints were read from the views by a probe, which is not a
+project check. It takes each input pin's largest table entry. The other
+inputs (``w_quad_valid``, ``scan_en``) have no hold constraint in the views.
+
 What the top must provide
 -------------------------
 
@@ -80,7 +170,7 @@ Revision B gives a full-width strip of the north edge (15 rows, 4.05 um) to
 the neighbouring texture cache. It has the same scan-inserted netlist, clock
 definitions, budgets, cycle latency and scan chains as the base outline;
 only placement, repair buffers and sizes, the clock tree, routing and fill
-were redone. Figures are from run r08.
+were redone. Figures are from run r13 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -113,14 +203,14 @@ were redone. Figures are from run r08.
      - ``clk`` on M7 at x = 60.24, north edge
      - the same x on the new north edge
    * - mean clock arrival at the registers, SS, TT, FF
-     - 198.3, 142.8, 111.2 ps
-     - 192.6, 138.4, 107.9 ps
+     - 199.3, 143.1, 111.4 ps
+     - 195.0, 140.0, 109.1 ps
    * - port registers against that mean, SS
-     - -2.2 to +5.0 ps
-     - -3.9 to +1.7 ps
+     - -4.6 to +5.2 ps
+     - -7.0 to +2.0 ps
    * - clock skew at SS
-     - 15.8 ps
-     - 17.2 ps
+     - 12.1 ps
+     - 17.3 ps
    * - static IR drop, VDD and VSS
      - 0.80% and 0.76%
      - 0.80% and 0.76%
@@ -128,9 +218,9 @@ were redone. Figures are from run r08.
 The west, east and south edges of revision B are unchanged, and its north
 pins keep their order and x offsets from the west core edge. The pin
 comparison (``make pin-compare``) found no difference on the final DEFs, the
-LEF abstracts or the pin order files (run r08). Revision B's clock arrivals
+LEF abstracts or the pin order files (run r13). Revision B's clock arrivals
 are within 10 ps of the base's at every corner (``make clock-compare``); the
-largest change is a port register 9.0 ps earlier at SS. Each outline ships its
+largest change is the latest port register, 7.5 ps earlier at SS. Each outline ships its
 own timing views, and the top must time each outline with its own.
 
 Static IR drop
@@ -140,7 +230,8 @@ The specification allows 3% of the supply on VDD and on VSS. That figure
 covers this block alone, measured from its M9 pins. The drop of the chip's
 grid down to those pins adds to it, so the top's grid must be planned with
 its own share. The routed block drops 0.80% on VDD and 0.76% on VSS in both
-outlines at 80.7 mW on the workload (run r08), a quarter of the 3%. These
+outlines, at 80.4 mW (base) and 80.0 mW (revision B) on the workload (run
+r13; 1.0: the same drops at 80.7 mW, run r08), a quarter of the 3%. These
 are estimates, because the macro's Liberty is typical only and sign-off adds
 the specified 3 mW a macro to it.
 
@@ -294,4 +385,6 @@ its own paths from the pins to the first registers. Both outlines meet the
 same port budgets, which sign-off checks on each. The clock-to-output tables
 of ``w_quad_ready`` and several ``scan_out`` bits use other table indices in
 the two views and were not compared value by value. The top must therefore
-time each outline with its own views.
+time each outline with its own views. In release 1.1 the outlines' input
+hold constraints still differ (see the table under "Release 1.1"); the setup
+constraints of 1.1 were not compared.

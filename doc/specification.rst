@@ -513,7 +513,9 @@ wide stage registers by beat valid, the render state copies by STATE, the tag
 rows by write or clear, the delay registers, the resolve path and the
 occlusion counter. Scan is full: every flop is a scan flop, stitched into 16
 chains between ``scan_in[i]`` and ``scan_out[i]``. The macros' clock pins are
-on the register tree.
+on the register tree, through two buffers for each macro, taken at least
+50 ps before the mean flop arrival at SS for the 50 ps hold time at the
+macros' inputs (release 1.1; the floorplan document gives the clock tree).
 
 The macros are the kit's ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits,
 bit write mask) behind the wrapper ``rop_sram``. Both macro clocks are

@@ -349,6 +349,9 @@ build it, so a missing DEF fails.
    * - ``scripts/clock_report.py``
      - clock insertion delay, skew and clock pin slew at SS, TT and FF, and the arrival at the port registers
      - a figure that cannot be measured
+   * - ``scripts/hold_buffers.py``
+     - the hold repair's buffers (``hold`` and a number) by master, their area and share of the standard cells
+     - more than 1,350 in the base or 1,455 in revision B (half of release 1.0's 2,700 and 2,910), a hold-named cell that is not a buffer, a DEF without components
 
 Utilization is the area of the standard cells over the free core area, which
 is the core less the macros and their 2 um halos, as in the floorplan
@@ -397,7 +400,14 @@ and expects each script to fail and to name every planted fault:
 - Vt share: four SLVT cells of nine and a master that no LEF holds;
 - clock report: three flops on the clock port with no tree, one of them on
   the falling edge, a flop with no clock and no macro;
-- a missing DEF.
+- hold buffers: four against a limit of three, and a hold-named inverter,
+  beside a flop named ``hold_state`` that must not count; a DEF without a
+  components section;
+- a missing DEF, for the utilization and the hold buffer scripts.
+
+The hold buffer count finds the buffers by the name that hold repair gives
+them. A hold buffer named otherwise, or hold fixed by sizing, is not
+counted.
 
 Revision B against the base
 ---------------------------

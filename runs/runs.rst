@@ -119,3 +119,43 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r08, the same DEFs
      - r09_release.rst
+   * - r10
+     - 2253a25, then the working files of f45a5c2 and 77a9169
+     - hold diagnosis of 1.0's layouts; trials t1 to t12 of hold repair, clock tree and global route only
+     - global route estimates, +20.8 to +27.6
+     - 0
+     - global route estimates, +8.0 to +12.0
+     - not routed in detail
+     - n/a
+     - 2,700 and 2,910 hold buffers in 1.0; 803 to 1,731 in the trials
+     - r10_hold_diagnosis.rst
+   * - r11
+     - f45a5c2 (macro offset 65 ps, 12 ps hold margin on global routes)
+     - both outlines to GDS and views, ``signoff run`` on both: SIGNOFF PASS; own check ``clock-compare`` failed
+     - 0 (worst +30.2 base, +34.1 revision B)
+     - 0
+     - +8.5 base, +7.0 revision B
+     - none
+     - 0
+     - 19,982 cells placed in each, 3,245 and 3,240 um2; 1,075 and 983 hold buffers
+     - r11_tree_offsets.rst
+   * - r12
+     - 3cd00ff
+     - both outlines to GDS and views, ``signoff run`` on both: SIGNOFF PASS, every own check passed; a review then found a macro tap that moved the west registers
+     - 0 (worst +44.1 base, +31.6 revision B)
+     - 0
+     - +8.4 base, +7.1 revision B
+     - none
+     - 0
+     - 19,906 and 19,736 cells placed, 3,213 and 3,186 um2; 1,176 and 1,280 hold buffers
+     - r12_macro_clock_taps.rst
+   * - r13
+     - a739314
+     - both outlines to GDS and views, ``signoff run`` on both: SIGNOFF PASS, every own check passed
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B (macro pin, estimate)
+     - none
+     - 0
+     - 19,917 and 19,610 cells placed, 3,215 and 3,182 um2; 1,200 and 980 hold buffers
+     - r13_release_candidate.rst
