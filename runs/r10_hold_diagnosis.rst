@@ -1,5 +1,5 @@
 r10: hold repair of release 1.0, diagnosis and trials
-====================================================
+=====================================================
 
 Release 1.0 (commit 2253a25) signs off both outlines, but hold repair puts
 2,700 buffers into the base (12.6% of its 21,436 placed cells) and 2,910 into
@@ -253,6 +253,7 @@ routes; the mean flop arrival at SS is on the same estimate.
 - **Offsets built by the tree (t2 to t9).** The tree builder can build a
   latency set on a clock pin as skew, and then remove that latency. This
   raised the whole tree rather than taking the chosen pins earlier:
+
   - the mean flop arrival rose by 25 to 63 ps on these estimates;
   - the clock buffers rose from 476 to 664 to 751.
 
@@ -262,6 +263,7 @@ routes; the mean flop arrival at SS is on the same estimate.
   1.0's.
 - **Offsets after the tree (t12).** The tree is built for the flops and clock
   gates alone, as in 1.0, and the macro clock pins join it afterwards.
+
   - Each macro gets a BUFx12f at its two clock pins, fed from the net of the
     ungated tree that brings them nearest the planned offset.
   - The buffer's delay with its wires, measured after a first choice, sets a
@@ -280,6 +282,7 @@ routes; the mean flop arrival at SS is on the same estimate.
   The macros now take their clock only from nets that drive buffers alone,
   through a BUFx4 at the net's driver. The stage measures every flop before
   and after and stops past a limit.
+
   - A first version without the BUFx4 stopped there: a flop moved by 14.2 ps
     against a limit of 3 ps.
   - With the BUFx4, flops moved by up to 2.3 ps (t13). Aiming at the latest

@@ -1,5 +1,5 @@
 r11: offsets built by the tree, signed off and rejected
-======================================================
+=======================================================
 
 Trial t5 of r10 was laid out in full for both outlines and signed off
 (``make signoff SIGNOFF_FLAGS=--record``, 4 threads, 28 minutes on 15 cores

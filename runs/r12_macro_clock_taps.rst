@@ -1,5 +1,5 @@
 r12: macro clock pins joined after the tree, signed off; taps reviewed
-=====================================================================
+======================================================================
 
 Trial t12 of r10 was laid out in full for both outlines and signed off
 (``make signoff SIGNOFF_FLAGS=--record`` at commit 3cd00ff, 4 threads, on
@@ -67,6 +67,7 @@ Fix (run r13):
   net that brings the pins at least 50 ps early.
 - The clock tree stage measures every flop's arrival before and after the
   macros join. It stops when one moves by more than 5 ps.
+
   - An intermediate version without the small buffer stopped there: a flop
     moved by 14.2 ps against a limit then set at 3 ps.
   - In trial t14, the version kept, flops moved by 2.8 ps (base) and 4.2 ps

@@ -159,3 +159,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 19,917 and 19,610 cells placed, 3,215 and 3,182 um2; 1,200 and 980 hold buffers
      - r13_release_candidate.rst
+   * - r14
+     - 1f49798
+     - fresh clone to GDS and views of both outlines, ``signoff run --release``: SIGNOFF PASS for rop and rop_revb, every own check passed
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B
+     - none
+     - 0
+     - as r13, the same DEFs
+     - r14_release.rst
