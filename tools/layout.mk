@@ -94,11 +94,32 @@ $(LAYOUT_STAMPS)/route.inputs: $(LAYOUT_DIR)/cts/rop_cts.odb FORCE
 $(LAYOUT_DIR)/route/rop_routed.odb: $(LAYOUT_STAMPS)/route.inputs
 	$(call run_layout_stage,route)
 
+ifeq ($(LAYOUT_ECO_START),)
 $(LAYOUT_STAMPS)/eco.inputs: $(LAYOUT_DIR)/route/rop_routed.odb FORCE
 	$(call write_stamp,flow/eco.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/route.inputs,$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v &: $(LAYOUT_STAMPS)/eco.inputs
 	$(call run_layout_stage,eco)
+else
+# FUNCTIONAL ECO
+# An ECO build has no stages of its own before the final one: flow/eco_sample_disable.tcl patches the final
+# database of the build named by LAYOUT_ECO_START, which must already stand. Revision B's ECO reads the base
+# ECO's choice of chain places from LAYOUT_ECO_STITCH.
+LAYOUT_ECO_ENV = $(LAYOUT_ENV) ROP_ECO_START=$(LAYOUT_ECO_START) ROP_ECO_STITCH=$(LAYOUT_ECO_STITCH)
+LAYOUT_ECO_INPUTS = flow/eco_sample_disable.tcl flow/read_corners.tcl $(LAYOUT_COMMON) \
+  $(addprefix $(LAYOUT_ECO_START)/final/,rop.odb rop.spef scan_chains.txt) $(LAYOUT_ECO_STITCH)
+
+$(LAYOUT_STAMPS)/eco_sample_disable.inputs: FORCE
+	@for file in $(LAYOUT_ECO_INPUTS); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
+	$(call write_stamp,$(LAYOUT_ECO_INPUTS),$(LAYOUT_ECO_ENV),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v $(LAYOUT_DIR)/final/scan_chains.txt \
+    $(LAYOUT_DIR)/eco/stitch.txt &: $(LAYOUT_STAMPS)/eco_sample_disable.inputs
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: eco_sample_disable from $(LAYOUT_ECO_START)"
+	@$(LAYOUT_ECO_ENV) $(LAYOUT_TOOL) -exit flow/eco_sample_disable.tcl > $(LAYOUT_DIR)/logs/eco_sample_disable.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/eco_sample_disable.log; echo "layout: eco_sample_disable failed, see $(LAYOUT_DIR)/logs/eco_sample_disable.log"; exit 1; }
+endif
 
 .PHONY: layout-cts layout-route layout-final
 layout-cts: $(LAYOUT_DIR)/cts/rop_cts.odb
