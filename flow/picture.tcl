@@ -32,7 +32,46 @@ if {$kind eq "placed"} {
     lappend options -display_option [list Layers/$layer false]
   }
   lappend options -display_option [list {Heat Maps/Routing Congestion} true]
+} elseif {$kind eq "eco"} {
+  # The cells that an ECO added, highlighted among the cells around them, without the wiring. Their names
+  # come from the ECO's change list. Highlights are drawn only when the layout viewer runs, offscreen.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changes [open $::env(ROP_PICTURE_CHANGES)]
+  set box {}
+  while {[gets $changes line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lrange $words 0 1] ne {cell added}} {
+      continue
+    }
+    set inst [$block findInst [lindex $words 2]]
+    if {$inst eq "NULL"} {
+      error "[lindex $words 2] of the change list is not in the layout"
+    }
+    gui::highlight_inst [$inst getName] 0
+    set cell [$inst getBBox]
+    set corners [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    if {$box eq ""} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+  }
+  close $changes
+  if {$box eq ""} {
+    error "the change list names no added cell"
+  }
+  set margin 4.0
+  lappend options -area [list [expr {[lindex $box 0] / double($dbu) - $margin}] [expr {[lindex $box 1] / double($dbu) - $margin}] \
+    [expr {[lindex $box 2] / double($dbu) + $margin}] [expr {[lindex $box 3] / double($dbu) + $margin}]]
+  foreach option {Nets/Signal Nets/Power Nets/Ground Nets/Clock Instances/Physical/Welltap} {
+    lappend options -display_option [list $option false]
+  }
 } else {
   error "unknown picture kind $kind"
 }
 save_image {*}$options -width 800 $::env(ROP_PICTURE)
+if {[gui::enabled]} {
+  exit
+}
