@@ -67,8 +67,9 @@ state copy's register ``alpha_to_coverage`` gives the gated clock, the scan
 enable and, through its reset gate, the reset net; ``in_data[116]`` to
 ``[119]`` give the data; ``s1_covered[0]`` to ``[7]`` give the coverage
 nets. No synthesized gate or net name is used. It stops if the reset gate is
-not a NOR of ``in_data[113]`` and the reset, which is how synthesis built the
-state copy in 1.1.
+not a NOR of ``in_data[113]`` (through buffers) and one other net, which is
+how synthesis built the state copy in 1.1, or if two registers share an RTL
+name.
 
 Scan
 ----
@@ -77,8 +78,9 @@ The four registers join the scan chains, so full scan is kept. The 16 chains
 are within one flop of each other in 1.1 (three of 292 flops, thirteen of
 291), and the architecture keeps them so. Each new register therefore goes
 into a different chain of 291 flops, the one whose nearest flop is closest to
-it, and is stitched in ahead of that flop. The base ECO writes this choice to
-``eco/stitch.txt``, and revision B's ECO repeats it, so that both outlines
+it, and is stitched in ahead of that flop (never ahead of a chain's first
+flop, which stays the port register of its ``scan_in``). The base ECO writes
+this choice to ``build/rop_eco/eco/stitch.txt``, and revision B's ECO repeats it, so that both outlines
 keep one chain order. The chain file is then traced from the patched
 database, through the buffers and inverter pairs that repair put on some scan
 paths, and must equal the planned order. After the ECO seven chains hold 292
@@ -87,7 +89,7 @@ flops and nine hold 291.
 Placement and routing
 ---------------------
 
-- Fill within 6 um of the new cells is removed. Every 1.1 cell is locked, the
+- Fill within 6 um of each new cell is removed. Every 1.1 cell is locked, the
   new cells are legalized into free sites near their loads, and the script
   stops if any 1.1 cell changed master, place or orientation.
 - The nets whose pins changed lose their wires, and the router routes them
@@ -101,8 +103,11 @@ The new paths are the data paths from ``in_data[116:119]`` into the mask
 registers, the mask registers into the eight S1 coverage registers, and the
 shift paths through the new chain places. Each end under the global route's
 hold margin (12 ps at FF), timed before routing, gets a hold buffer at its
-pin. The script times every new path end after extraction and stops if any
-misses setup or hold. No other path is repaired.
+pin. After extraction the script times every new path end, the whole
+design's worst setup and hold slack and its slew, capacitance and fanout
+violations, and stops if a new path end or the design misses, or if there
+are more electrical violations than in 1.1. It lists every other end whose
+slack moved by over 5 ps. No other path is repaired.
 
 Sign-off
 --------

@@ -29,6 +29,9 @@ set registers [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential]} {
     set rtl_name [string map {\\ {}} [regsub {\$[^$]*$} [$inst getName] {}]]
+    if {[dict exists $registers $rtl_name]} {
+      error "eco: two registers are named $rtl_name"
+    }
     dict set registers $rtl_name $inst
   }
 }
@@ -86,17 +89,21 @@ if {$lanes != 8 && $lanes != 4} {
 # The state copy's reset gate drives alpha_to_coverage's D from STATE bit 113 and the reset.
 set reset_gate [[net_driver [source_net [pin_net $state_flop D]]] getInst]
 set bit_113 [pin_net [register "u_input.in_data\[113\]"] QN]
-set reset_net ""
+set data_inputs 0
+set reset_inputs {}
 foreach iterm [$reset_gate getITerms] {
   if {[$iterm isInputSignal]} {
-    if {[source_net [$iterm getNet]] ne $bit_113} {
-      set reset_net [$iterm getNet]
+    if {[source_net [$iterm getNet]] eq $bit_113} {
+      incr data_inputs
+    } else {
+      lappend reset_inputs [$iterm getNet]
     }
   }
 }
-if {[[$reset_gate getMaster] getName] ni {NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_L NOR2xp33_ASAP7_75t_R} || $reset_net eq ""} {
+if {![string match NOR2* [[$reset_gate getMaster] getName]] || $data_inputs != 1 || [llength $reset_inputs] != 1} {
   error "eco: the state copy's reset gate [$reset_gate getName] is not NOR(~bit 113, reset)"
 }
+set reset_net [lindex $reset_inputs 0]
 puts "eco: state clock [$state_clock_net getName], reset [$reset_net getName] through [$reset_gate getName]"
 
 # TIMING BEFORE
@@ -119,7 +126,21 @@ puts $before "hold_worst_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min]
 foreach end [patch_ends] {
   puts $before "$end setup [slack_ps $end max] hold [slack_ps $end min]"
 }
+set electrical_before [dict create]
+foreach kind {slew capacitance fanout} {
+  dict set electrical_before $kind [sta::max_${kind}_violation_count]
+  puts $before "max_${kind}_violations [dict get $electrical_before $kind]"
+}
 close $before
+
+proc endpoint_slacks {} {
+  set slacks [dict create]
+  foreach pin [sta::endpoints] {
+    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $slacks
+}
+set slacks_before [endpoint_slacks]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $eco_dir/setup_paths_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $eco_dir/hold_paths_before.rpt
 
@@ -218,9 +239,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # SCAN
-# Each new register joins a chain ahead of the chain's flop nearest to it. Only chains one flop short of
-# the longest take one, so that the chains stay within one flop of each other. Revision B repeats the
-# base's choice.
+# Each new register joins a chain ahead of the chain's flop nearest to it, other than the chain's first.
+# Only chains one flop short of the longest take one, so that the chains stay within one flop of each
+# other. Revision B repeats the base's choice.
 set chains [dict create]
 set chain_file [open $start_dir/final/scan_chains.txt]
 while {[gets $chain_file line] >= 0} {
@@ -257,7 +278,8 @@ if {$stitch_file ne ""} {
       if {[llength $flops] >= $longest || $chain in $taken} {
         continue
       }
-      foreach name $flops {
+      # A chain's first flop is left as it is, next to its scan_in port.
+      foreach name [lrange $flops 1 end] {
         lassign [inst_center [$block findInst $name]] fx fy
         set distance [expr {hypot($fx - $x, $fy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
@@ -350,24 +372,19 @@ foreach end [patch_pins] {
 }
 
 # PLACEMENT
-# Only the new cells move to free sites. Fill is taken out around them and put back after routing.
+# Only the new cells move to free sites. Fill within 6 um of them is taken out, and put back after routing.
 set window 6.0
-set xs {}
-set ys {}
-foreach name $added_cells {
-  lassign [inst_center [$block findInst $name]] x y
-  lappend xs $x
-  lappend ys $y
-}
-set box [list [expr {[tcl::mathfunc::min {*}$xs] - $window}] [expr {[tcl::mathfunc::min {*}$ys] - $window}] \
-  [expr {[tcl::mathfunc::max {*}$xs] + $window}] [expr {[tcl::mathfunc::max {*}$ys] + $window}]]
+set new_places [lmap name $added_cells {inst_center [$block findInst $name]}]
 set removed_fill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
     lassign [inst_center $inst] x y
-    if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
-      lappend removed_fill [$inst getName]
-      odb::dbInst_destroy $inst
+    foreach place $new_places {
+      if {abs($x - [lindex $place 0]) < $window && abs($y - [lindex $place 1]) < $window} {
+        lappend removed_fill [$inst getName]
+        odb::dbInst_destroy $inst
+        break
+      }
     }
   }
 }
@@ -510,7 +527,52 @@ foreach end [patch_pins] {
     lappend missed "[$inst getName]/$pin"
   }
 }
+foreach kind {slew capacitance fanout} {
+  set count [sta::max_${kind}_violation_count]
+  puts $after "max_${kind}_violations $count"
+  if {$count > [dict get $electrical_before $kind]} {
+    lappend missed "max $kind ($count violations)"
+  }
+}
+foreach {kind slack} [list setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]] {
+  if {$slack < 0} {
+    lappend missed "the design's worst $kind slack"
+  }
+}
 close $after
+
+# Every other end whose setup or hold slack moved by over 5 ps is listed, for the record to explain.
+set changes [open $eco_dir/slack_changes.txt w]
+set patch_ends [lmap end [patch_pins] {string map {\\ {}} "[[lindex $end 0] getName]/[lindex $end 1]"}]
+set moved 0
+dict for {end slacks} [endpoint_slacks] {
+  if {![dict exists $slacks_before $end]} {
+    puts $changes "$end new end"
+    continue
+  }
+  lassign [dict get $slacks_before $end] setup_before hold_before
+  lassign $slacks setup hold
+  foreach {kind before value} [list setup $setup_before $setup hold $hold_before $hold] {
+    # Ends without a check of this kind read as infinite.
+    if {![string is double -strict $value] || ![string is double -strict $before]
+        || abs($value) > 1e20 || abs($before) > 1e20} {
+      if {$value ne $before} {
+        puts $changes "$end $kind $before to $value"
+      }
+      continue
+    }
+    if {abs($value - $before) > 5.0} {
+      set text [format "%s %s %.1f to %.1f ps" $end $kind $before $value]
+      if {$end ni $patch_ends} {
+        incr moved
+        set text "$text (outside the patch)"
+      }
+      puts $changes $text
+    }
+  }
+}
+close $changes
+puts "eco: $moved ends outside the patch moved by over 5 ps ($eco_dir/slack_changes.txt)"
 puts [exec cat $eco_dir/timing_before.txt $eco_dir/timing_after.txt]
 if {[llength $missed] > 0} {
   error "eco: the patch misses timing at $missed"
