@@ -8,6 +8,18 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one field to the STATE packet: bits [119:116] are the
+sample disable mask, and a bit set there removes that sample of every pixel
+from the coverage of the quads that follow (the specification, section
+Coverage). Release 1.1 ignores these bits. A sender written for 1.1 must
+therefore write 0 into bits [119:116] of every STATE packet, which gives
+1.1's behaviour, or the samples set there are disabled. A sender that leaves
+junk in the unnamed bits of STATE must clear these four bits before it moves
+to 1.2. No other port, field, latency or throughput changes.
+
 Release 1.1
 -----------
 

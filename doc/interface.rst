@@ -173,6 +173,8 @@ are ignored.
      - dither enable
    * - [115]
      - color write enable
+   * - [119:116]
+     - sample disable mask: bit s set removes sample s of every pixel from the coverage of the quads that follow (release 1.2; release 1.1 ignores these bits)
 
 .. list-table:: CLEAR (kind 3)
    :header-rows: 1
@@ -263,8 +265,9 @@ it at which it is sampled high, and H - R is at least 4.
      - normal
 
 After reset every tag is cleared, the render state and clear values are the
-defaults of the specification and the occlusion counter is 0. No mask, query
-result or pixel pair appears for a packet transferred before reset.
+defaults of the specification (sample disable mask 0) and the occlusion
+counter is 0. No mask, query result or pixel pair appears for a packet
+transferred before reset.
 
 Where requests meet
 -------------------
@@ -277,7 +280,11 @@ Where requests meet
    * - two QUADs on one pixel, 1 to 4 slots apart, with or without idle cycles between them
      - the later quad is tested against the depth, stencil, tag and color that the earlier one left, exactly as if it had arrived after any gap
    * - STATE between two QUADs
-     - the earlier quad uses the old state, the later one the new state; no cycle is lost
+     - the earlier quad uses the old state, the later one the new state; no cycle is lost. This holds for the sample disable mask as for every other field, at any spacing of the two quads
+   * - QUAD whose coverage the sample disable mask empties
+     - ``e_mask_valid`` high at edge N+L with both masks 0; no depth, stencil, tag or color changes and nothing is counted
+   * - single-color pixel whose color mask the sample disable mask makes partial
+     - the pixel is expanded: the samples of the color mask take the quad's color, the others keep the single color, whatever the spacing to the quad that wrote it; a pixel whose color mask is empty stays single and unchanged
    * - CLEAR behind QUADs
      - the QUADs complete against the old tile; the clear values and cleared tags apply from the next packet
    * - RESOLVE behind QUADs

@@ -257,3 +257,24 @@ What the models leave out
   which the specification must state.
 - The pipeline model's CLEAR is only allowed when the pipeline is empty. The
   drain that makes this true is checked in the stream model.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the sample disable mask to STATE. We did not change the
+Murphi models, and none of their results needs to be run again, for these
+reasons:
+
+- The models carry no sample, mask or render state. Whether a beat changes
+  its pixel is already chosen freely at U, so a beat whose coverage the mask
+  reduces or empties is one of the cases that the pipeline model checks.
+- The field adds no packet kind, no ready or drain rule, no forward path and
+  no stall. The STATE packet occupies the input slot like a quad, which the
+  stream model covers as it stands.
+- The new register is a STATE copy at S1, beside the alpha-to-coverage copy.
+  STATE copies were left out of the models from the start (see the list
+  above), because a copy that loads when its packet passes the stage is in
+  primitive order by construction.
+
+A new data field would touch the models only if it changed when a beat may
+read or write a pixel, or which packets wait for the pipeline to drain.

@@ -100,8 +100,17 @@ does not name are ignored.
 Coverage
 --------
 
-The covered samples of a quad are the AND of three masks: the raster
-coverage, the shader sample mask and the alpha-to-coverage mask.
+The covered samples of a quad are the AND of four masks: the raster
+coverage, the shader sample mask, the alpha-to-coverage mask and, from
+release 1.2, the inverse of the render state's sample disable mask. Bit s of
+the sample disable mask set removes sample s of every pixel of the quads that
+follow the STATE packet. A removed sample is uncovered in every sense of this
+specification: it is tested against nothing, updates no depth or stencil, is
+not counted and takes no color. A single-color pixel whose color mask the
+sample disable mask makes partial is therefore expanded, and a quad whose
+coverage it empties changes nothing but still gives its masks, all zero, at
+the fixed latency. Release 1.1 ignores the field, and its value after reset is
+0, so a sender that writes 0 there sees release 1.1's behaviour.
 
 With alpha to coverage disabled its mask is 1111 for every pixel. Enabled,
 pixel p with 8-bit alpha A covers its first n samples (samples 0 to n-1),
@@ -285,6 +294,8 @@ drain and no bubble. After reset the state is:
      - 0
    * - color write enable
      - 1
+   * - sample disable mask (release 1.2)
+     - 0
    * - clear depth, clear stencil, clear color
      - FFFFFF, 00, 00000000
 
@@ -462,8 +473,11 @@ of single-color expansion join the same loop.
 
 Each stage keeps its own copy of the render state fields it uses, loaded when
 the STATE packet passes that stage: the plane setup holds the sample
-positions, S1 the alpha-to-coverage settings, and T and U the depth and
-stencil state and the clear values.
+positions, S1 the alpha-to-coverage settings and the sample disable mask,
+and T and U the depth and stencil state and the clear values. The sample
+disable mask (release 1.2) is four flops on the same clock gate as the
+alpha-to-coverage copy, so it changes between two quads like every other
+field, with no cycle lost.
 
 What the protocol models settled
 --------------------------------

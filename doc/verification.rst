@@ -438,6 +438,127 @@ In run r08 all three passed, and each fault target reported its faults. The
 clock comparison's first fault case, which delayed revision B's mean by
 12 ps from its own value, passed there and was replaced.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds the sample disable mask to STATE. The frozen RTL, bench,
+model and case files stay as release 1.1 left them, so that make still builds
+1.1's layouts. The change to all of them is the patch in ``eco/``, which
+``make eco-source`` applies to a copy in ``build/eco/src``. The patched model
+then writes the copy's case files again, because the random cases put random
+bits into STATE bits [119:116], which 1.1 ignores and 1.2 reads. The
+configurations ``signoff/rop_eco.toml`` and ``signoff/rop_eco_lanes4.toml``
+(with ``designs/rop_eco.json`` and ``designs/rop_eco_lanes4.json``) run the
+patched bench on the patched RTL at eight and four lanes. The bench reads its
+case folder from ``+cases``, which names the copy's folder.
+
+The patched bench keeps every run and check of 1.1's. Its random states draw
+the new field (0 in about half of them), and its scoreboard removes the disabled
+samples from coverage. The new directed tests ride in existing runs, so the
+run count stays at twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it does
+   * - ``legacy_cases``
+     - ``+test=cases,legacy_cases``
+     - replays release 1.1's case files (``+legacy_cases``, the frozen
+       ``tests/cases``) with bits [119:116] of every STATE cleared and
+       compares with 1.1's expected outputs, so the mask at 0 gives 1.1's
+       outputs on 1.1's stimulus
+   * - ``sample_mask``
+     - ``+test=state,sample_mask``
+     - every sample disabled over a tile that already holds written pixels,
+       with depth and stencil writes, every stencil operation and color on,
+       inside a query: zero masks at the fixed latency, a count of 0, and
+       probes after the mask is cleared that find depth, stencil and color
+       unchanged; a STATE that changes the mask between two quads on one
+       pixel, 1 to 4 slots ahead of the second quad; a single-color pixel
+       made partial by the mask, 2 to 5 slots and more after the quad that
+       wrote it, expanded with its color from a forward register or from
+       the macro; random states and masks at one position, slot after slot
+   * - ``mask_reset``
+     - ``+test=reset_clear,reset,mask_reset``
+     - nonzero masks loaded, reset in mid-traffic with valid held high and
+       a STATE with every sample disabled offered at edges R and R+1, then a
+       quad taken at edge H+4, the first edge at which a transfer can
+       happen, which must be fully covered (mask 0 after reset)
+
+The patched model has a directed case of its own, ``sample_disable``, in the
+copy's case files, and unit tests for the field's encoding, reset value and
+coverage.
+
+``make eco-mutants`` plants single faults in the patched lines of the copy's
+RTL, because the sign-off command's draw of 50 mutants over all modules
+rarely lands on five lines. The mutants are listed in
+``tests/cases/eco_mutants.txt``, each as a patched line and its mutated form:
+each register bit stuck at 0 and at 1, the reset value lost or set to 1111,
+the load lost, the inversion dropped, the last AND turned into an OR, the
+bits rotated, and the field read one bit higher, one bit lower or with its
+halves swapped. The runner (``eco/mutants.py``) compiles all of them into one
+scratch copy, each behind a select set by the plusarg ``+eco_mutant``, so one
+build serves the list. With no mutant selected, every run that the list names
+must pass. Each mutant then runs its named runs in order until one fails or
+hangs. A surviving mutant fails the target, and so does a list entry whose
+mutated line equals the patched one.
+
+``make eco-function`` runs the patched copy's lock, design, bench, coverage
+and mutant checks (``signoff/rop_eco.toml``), the four-lane design and bench
+checks (``signoff/rop_eco_lanes4.toml``), the patched model's unit tests and
+case check, and ``eco-mutants``. CI runs it. It took 4 minutes 48 seconds
+with a layout run beside it, the copy already made.
+
+Results of the patched copy against the frozen tree of release 1.1, each
+from its own sign-off run with the same checks (lock, design, bench,
+coverage, mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 patch
+   * - lines covered
+     - 100%
+     - 100%
+   * - branches covered
+     - 100%
+     - 100%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``cycles_per_quad``, ``mask_latency``
+     - 2.00, 8
+     - 2.00, 8
+   * - simulation of all twelve runs
+     - 1.0 s
+     - 1.3 s
+
+- The survivors of the draw are the three of release 1.1 (see Mutants
+  above). The draw has no mutant in the patched lines. The draws of seeds 2
+  and 3 (``--seed``) also passed both bars and drew none there either. Their
+  survivors all lie in release 1.1's modules (``rop_writer``, ``rop_sram``,
+  ``rop_mask_out``, ``rop_resolve``, ``rop_input``, ``rop_clock_gate``).
+- At four lanes the patched bench passes every run, with 4 cycles a quad
+  and a mask latency of 10.
+- ``eco-mutants`` caught 17 of 17 in 32 to 36 s, most of it the one build.
+  A planted mutant that changes nothing (``4'b0000`` written as ``4'h0``)
+  survived, and the target failed as it should.
+- The patched bench on release 1.1's RTL fails ``sample_mask``,
+  ``mask_reset``, ``state`` and the regenerated ``cases``, and passes
+  ``legacy_cases`` and ``workload``, so the new tests see the field and the
+  replay of 1.1's cases does not depend on it.
+
+Not run on the patched copy here: gate-level simulation, synthesis,
+equivalence and the layout checks, which belong to the ECO's own sign-off
+run on its netlist and layout.
+
 What is not checked
 -------------------
 
