@@ -57,7 +57,7 @@ signoff-eco: eco-layout-all
 # Scan shift, the four-state reset and the layout reports of each outline; revision B's chains, clocks and
 # pins against the base ECO; and the pins of each outline against release 1.1.
 ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-reports revb-eco-scan-shift revb-eco-reset-x revb-eco-reports \
-  eco-chain-compare eco-clock-compare eco-pin-compare eco-pins-unchanged
+  eco-chain-compare eco-clock-compare eco-pin-compare eco-pins-unchanged eco-stage-fault
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks
 
@@ -104,3 +104,20 @@ eco-own-checks:
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "eco-own-checks: $$check failed"; }; done; \
 	exit $$status
+
+# The ECO stage must stop on a start database whose state copy is not built as in release 1.1.
+ECO_FAULT_DIR := build/eco_fault
+ECO_FAULT_MESSAGE := is not NOR(~bit 113, reset)
+
+.PHONY: eco-stage-fault
+eco-stage-fault: layout-final
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)/logs
+	ROP_FAULT_START=$(BUILD) ROP_FAULT_OUT=$(ECO_FAULT_DIR)/start $(LAYOUT_TOOL) -exit tests/cases/eco_start_fault.tcl \
+	  > $(ECO_FAULT_DIR)/logs/fault.log 2>&1 || { tail -n 20 $(ECO_FAULT_DIR)/logs/fault.log; exit 1; }
+	@if $(MAKE) --no-print-directory BUILD=$(ECO_FAULT_DIR)/eco LAYOUT_DIR=$(ECO_FAULT_DIR)/eco \
+	  LAYOUT_ECO_START=$(ECO_FAULT_DIR)/start layout-final > $(ECO_FAULT_DIR)/logs/eco.log 2>&1; then \
+	  echo "eco-stage-fault: the ECO stage patched a faulty start"; exit 1; fi
+	@grep -qF "$(ECO_FAULT_MESSAGE)" $(ECO_FAULT_DIR)/eco/logs/eco_sample_disable.log \
+	  || { echo "eco-stage-fault: not reported: $(ECO_FAULT_MESSAGE)"; exit 1; }
+	@echo "eco-stage-fault: the faulty reset gate was reported"
