@@ -19,6 +19,13 @@ change, read with the requirements, the plan and the change as first laid
 out (run r11's stage scripts). The first two findings led to the clock tree
 of run r12. DR25 comes from a second review, of run r12's layout, and led to
 the clock tree of run r13.
+DR26 to DR35 come from a review of release 1.2's sample disable mask, by a
+reader who had no part in the change and was given the specification and the
+plan of the ECO (the ECO notes), with the patch and the ECO stage script to
+check against. It worked through the cases below cycle by cycle from the
+frozen RTL and ran nothing. DR26 to DR30 are the cases that the review was
+asked to work through, and it found no fault in them. DR31 to DR35 are its
+findings on the ECO and the notes.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +161,53 @@ the clock tree of run r13.
      - medium
      - A macro takes its clock only from a net that drives buffers alone, through a BUFx4 at that net's driver. The clock tree stage measures every flop's arrival before and after the macros join and stops past 5 ps.
      - run r13 (flops moved 2.8 ps in the base and 4.2 ps in revision B); the stage stopped at 14.2 ps on a version without the BUFx4
+   * - DR26
+     - A STATE with a new mask between two QUADs on one pixel, 1 to 4 slots apart. Quad A issues at edges 1 and 2 with the old mask, the STATE loads the copy at 3 and 4, and quad B issues from 4 with the new one. At the closest spacing B reads A's result from the D2 forward register.
+     - none
+     - None needed: the mask is one more field of the S1 state copy, on its clock gate.
+     - bench ``test=sample_mask`` (STATE between two quads 1 to 4 slots apart, both lane counts), ``test=state``; sign-off ``bench`` and ``gatesim`` on ``rop_eco`` and ``rop_revb_eco``, run r15
+   * - DR27
+     - A QUAD whose coverage the mask empties.
+     - none
+     - None needed: every lane sees coverage 0, which is release 1.1's path for an empty raster mask; the mask valid comes from the slot, and the query adds 0.
+     - bench ``test=sample_mask`` (all samples disabled: zero masks at latency 8, no depth, stencil, tag or color change, nothing counted)
+   * - DR28
+     - A reset with a nonzero mask, then a QUAD in the first cycle after reset. The copy is reset at every edge while ``reset`` is high, and a STATE taken just before reset is overwritten.
+     - none
+     - None needed: the mask registers reset to 0 with the state copy's other registers.
+     - bench ``test=mask_reset`` on RTL, synthesized and final netlists (sign-off ``gatesim``); targeted mutants ``reset_value_lost`` and ``reset_value_ones`` caught (``make eco-mutants``)
+   * - DR29
+     - Scan and reset of the new registers: full scan, chains within one flop, the synchronous reset of the state copy.
+     - none
+     - None needed: four scan flops, each in a different chain of 291 flops, reset by a NOR with the state copy's reset net.
+     - ``make eco-scan-shift``, ``revb-eco-scan-shift``, ``eco-chain-compare``, ``eco-reset-x``, run r15
+   * - DR30
+     - Timing of the new paths from the west input registers into the mask registers and from the mask registers into the eight S1 coverage registers.
+     - none
+     - None needed: one gate on each path; hold repaired at the new ends only.
+     - ``eco/timing_after.txt`` of both ECO runs and sign-off ``slack``, run r15
+   * - DR31
+     - The ECO stage timed only the new path ends. The state copy's gated clock gains four sinks, so its capture edge moves later, and ``alpha_to_coverage`` and ``dither`` race the next packet in ``in_data`` on the same edge. The QN nets of ``in_data[116:119]`` also feed pixel 1's depth into the plane setup. A miss there would have gone unseen by the stage.
+     - medium
+     - After extraction the stage also stops on a negative worst setup or hold slack of the whole design and on more slew, capacitance or fanout violations than 1.1 had, and lists every other end whose slack moved by over 5 ps. The moved ends are explained in the record.
+     - run r15: ``dither/D`` hold 30.7 to 11.4 ps in revision B and ``alpha_to_coverage/SI`` 20.4 to 7.4 ps in the base (flow view, FF), all ends positive; sign-off ``slack`` and ``electrical``
+   * - DR32
+     - Hold on the new ends is repaired before routing, with no wire on the new clock pins, and a miss after extraction only stops the stage.
+     - low
+     - Kept: the repair aims at the global route's 12 ps margin instead of the 8 ps margin, and the stage stops on any new end below 0 after extraction. No repair pass follows routing.
+     - run r15: new ends after extraction at 7.7 ps or more (an end at 7.7 ps seen in the first trial led to the 12 ps aim)
+   * - DR33
+     - The integration notes said that nothing else changes, but four chains grow to 292 flops and their data reaches ``scan_out`` one shift later and inverted.
+     - medium
+     - The integration notes give the chain lengths of 1.1 and 1.2, where the new registers stand, and that 1.2's chain order file replaces 1.1's.
+     - integration notes, section Scan chains; ``make eco-scan-shift`` with the 1.2 chain file
+   * - DR34
+     - The stage's reset gate check took any input not from ``in_data[113]`` as the reset and never required one from it; registers with one RTL name were not checked; a new register could go ahead of a chain's first flop and become the port register of ``scan_in``; fill was removed over the box of all new cells.
+     - low
+     - The reset gate must take ``in_data[113]`` on exactly one input; duplicate register names stop the stage; no stitch goes ahead of a chain's first flop; fill is removed within 6 um of each new cell.
+     - ``make eco-stage-fault`` (a start whose reset gate takes bit 114 stops the stage)
+   * - DR35
+     - The interface row said that a single-color pixel made partial by the mask is expanded, with no condition; a pixel whose color mask is empty stays single. The four-state reset check cannot see the mask registers, which drive no control output.
+     - low
+     - The row is worded by the color mask. The reset of the mask registers is tested by the bench instead.
+     - interface notes; bench ``test=mask_reset`` on the final netlists (sign-off ``gatesim``)

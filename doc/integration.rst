@@ -20,6 +20,35 @@ therefore write 0 into bits [119:116] of every STATE packet, which gives
 junk in the unnamed bits of STATE must clear these four bits before it moves
 to 1.2. No other port, field, latency or throughput changes.
 
+Release 1.2 is an ECO on release 1.1's routed layouts (see the ECO notes),
+and its hand-off views replace 1.1's in both outlines. They are built under
+``build/rop_eco`` and ``build/rop_revb_eco`` (next section). For the top:
+
+- The LEF abstract and the pin order file are unchanged. The pin comparison
+  of 1.1 against 1.2 gives 0 differences in DEF, LEF and pin order file, in
+  both outlines.
+- The input timing of ``w_quad_data[119:116]`` is unchanged. These bits
+  already went to the input registers, which now also feed the mask
+  registers. In a one-off probe of the Liberty views (not a project check),
+  no setup or hold constraint of any input moved by more than 0.5 ps except
+  ``w_quad_data[132]`` in the base (0.8 ps at SS) and ``scan_in[7]`` in
+  revision B (0.7 ps at SS).
+- The mean flop arrival and the port registers' arrivals are unchanged
+  within 0.1 ps at every corner (the clock reports of 1.1 and 1.2, run
+  r15). The latest register arrival moved later, because the mask's four
+  registers load the state copy's clock gate, which now drives six
+  registers. At SS it went from 206.3 to 217.0 ps in the base (skew at the
+  registers 12.1 to 22.6 ps) and from 205.3 to 207.1 ps in revision B. The
+  timing views' largest clock tree path at SS grew by the same amount.
+- Four scan chains grow by one flop each (table below). A chain's data
+  still reaches ``scan_out`` inverted once per flop, so on chains 3 to 6
+  the stream arrives one shift later and of the other polarity than in 1.1.
+  The 1.2 chain order file (``final/scan_chains.txt``) replaces 1.1's. In
+  both outlines ``u_coverage.sample_disable[0]`` to ``[3]`` stand in chains
+  3 to 6 just ahead of ``g_lane[1].u_lane.d1_word[5]``,
+  ``g_lane[1].u_lane.d2_word[4]``, ``g_lane[5].u_lane.t_stored[5]`` and
+  ``g_lane[5].u_lane.d2_word[14]``.
+
 Release 1.1
 -----------
 
@@ -259,70 +288,87 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
    :header-rows: 1
 
    * - chain
-     - flops
+     - flops in 1.1
+     - flops in 1.2
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
    * - 0
+     - 292
      - 292
      - 6.672
      - 8.656
    * - 1
      - 292
+     - 292
      - 13.712
      - 15.696
    * - 2
+     - 292
      - 292
      - 20.688
      - 22.672
    * - 3
      - 291
+     - 292
      - 27.728
      - 29.712
    * - 4
      - 291
+     - 292
      - 34.704
      - 36.688
    * - 5
      - 291
+     - 292
      - 41.744
      - 43.728
    * - 6
      - 291
+     - 292
      - 48.720
      - 50.768
    * - 7
+     - 291
      - 291
      - 55.760
      - 57.744
    * - 8
      - 291
+     - 291
      - 62.800
      - 64.784
    * - 9
+     - 291
      - 291
      - 69.776
      - 71.760
    * - 10
      - 291
+     - 291
      - 76.816
      - 78.800
    * - 11
+     - 291
      - 291
      - 83.792
      - 85.840
    * - 12
      - 291
+     - 291
      - 90.832
      - 92.816
    * - 13
+     - 291
      - 291
      - 97.808
      - 99.856
    * - 14
      - 291
+     - 291
      - 104.848
      - 106.832
    * - 15
+     - 291
      - 291
      - 111.888
      - 113.872
@@ -330,10 +376,15 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
 Hand-off views
 --------------
 
-``make signoff`` writes the views of both outlines, under ``build/rop`` for
-the base and ``build/rop_revb`` for revision B. ``make layout-all`` builds the
-base's alone, and ``make revb-layout-all`` revision B's. None of them is
-committed. They are rebuilt from the checkout.
+``make signoff`` writes the views of both outlines, release 1.2's under
+``build/rop_eco`` for the base and ``build/rop_revb_eco`` for revision B, and
+release 1.1's, the ECO's start, under ``build/rop`` and ``build/rop_revb``.
+``make eco-layout-all`` builds release 1.2's views of both outlines (and 1.1's
+final databases first), ``make layout-all`` 1.1's base views alone, and
+``make revb-layout-all`` 1.1's revision B views. None of them is committed.
+They are rebuilt from the checkout. The files and targets below are the same
+in each build folder. In an ECO build the final database comes from the ECO
+stage instead of the stages of 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -559,6 +559,31 @@ Not run on the patched copy here: gate-level simulation, synthesis,
 equivalence and the layout checks, which belong to the ECO's own sign-off
 run on its netlist and layout.
 
+Release 1.2 layouts
+-------------------
+
+The ECO's sign-off configurations run the patched bench on the synthesized
+patched netlist and on each ECO'd final netlist (``gatesim``), and prove
+the base ECO's final netlist against the patched synthesis (``equiv``) and
+the patched RTL (``rtl``), and revision B's against the base ECO's
+(``equiv``). ``make eco-own-checks`` runs the project's own checks on both
+ECO'd layouts:
+
+- scan shift through all 16 chains with the ECO's chain file (revision B's
+  netlist against the base ECO's file);
+- the four-state reset check on both final netlists;
+- utilization by region, SLVT share, clock report and hold buffer count,
+  which counts the ECO's hold buffers too, since they take the same
+  ``hold<N>`` names;
+- revision B's chain, clock and pin comparisons against the base ECO;
+- the pins of each outline against release 1.1 in DEF, LEF and pin order
+  file, each of which must give 0 differences;
+- ``eco-stage-fault``: a start database whose state copy takes STATE bit
+  114 in place of 113 must stop the ECO stage with its reset gate message.
+
+All passed in run r15. The comparison scripts are those of revision B,
+whose planted faults are run by ``make signoff`` on 1.1's layouts.
+
 What is not checked
 -------------------
 

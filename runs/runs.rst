@@ -169,3 +169,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r13, the same DEFs
      - r14_release.rst
+   * - r15
+     - 8309998 to 9496173 (release 1.2 ECO; the same DEFs throughout)
+     - 1.1's final databases rebuilt, the ECO applied to both outlines, ``signoff run`` on ``rop_eco`` and ``rop_revb_eco``, then again with ``--record``: SIGNOFF PASS, every own check passed
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B (macro pin, estimate)
+     - none
+     - 0
+     - 19,937 and 19,629 cells placed, 3,218 and 3,185 um2; 20 and 19 cells added, 44 nets routed again
+     - r15_eco.rst

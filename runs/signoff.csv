@@ -14,6 +14,21 @@ rop,setup_slack_ns,0.038355
 rop,synth_cells,16957
 rop,timed_endpoints,21436
 rop,wire_length_um,165827
+rop_eco,bench_cycles_per_quad,2
+rop_eco,bench_mask_latency,8
+rop_eco,bench_resolve_cycles,128
+rop_eco,cell_area_um2,3217.5
+rop_eco,core_area_um2,8251.93
+rop_eco,die_area_um2,9079.37
+rop_eco,excepted_endpoints,0
+rop_eco,exceptions,1
+rop_eco,hold_slack_ns,0.008011
+rop_eco,period_ns,0.943
+rop_eco,power_mw,80.418
+rop_eco,setup_slack_ns,0.038364
+rop_eco,synth_cells,16873
+rop_eco,timed_endpoints,21452
+rop_eco,wire_length_um,166099
 rop_revb,bench_cycles_per_quad,2
 rop_revb,bench_mask_latency,8
 rop_revb,bench_resolve_cycles,128
@@ -29,3 +44,18 @@ rop_revb,setup_slack_ns,0.04194
 rop_revb,synth_cells,19917
 rop_revb,timed_endpoints,21436
 rop_revb,wire_length_um,161805
+rop_revb_eco,bench_cycles_per_quad,2
+rop_revb_eco,bench_mask_latency,8
+rop_revb_eco,bench_resolve_cycles,128
+rop_revb_eco,cell_area_um2,3184.74
+rop_revb_eco,core_area_um2,7781.29
+rop_revb_eco,die_area_um2,8591.24
+rop_revb_eco,excepted_endpoints,0
+rop_revb_eco,exceptions,1
+rop_revb_eco,hold_slack_ns,0.005741
+rop_revb_eco,period_ns,0.943
+rop_revb_eco,power_mw,79.9955
+rop_revb_eco,setup_slack_ns,0.041943
+rop_revb_eco,synth_cells,19937
+rop_revb_eco,timed_endpoints,21452
+rop_revb_eco,wire_length_um,162086
