@@ -179,3 +179,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 19,937 and 19,629 cells placed, 3,218 and 3,185 um2; 20 and 19 cells added, 44 nets routed again
      - r15_eco.rst
+   * - r16
+     - faf5650
+     - fresh clone: 1.1's outlines and 1.2's ECO of both to GDS and views, ``signoff run --release`` on the four configurations: SIGNOFF PASS for each, every own check passed
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B
+     - none
+     - 0
+     - as r15, the same DEFs
+     - r16_release.rst
