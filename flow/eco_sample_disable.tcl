@@ -346,10 +346,19 @@ foreach name $hold_buffer_cells {
   lappend hold_masters [$db findMaster $name]
 }
 set hold_buffers {}
+# Three of the largest hold buffers add over 100 ps at FF, where the patch needs one of the smallest. An
+# end still short after them needs another fix, so the stage stops there.
+set hold_buffers_per_end 3
 foreach end [patch_pins] {
   lassign $end inst pin
   set slack [pin_slack $inst $pin min]
+  set end_buffers 0
   while {$slack < $route_hold_margin} {
+    if {$end_buffers == $hold_buffers_per_end} {
+      error "eco: [$inst getName]/$pin hold slack [format %.1f $slack] ps is under the margin of\
+        $route_hold_margin ps after $hold_buffers_per_end hold buffers"
+    }
+    incr end_buffers
     incr hold_index
     set buffer_name hold$hold_index
     lassign [inst_center $inst] x y

@@ -57,7 +57,8 @@ signoff-eco: eco-layout-all
 # Scan shift, the four-state reset and the layout reports of each outline; revision B's chains, clocks and
 # pins against the base ECO; and the pins of each outline against release 1.1.
 ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-reports revb-eco-scan-shift revb-eco-reset-x revb-eco-reports \
-  eco-chain-compare eco-clock-compare eco-pin-compare eco-pins-unchanged eco-stage-fault
+  eco-chain-compare eco-clock-compare eco-pin-compare eco-pins-unchanged eco-stage-fault eco-hold-bound-fault \
+  eco-patch-setup-fault eco-worst-setup-fault eco-reset-slew-fault
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks
 
@@ -105,19 +106,45 @@ eco-own-checks:
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "eco-own-checks: $$check failed"; }; done; \
 	exit $$status
 
-# The ECO stage must stop on a start database whose state copy is not built as in release 1.1.
+# ECO STAGE FAULTS
+# Each planted start must stop the ECO stage with its own message, matched as an extended regular
+# expression on the stage's log. The case script writes the start from the base build's final database,
+# and the stage runs on it in a folder of its own.
 ECO_FAULT_DIR := build/eco_fault
-ECO_FAULT_MESSAGE := is not NOR(~bit 113, reset)
+ECO_STAGE_FAULTS := eco-stage-fault eco-hold-bound-fault eco-patch-setup-fault eco-worst-setup-fault eco-reset-slew-fault
 
-.PHONY: eco-stage-fault
-eco-stage-fault: layout-final
-	rm -rf $(ECO_FAULT_DIR)
-	mkdir -p $(ECO_FAULT_DIR)/logs
-	ROP_FAULT_START=$(BUILD) ROP_FAULT_OUT=$(ECO_FAULT_DIR)/start $(LAYOUT_TOOL) -exit tests/cases/eco_start_fault.tcl \
-	  > $(ECO_FAULT_DIR)/logs/fault.log 2>&1 || { tail -n 20 $(ECO_FAULT_DIR)/logs/fault.log; exit 1; }
-	@if $(MAKE) --no-print-directory BUILD=$(ECO_FAULT_DIR)/eco LAYOUT_DIR=$(ECO_FAULT_DIR)/eco \
-	  LAYOUT_ECO_START=$(ECO_FAULT_DIR)/start layout-final > $(ECO_FAULT_DIR)/logs/eco.log 2>&1; then \
-	  echo "eco-stage-fault: the ECO stage patched a faulty start"; exit 1; fi
-	@grep -qF "$(ECO_FAULT_MESSAGE)" $(ECO_FAULT_DIR)/eco/logs/eco_sample_disable.log \
-	  || { echo "eco-stage-fault: not reported: $(ECO_FAULT_MESSAGE)"; exit 1; }
-	@echo "eco-stage-fault: the faulty reset gate was reported"
+# A state copy whose reset gate takes STATE bit 114
+eco-stage-fault: ECO_FAULT_CASE = eco_start_fault.tcl
+eco-stage-fault: ECO_FAULT_MESSAGE = is not NOR\(~bit 113, reset\)
+
+# Eight hold buffers on the clock pin of the lane 0 coverage register
+eco-hold-bound-fault: ECO_FAULT_CASE = eco_chain_fault.tcl
+eco-hold-bound-fault: ECO_FAULT_SETTINGS = ROP_FAULT_PIN=CLK
+eco-hold-bound-fault: ECO_FAULT_MESSAGE = eco: u_coverage\.s1_covered\\\[0\\\][^ ]*/D hold slack -?[0-9.]+ ps is under the margin of 12 ps after 3 hold buffers
+
+# The same chain on its D pin
+eco-patch-setup-fault: ECO_FAULT_CASE = eco_chain_fault.tcl
+eco-patch-setup-fault: ECO_FAULT_SETTINGS = ROP_FAULT_PIN=D
+eco-patch-setup-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at .*s1_covered\\\[0\\\][^ ]*/D
+
+# The design's worst setup path in RVT
+eco-worst-setup-fault: ECO_FAULT_CASE = eco_path_fault.tcl
+eco-worst-setup-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{the design.s worst setup slack\}$$
+
+# The state copy's reset net driven by INVxp67
+eco-reset-slew-fault: ECO_FAULT_CASE = eco_driver_fault.tcl
+eco-reset-slew-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{max slew \([0-9]+ violations\)\}$$
+
+.PHONY: $(ECO_STAGE_FAULTS)
+$(ECO_STAGE_FAULTS): layout-final
+	rm -rf $(ECO_FAULT_DIR)/$@
+	mkdir -p $(ECO_FAULT_DIR)/$@/logs
+	ROP_FAULT_START=$(BUILD) ROP_FAULT_OUT=$(ECO_FAULT_DIR)/$@/start NUM_THREADS=$(NUM_THREADS) $(ECO_FAULT_SETTINGS) \
+	  $(LAYOUT_TOOL) -exit tests/cases/$(ECO_FAULT_CASE) > $(ECO_FAULT_DIR)/$@/logs/fault.log 2>&1 \
+	  || { tail -n 20 $(ECO_FAULT_DIR)/$@/logs/fault.log; exit 1; }
+	@if $(MAKE) --no-print-directory BUILD=$(ECO_FAULT_DIR)/$@/eco LAYOUT_DIR=$(ECO_FAULT_DIR)/$@/eco \
+	  LAYOUT_ECO_START=$(ECO_FAULT_DIR)/$@/start layout-final > $(ECO_FAULT_DIR)/$@/logs/eco.log 2>&1; then \
+	  echo "$@: the ECO stage patched a faulty start"; exit 1; fi
+	@grep -E '$(ECO_FAULT_MESSAGE)' $(ECO_FAULT_DIR)/$@/eco/logs/eco_sample_disable.log > $(ECO_FAULT_DIR)/$@/logs/message.txt \
+	  || { echo "$@: not reported: $(ECO_FAULT_MESSAGE)"; exit 1; }
+	@echo "$@: reported: $$(cut -d ' ' -f 4- $(ECO_FAULT_DIR)/$@/logs/message.txt)"
