@@ -94,7 +94,26 @@ $(LAYOUT_STAMPS)/route.inputs: $(LAYOUT_DIR)/cts/rop_cts.odb FORCE
 $(LAYOUT_DIR)/route/rop_routed.odb: $(LAYOUT_STAMPS)/route.inputs
 	$(call run_layout_stage,route)
 
-ifeq ($(LAYOUT_ECO_START),)
+ifneq ($(LAYOUT_SPARE_START),)
+# SPARE CELLS
+# A spare build, like an ECO build, has no stages of its own before the final one: flow/spare_cells.tcl
+# puts the spare clusters into the final database of the build named by LAYOUT_SPARE_START.
+LAYOUT_SPARE_ENV = $(LAYOUT_ENV) ROP_SPARE_START=$(LAYOUT_SPARE_START) ROP_SPARE_PLAN=$(LAYOUT_SPARE_PLAN)
+LAYOUT_SPARE_PLAN ?= flow/spare_plan.tcl
+LAYOUT_SPARE_INPUTS = flow/spare_cells.tcl $(LAYOUT_SPARE_PLAN) flow/read_corners.tcl $(LAYOUT_COMMON) \
+  $(addprefix $(LAYOUT_SPARE_START)/final/,rop.odb rop.spef scan_chains.txt)
+
+$(LAYOUT_STAMPS)/spare_cells.inputs: FORCE
+	@for file in $(LAYOUT_SPARE_INPUTS); do test -f $$file || { echo "spare: $$file is missing"; exit 1; }; done
+	$(call write_stamp,$(LAYOUT_SPARE_INPUTS),$(LAYOUT_SPARE_ENV),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v $(LAYOUT_DIR)/final/scan_chains.txt \
+    $(LAYOUT_DIR)/spare/spare_list.txt &: $(LAYOUT_STAMPS)/spare_cells.inputs
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: spare_cells from $(LAYOUT_SPARE_START)"
+	@$(LAYOUT_SPARE_ENV) $(LAYOUT_TOOL) -exit flow/spare_cells.tcl > $(LAYOUT_DIR)/logs/spare_cells.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/spare_cells.log; echo "layout: spare_cells failed, see $(LAYOUT_DIR)/logs/spare_cells.log"; exit 1; }
+else ifeq ($(LAYOUT_ECO_START),)
 $(LAYOUT_STAMPS)/eco.inputs: $(LAYOUT_DIR)/route/rop_routed.odb FORCE
 	$(call write_stamp,flow/eco.tcl flow/read_corners.tcl $(LAYOUT_COMMON) $(LAYOUT_STAMPS)/route.inputs,$(LAYOUT_ENV))
 
