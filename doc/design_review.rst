@@ -26,6 +26,14 @@ check against. It worked through the cases below cycle by cycle from the
 frozen RTL and ran nothing. DR26 to DR30 are the cases that the review was
 asked to work through, and it found no fault in them. DR31 to DR35 are its
 findings on the ECO and the notes.
+DR36 to DR50 come from a review of release 1.3's spare cell plan (the ECO
+notes, section Release 1.3 spare cells), by a reader who had no part in it
+and was given the specification, the floorplan notes and the plan. It
+recomputed the plan's sizes from 1.2's final layouts and the kit's views, and
+legalized the clusters in its own script to measure the distances. DR36 to
+DR43 are the cases that it was asked to work through, DR44 to DR50 its
+further findings. The plan named in the rows is the one reviewed: RVT gates,
+no hold buffers and one flop a cluster.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +219,78 @@ findings on the ECO and the notes.
      - low
      - The row is worded by the color mask. The reset of the mask registers is tested by the bench instead.
      - interface notes; bench ``test=mask_reset`` on the final netlists (sign-off ``gatesim``)
+   * - DR36
+     - A fix at the west input registers joins a spare flop's clock to the output net of the input clock gate, as the plan said. That net arrives 128.7 ps at SS, three buffer levels above its registers (221.3 ps), and 71 ps before the mean flop arrival, against the 47 ps that sign-off allows a port register. Each ``in_data`` register has 1 to 4 spare flops within 15 um.
+     - medium
+     - The plan now joins a spare flop to a leaf net of the gate's own subtree near the cluster, and the fix times its arrival against the port register limit.
+     - the next fix's sign-off ``clocks`` and ``slack``; the ECO notes, section Tie-off
+   * - DR37
+     - A bug in a lane is in all eight lanes. One XOR2 per lane in distinct clusters fits seven lanes of eight in the base; one per stencil bit of lane 7 fits four of eight. Lane 1's test result is among the worst setup ends (27 to 41 ps), and an RVT XOR2 with 15 um of wire takes 55 ps at SS.
+     - medium
+     - The gates are now LVT. The plan states that fixes on the worst ends take no spare level and that a gate per lane may need two clusters or NAND2 cells of a neighbour.
+     - the ECO notes, section Places; spare check figures, run r17
+   * - DR38
+     - Redoing 1.2's fix from spares: only two of its four flops lie within 15 um of the coverage registers, the others 18.6 to 24.9 um away, and its four hold buffers have no spare counterpart.
+     - medium
+     - Each cluster now holds an HB1 and an HB4 hold buffer. The plan states that a fix with several registers reaches 20 to 25 um, which its paths of 390 ps and more of setup slack take.
+     - the ECO notes, section Places; spare check, run r17
+   * - DR39
+     - At the resolve, one XOR2 per color channel LSB within 15 um of its four queue registers fits five channels of eight (four in revision B).
+     - low
+     - None in the mix: an XOR is built from four NAND2 of two clusters. The plan says so.
+     - the ECO notes, section Places
+   * - DR40
+     - A register on a gated clock: 87 of the 90 clock gates drive one BUFx12f, and their output nets are two buffer levels (50 to 67 ps at SS) above the registers, so a spare flop on the gate's output clocks early and costs hold at FF against the 8 ps margin.
+     - medium
+     - As DR36: a leaf net below the gate, timed by the fix.
+     - the next fix's sign-off ``slack`` at FF
+   * - DR41
+     - Revision B's strip: no cluster target falls in it, since each outline takes its grid from its own rows. Revision B was placed on its own, so 376 of 4,753 registers have no cluster of one name within 15 um in both outlines, and a fix that takes different spares in the two outlines would fail the chain comparison and frozen logic.
+     - medium
+     - A fix renames each spare it takes to the fix's own instance name, which no mask carries, so both netlists and chain files stay alike. The plan says so.
+     - spare check of both outlines (worst 13.18 and 12.82 um), run r17; the next fix's chain comparison
+   * - DR42
+     - A tie cell that feeds two clusters.
+     - none
+     - None needed: each cluster has its own tie cells, the stage stops on an input tied from another cluster, and no limit applies to the tie nets' load.
+     - ``make spare-floating-fault``; ``make spare-check-fault`` (a tie net reaching into a second cluster)
+   * - DR43
+     - Leakage and IR drop: the plan's figures recompute. The tie levels were called the lowest-leakage states, which is false at SS for the AOI22, AOI21 and BUF.
+     - low
+     - Every input now takes the state of lowest leakage at SS from the kit's Liberty, checked state by state.
+     - spare check leakage (0.690 uW at TT, 6.374 uW at SS), sign-off ``power`` and ``ir``, run r17
+   * - DR44
+     - The scan shift check collects every scan flop of the netlist and fails on the 42 unchained spare flops.
+     - medium
+     - The check leaves out only flops named ``spare_*``, reports their count, and fails if one is on a chain; the clock report lists the tied spare clocks apart and still fails any other tied or unclocked clock pin.
+     - ``make spare-scan-shift``, ``revb-spare-scan-shift``, ``reports-fault`` (a tied non-spare flop), run r17
+   * - DR45
+     - The mix has no hold cell, while 1.2's ECO needed a hold buffer at each new scan input.
+     - medium
+     - HB1xp67 and HB4xp67 in every cluster (2.63% of the standard-cell area with them).
+     - spare check, run r17
+   * - DR46
+     - The worst setup ends (27 to 41 ps, mostly the plane setup's S1 offsets) cannot take an RVT level with 15 um of wire (47 to 55 ps at SS).
+     - medium
+     - LVT gates; the plan states that these ends take no spare level at all.
+     - the ECO notes, section Places
+   * - DR47
+     - A spare flop with its clock tied is an unclocked register for timing, which could fail the constraints check, and 1.2's configuration allows 40 added cells.
+     - medium
+     - Release 1.3 has its own configurations, with goals on 798 added cells. Sign-off's ``clocks`` and ``constrained`` pass with the tied clocks.
+     - sign-off of ``rop_spare`` and ``rop_revb_spare``, run r17
+   * - DR48
+     - Nothing checked the 15 um reach after legalization, and one cluster spread 3.47 um against the 3 um allowed.
+     - low
+     - The project's spare check measures every register and clock gate against every cell of every complete cluster on the final DEF.
+     - ``make spare-check`` (13.18 um at worst), ``spare-check-fault`` (a cluster taken out leaves 34 registers beyond 15 um)
+   * - DR49
+     - The plan said that the channels hold the tags; none of the 533 tag registers is in a channel.
+     - low
+     - The plan's sentence now follows the placement.
+     - the ECO notes, section Places
+   * - DR50
+     - The spares add about 4,000 stuck-at faults that cannot be observed.
+     - low
+     - The plan states that they are classified as tied or unused, and that a fix stitches a used flop and joins its SE to ``scan_en``.
+     - the ECO notes, section Scan and test

@@ -1,3 +1,7 @@
+=========
+ECO notes
+=========
+
 Release 1.2 ECO
 ===============
 
@@ -103,11 +107,20 @@ The new paths are the data paths from ``in_data[116:119]`` into the mask
 registers, the mask registers into the eight S1 coverage registers, and the
 shift paths through the new chain places. Each end under the global route's
 hold margin (12 ps at FF), timed before routing, gets a hold buffer at its
-pin. After extraction the script times every new path end, the whole
+pin, and a larger one or another until the margin is met. An end still
+short after three buffers stops the stage, since it needs another fix.
+After extraction the script times every new path end, the whole
 design's worst setup and hold slack and its slew, capacitance and fanout
 violations, and stops if a new path end or the design misses, or if there
 are more electrical violations than in 1.1. It lists every other end whose
-slack moved by over 5 ps. No other path is repaired.
+slack moved by over 5 ps. No other path is repaired. Each of these stops
+fails on a planted start (``make eco-stage-fault``, ``eco-hold-bound-fault``,
+``eco-patch-setup-fault``, ``eco-worst-setup-fault`` and
+``eco-reset-slew-fault``); the stops on hold after extraction, capacitance
+and fanout share their code with those and have no start of their own, since
+no clean one exists (the hold repair before routing leaves 12 ps, the
+smallest capacitance limit is 23 fF against the 18 fF of the most loaded
+net, and no fanout limit is set).
 
 Sign-off
 --------
@@ -120,3 +133,245 @@ new sinks of the gated clock net). Their goals are those of the ECO: at most
 40 cells added and 10 resized, none moved or removed, and at most 100 nets
 routed again. The base ECO's equivalence is proved against the synthesized
 patched RTL, and revision B's against the base ECO's final netlist.
+
+Release 1.3 spare cells
+=======================
+
+Release 1.3 puts clusters of unused cells into 1.2's routed layouts of both
+outlines, so that a logic fix found after the base layers are made can be
+wired in the metal layers alone. Nothing of 1.2 moves or changes size, and
+only the spares' own tie nets are routed. The fix itself is the next
+release's work and is not planned here.
+
+Fixes that this logic can need
+------------------------------
+
+The block is a pipeline of registers and narrow gate cones between them.
+The fixes that its logic can need are of a few kinds, and each sets a part
+of the cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - cells
+   * - a term gated by a new or existing condition (1.2's mask was one AND
+       per lane)
+     - AND2, NAND2, NOR2, OR2
+   * - an inverted condition or a polarity mistake at a register's QN
+     - INV
+   * - a wrong compare or sign bit (depth test, stencil operation, plane
+       slope)
+     - XOR2, with INV for XNOR
+   * - a select or priority error, a held value
+     - AOI22 with INV as a 2:1 mux or a hold mux, AOI21, OAI21
+   * - a new state bit, a delayed or held flag (1.2 needed four)
+     - scan flop, with a NOR2 for its synchronous reset and a hold mux for
+       an enable
+   * - hold on a new path or a new scan stitch (1.2 needed a hold buffer at
+       each new scan input)
+     - HB1 and HB4 hold buffers
+   * - a long new wire of up to 30 um, a fanout to all lanes
+     - BUF with useful drive
+
+Cluster mix
+-----------
+
+Every cluster holds the same seventeen spares and two tie cells. The gates
+are LVT at x1 or x2. A fix adds a level and a few micrometres of wire to a
+path, and the design's worst register paths have only 27 to 41 ps of setup
+slack at SS in the flow's own timing (run r15), so the spares take the
+faster flavor. Their leakage stays small against the block's (below). The
+flop is the design's own scan flop, ``SDFHx1`` in LVT, so that a new state
+bit times like its neighbours. The hold buffers are the RVT ``HB1xp67`` and
+``HB4xp67`` that hold repair uses (about 16 and 45 ps at FF). The buffer is
+``BUFx4f``, which drives a 30 um wire and eight loads at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - inputs tied to
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 0 on CLK, D, SE and SI
+   * - inv
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 0
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0, 0
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 1, 1
+   * - and2
+     - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - 0, 0
+   * - or2
+     - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - 1, 1
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0, 0
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 1, 1, 1
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0, 0, 0
+   * - aoi22
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 0, 0, 0, 0
+   * - buf
+     - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - 1
+   * - hold1, hold4
+     - ``HB1xp67_ASAP7_75t_R``, ``HB4xp67_ASAP7_75t_R``
+     - 1 each
+     - 1
+   * - tie low, tie high
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - 
+
+One cluster covers 2.01 um2 and 7.5 um of row, and its tie low and tie high
+cells drive 20 and 15 inputs.
+
+Tie-off
+-------
+
+Every spare input is tied through the cluster's own ``TIELO`` or ``TIEHI``
+cell, never to a rail, so that a fix can cut the tie in metal and reuse the
+pin. No tie net leaves its cluster, so a fix in one cluster never disturbs
+another. Each gate takes the input state of lowest leakage at SS in the
+kit's Liberty, the corner where leakage is largest. For the NAND2, NOR2,
+AND2, OR2, AOI21 and OAI21 that is the state which turns off the series
+stack. Every combinational output then sits at a known level (INV, NAND2,
+OR2, OAI21, AOI22, BUF and both hold buffers at 1, the others at 0), and
+every output is left open.
+
+The spare flop takes 0 on its clock, data, scan enable and scan input. A
+clock held low never clocks the flop, so it adds no sink, load or skew to
+the tree that 1.2 built, and no path to time. Its QN holds whatever value it
+took at power-up, unknown but steady, and drives nothing.
+
+A later fix that uses the flop cuts the CLK tie and joins the pin to a leaf
+net of the tree near the cluster, in the subtree that clocks the registers
+it talks to: for a register on a gated clock, a leaf net below that gate.
+The gates' own output nets are two or three buffer levels above their
+registers (50 to 90 ps at SS), so a flop on one would clock that much early.
+The new sink is listed by name as an exception in that fix's ``[frozen]``
+clock tree, as 1.2's four mask registers were, and the fix times its
+arrival against the port register limit where the flop is a port register.
+A register that needs its own enable and no existing clock gate takes a hold
+mux (AOI22 and INV) at D on a free-running leaf, because the clusters hold
+no clock gate.
+
+Scan and test
+-------------
+
+The spares stay out of the scan chains. Stitching them in would change 1.2's
+chain order and lengths for no function, and a flop whose clock is held low
+cannot shift. Full scan of the function is kept: every functional register
+stays on its chain as 1.2 stitched it. The scan shift check traces all 16
+chains and leaves out of its count only the flops named ``spare_*`` with a
+tied clock. A fix that brings a spare flop into use stitches it into a chain
+and joins its SE to a ``scan_en`` buffer net in the same metal change, as
+1.2's ECO did with its new registers.
+
+The spares' own stuck-at faults cannot be observed, about 100 per cluster
+or 4,000 in all, and are classified as tied or unused in any fault count.
+
+Places
+------
+
+Every register and clock gate must lie within 15 um of a complete cluster,
+measured in Manhattan distance from the cell's centre to every cell of the
+cluster. Legalizing a cluster's 19 cells around their target spreads them
+by about 3 um, so the targets are set for 12 um from every point of the
+standard-cell area that the floorplan leaves.
+
+That area is the core less the macros and their 2 um halos. It falls into
+five channels, from the south core edge up to the halo top at 37.8 um
+(35.6 um high): the west band, the gaps ZS0|C0, C0|ZS1 and ZS1|C1, and the
+east band; and the full-width band above the macros. A rectangle of width
+``w`` and height ``h`` with ``nx`` by ``ny`` clusters, each at the centre of
+its share, has its farthest point ``w / 2nx + h / 2ny`` from the nearest
+target. The smallest grid within 12 um, in the base outline:
+
+==============  ============  =========  ==========  ========
+region          w x h (um)    grid       farthest    clusters
+==============  ============  =========  ==========  ========
+west band       14.6 x 35.6   1 x 4      11.7        4
+ZS0 | C0        5.2 x 35.6    1 x 2      11.5        2
+C0 | ZS1        4.3 x 35.6    1 x 2      11.1        2
+ZS1 | C1        5.2 x 35.6    1 x 2      11.5        2
+east band       4.0 x 35.6    1 x 2      10.9        2
+top band        116.2 x 35.4  10 x 3     11.7        30
+==============  ============  =========  ==========  ========
+
+Forty-two clusters: 798 cells and 84.5 um2, 2.6% of 1.2's standard-cell
+area of 3,217.5 um2 (run r15), within the 1% to 3% that the release
+targets. The top band's pitch is 11.6 um in x and 11.8 um in y, the
+channels' about 17.8 um in y. The west band holds the input and coverage
+registers, the channels beside the macro pins hold part of the lanes and
+the resolve, and the band above holds the tags, the mask output and the rest
+of every unit.
+
+A fix that needs several registers takes flops from several clusters. A
+fix like 1.2's, with four flops next to the coverage unit, then reaches
+20 to 25 um from some of its registers, and its paths (390 ps of setup slack
+and more) take that wire easily. A fix on one of the worst setup ends (the
+plane setup's S1 offsets, lane 1's test result) cannot take a spare level at
+all, since one LVT gate and 15 um of wire cost about 40 ps at SS. A fix that
+needs one gate of a kind per lane or per color channel may need two
+clusters for some lanes, or builds the gate from NAND2 cells of a
+neighbouring cluster.
+
+Revision B has the same list of spares (names, cells and ties) in the same
+grids, so that its netlist stays the base's. Its top band is 31.4 um high,
+and 10 x 3 there reaches 11.0 um. Each outline computes its regions from its
+own rows, which stop at the macro halos, so revision B's top row stands
+lower by the strip's share and no target falls in the strip. Revision B was
+placed on its own, so a register's nearest cluster can carry another name
+there. A fix that takes different spares in the two outlines renames each
+to the fix's own instance name, which no mask carries, so that both
+netlists and chain files stay alike.
+
+The spare stage (``flow/spare_cells.tcl``) starts from each outline's 1.2
+final database. It takes fill and decap out within 5 um of each target,
+creates the cluster's cells at the target, locks every other cell, lets the
+detailed placer legalize the new cells into free sites, and stops if any
+start cell moved or changed cell. It ties every spare input, stops on an
+input not tied in its own cluster, routes the tie nets incrementally and
+fills again. The router also moves some neighbours of the new pins in its
+repair passes: 64 nets in the base and 72 in revision B, against the 20
+that the release allowed (run r17 records the three ways tried). After extraction it stops on a negative worst setup or hold
+slack or on more slew, capacitance or fanout violations than the start had,
+and lists every end whose slack moved by over 5 ps. It writes the spare
+list (instance, cell, place, cluster and each input's level) as a hand-off
+view and a change list. The project's spare check then measures the count,
+the mix, the tie levels, the distances and the area on the final DEF.
+
+Leakage
+-------
+
+From the kit's Liberty at the tied levels (the flop at the worse of its two
+output states), one cluster leaks 16.4 nW at TT and 152 nW at SS, of which
+the flop is 2.9 and 28 nW. Forty-two clusters add 0.69 uW at TT and 6.4 uW
+at SS (the spare check, run r17), against the 1.05 mW of leakage that
+sign-off gives 1.2 at TT (run r15). The spares draw no switching current,
+so the static drop changes by their leakage alone.
