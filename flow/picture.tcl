@@ -68,6 +68,43 @@ if {$kind eq "placed"} {
   foreach option {Nets/Signal Nets/Power Nets/Ground Nets/Clock Instances/Physical/Welltap} {
     lappend options -display_option [list $option false]
   }
+} elseif {$kind eq "spares"} {
+  # The placed block with its pins, the spare cells of the change list highlighted. The wires are taken
+  # out in this session, since hiding the nets would also hide the pin markers.
+  set block [ord::get_db_block]
+  set changes [open $::env(ROP_PICTURE_CHANGES)]
+  set count 0
+  while {[gets $changes line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lrange $words 0 1] ne {cell added}} {
+      continue
+    }
+    if {[$block findInst [lindex $words 2]] eq "NULL"} {
+      error "[lindex $words 2] of the change list is not in the layout"
+    }
+    gui::highlight_inst [lindex $words 2] 0
+    incr count
+  }
+  close $changes
+  if {$count == 0} {
+    error "the change list names no added cell"
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach option {Nets/Power Nets/Ground Instances/Physical/Welltap {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $option false]
+  }
+  foreach layer {M1 M2 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set margin 6.0
+  lappend options -area [list [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
+    [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
 } else {
   error "unknown picture kind $kind"
 }
