@@ -36,7 +36,9 @@ UTILIZATION_FAULTS = "FAIL cells: mystery_cell has unknown master" "FAIL cells: 
 VT_SHARE_FAULTS = "FAIL masters: 1 cells of unknown master or Vt: cell_9 (INVx1_ASAP7_75t_XL" \
   "FAIL SLVT: 44.4% of the standard cells" "not counted: macros 1, taps, fill, decap and end caps 1"
 CLOCK_FAULTS = "the clock port drives 3 clock pins" "clock pins that no clock reaches: 1, such as flop_loose/CLK" \
-  "registers on the falling edge, which the report does not measure: 1" "no macro clock pin has a clock arrival"
+  "registers on the falling edge, which the report does not measure: 1" "no macro clock pin has a clock arrival" \
+  "FAIL SS: clock pins held by a tie low cell outside the spares: 1, such as flop_tied/CLK" \
+  "SS: spare flops with the clock pin held by their tie low cell, left out: 1, such as spare_00_flop_0/CLK"
 HOLD_BUFFER_FAULTS = "FAIL hold buffers: 4, over the limit of 3" \
   "hold cells of a master that is not a buffer of the cell LEFs: hold5 (INVx1_ASAP7_75t_R)" \
   "share of the standard cells: 50.00% of 8 cells"

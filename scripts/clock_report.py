@@ -9,6 +9,7 @@ import sys
 
 SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 CORNERS = ["SS", "TT", "FF"]
+SPARE_PREFIX = "spare_"
 
 
 class RecordError(Exception):
@@ -41,7 +42,7 @@ def run_session(args, corner):
 
 def read_record(path, corner):
     data = {"registers": {}, "register_slew": [], "macros": {}, "macro_slew": [], "unclocked": [],
-            "inputs": set(), "outputs": set(), "other": 0}
+            "tied_low": set(), "inputs": set(), "outputs": set(), "other": 0}
     ended = False
     with open(path) as record:
         for number, line in enumerate(record, 1):
@@ -69,6 +70,8 @@ def read_record(path, corner):
                     kind = "registers" if key == "REGISTER" else "macros"
                     data[kind][pin] = (early + late) / 2
                     data["register_slew" if key == "REGISTER" else "macro_slew"].append((slew, pin))
+                elif key == "TIELO" and len(words) == 2:
+                    data["tied_low"].add(words[1])
                 elif key in ("INPUT", "OUTPUT") and len(words) == 2:
                     data[key.lower() + "s"].add(words[1])
                 elif key == "OTHER" and len(words) == 2:
@@ -118,6 +121,7 @@ def main():
 
     failures = []
     results = {}
+    held = {}
     # SESSIONS
     for corner in args.corners:
         try:
@@ -132,9 +136,16 @@ def main():
         if data["falling"]:
             failures.append(f"{corner}: registers on the falling edge, which the report does not measure: "
                             f"{data['falling']}")
-        if data["unclocked"]:
-            failures.append(f"{corner}: clock pins that no clock reaches: {len(data['unclocked'])}, "
-                            f"such as {data['unclocked'][0]}")
+        # Only a spare flop may have its clock pin held by a tie low cell.
+        tied = [pin for pin in data["unclocked"] if pin in data["tied_low"]]
+        loose = [pin for pin in data["unclocked"] if pin not in data["tied_low"]]
+        held[corner] = [pin for pin in tied if pin.rsplit("/", 1)[0].startswith(SPARE_PREFIX)]
+        functional_tied = [pin for pin in tied if pin not in held[corner]]
+        if loose:
+            failures.append(f"{corner}: clock pins that no clock reaches: {len(loose)}, such as {loose[0]}")
+        if functional_tied:
+            failures.append(f"{corner}: clock pins held by a tie low cell outside the spares: "
+                            f"{len(functional_tied)}, such as {functional_tied[0]}")
         if not data["registers"]:
             failures.append(f"{corner}: no register clock pin has a clock arrival")
         if not data["macros"]:
@@ -193,6 +204,10 @@ def main():
             print(f"{'':<7} {data['other']} other pins on port paths left out (clock gate enables, ports)")
 
     print()
+    for corner, pins in held.items():
+        if pins:
+            print(f"{corner}: spare flops with the clock pin held by their tie low cell, left out: {len(pins)}, "
+                  f"such as {pins[0]}")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"clock report: {len(failures)} failed")

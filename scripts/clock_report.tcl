@@ -91,6 +91,20 @@ proc arrival_record {kind pin} {
   return [format "%s %.2f %.2f %.2f %s" $kind $early $late $slew [get_full_name $pin]]
 }
 
+# Spare flops keep their clock pin on a tie low cell until a fix joins them to the tree.
+proc tie_low_driven {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set macro_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -114,6 +128,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   dict set register_cells $cell 1
   puts $record [arrival_record REGISTER $pin]
+  if {[llength [get_property $pin clocks]] == 0 && [tie_low_driven $pin]} {
+    puts $record "TIELO [get_full_name $pin]"
+  }
 }
 
 # PORT REGISTERS

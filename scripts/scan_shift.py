@@ -11,6 +11,8 @@ from layout_common import Report
 
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 CHAIN_COUNT = 16
+# Spare flops have their clock tied low and stay out of the chains.
+SPARE_PREFIX = "spare_"
 
 
 def fail_run(text):
@@ -143,12 +145,17 @@ def check(args):
     report.item(longest - shortest <= 1, "balance", f"chain lengths {shortest} to {longest}")
     listed = [name for chain in sorted(chains) for name in chains[chain]]
     in_netlist = scan_flops(args.netlist)
+    spares = [name for name in in_netlist if name.startswith(SPARE_PREFIX) and name not in listed]
+    functional = [name for name in in_netlist if not name.startswith(SPARE_PREFIX)]
     repeated = sorted(name for name, count in collections.Counter(listed).items() if count > 1)
-    missing = sorted(set(in_netlist) - set(listed))
+    missing = sorted(set(functional) - set(listed))
     unknown = sorted(set(listed) - set(in_netlist))
+    chained_spares = sorted(name for name in listed if name.startswith(SPARE_PREFIX))
     report.item(not repeated, "repeats", f"{len(repeated)} flops listed twice {repeated[:3]}")
-    report.item(not missing, "coverage",
-                f"{len(in_netlist)} scan flops in the netlist, {len(missing)} not in the chain file {missing[:3]}")
+    report.item(not missing and not chained_spares, "coverage",
+                f"{len(functional)} functional scan flops in the netlist, {len(missing)} not in the chain file {missing[:3]}, "
+                f"{len(spares)} spare flops left out, {len(chained_spares)} spare flops in the chain file "
+                f"{chained_spares[:3]}")
     report.item(not unknown, "names", f"{len(unknown)} chain file names not in the netlist {unknown[:3]}")
     report.item(header[0] == len(chains) and header[1] == longest, "harness",
                 f"simulated {header[0]} chains with the longest at {header[1]} flops")

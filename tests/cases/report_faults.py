@@ -92,13 +92,16 @@ def vt_share_fault():
 
 def clock_fault():
     # Three flops hang on the clock port with no tree between, one of them on the falling edge. A
-    # fourth has no clock at all, and there is no macro.
-    flops = [("flop_in", "DFFHQNx1_ASAP7_75t_R"), ("flop_out", "DFFHQNx1_ASAP7_75t_R"),
-             ("flop_loose", "DFFHQNx1_ASAP7_75t_R"), ("flop_falling", "DFFLQNx1_ASAP7_75t_R")]
+    # fourth has no clock at all, and there is no macro. A functional flop has its clock on a tie low
+    # cell, which fails, and so has a spare flop, which is only listed.
+    cells = [("flop_in", "DFFHQNx1_ASAP7_75t_R"), ("flop_out", "DFFHQNx1_ASAP7_75t_R"),
+             ("flop_loose", "DFFHQNx1_ASAP7_75t_R"), ("flop_falling", "DFFLQNx1_ASAP7_75t_R"),
+             ("flop_tied", "DFFHQNx1_ASAP7_75t_R"), ("tie_clock", "TIELOx1_ASAP7_75t_R"),
+             ("spare_00_flop_0", "SDFHx1_ASAP7_75t_L"), ("spare_00_tielo", "TIELOx1_ASAP7_75t_R")]
     lines = header(20.0, 10.0)
-    lines.append(row("ROW_0", CORE_BOTTOM, "FS", 200))
-    lines.append(f"COMPONENTS {len(flops)} ;")
-    for index, (name, master) in enumerate(flops):
+    lines.append(row("ROW_0", CORE_BOTTOM, "FS", 300))
+    lines.append(f"COMPONENTS {len(cells)} ;")
+    for index, (name, master) in enumerate(cells):
         lines.append(component(name, master, CORE_LEFT + 2 * index, CORE_BOTTOM))
     lines.append("END COMPONENTS")
     pins = [("clk", "INPUT", 10.0, 10.0), ("d_in", "INPUT", 0.0, 5.0), ("q_out", "OUTPUT", 20.0, 5.0)]
@@ -111,7 +114,10 @@ def clock_fault():
     nets = [("clk", "( PIN clk ) ( flop_in CLK ) ( flop_out CLK ) ( flop_falling CLK )"),
             ("d_in", "( PIN d_in ) ( flop_in D )"),
             ("link", "( flop_in QN ) ( flop_out D ) ( flop_loose D ) ( flop_falling D )"),
-            ("q_out", "( flop_out QN ) ( PIN q_out )")]
+            ("q_out", "( flop_out QN ) ( PIN q_out )"),
+            ("tied_clock", "( tie_clock L ) ( flop_tied CLK )"),
+            ("spare_00_low", "( spare_00_tielo L ) ( spare_00_flop_0 CLK ) ( spare_00_flop_0 D ) "
+             "( spare_00_flop_0 SE ) ( spare_00_flop_0 SI )")]
     lines.append(f"NETS {len(nets)} ;")
     lines += [f"- {name} {connections} + USE SIGNAL ;" for name, connections in nets]
     lines += ["END NETS", "END DESIGN"]
