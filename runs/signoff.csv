@@ -59,3 +59,33 @@ rop_revb_eco,setup_slack_ns,0.041943
 rop_revb_eco,synth_cells,19937
 rop_revb_eco,timed_endpoints,21452
 rop_revb_eco,wire_length_um,162086
+rop_revb_spare,bench_cycles_per_quad,2
+rop_revb_spare,bench_mask_latency,8
+rop_revb_spare,bench_resolve_cycles,128
+rop_revb_spare,cell_area_um2,3269.24
+rop_revb_spare,core_area_um2,7781.29
+rop_revb_spare,die_area_um2,8591.24
+rop_revb_spare,excepted_endpoints,0
+rop_revb_spare,exceptions,1
+rop_revb_spare,hold_slack_ns,0.005741
+rop_revb_spare,period_ns,0.943
+rop_revb_spare,power_mw,79.9978
+rop_revb_spare,setup_slack_ns,0.041886
+rop_revb_spare,synth_cells,20735
+rop_revb_spare,timed_endpoints,21452
+rop_revb_spare,wire_length_um,162665
+rop_spare,bench_cycles_per_quad,2
+rop_spare,bench_mask_latency,8
+rop_spare,bench_resolve_cycles,128
+rop_spare,cell_area_um2,3302.01
+rop_spare,core_area_um2,8251.93
+rop_spare,die_area_um2,9079.37
+rop_spare,excepted_endpoints,0
+rop_spare,exceptions,1
+rop_spare,hold_slack_ns,0.008013
+rop_spare,period_ns,0.943
+rop_spare,power_mw,80.4201
+rop_spare,setup_slack_ns,0.038373
+rop_spare,synth_cells,16873
+rop_spare,timed_endpoints,21452
+rop_spare,wire_length_um,166651
