@@ -579,10 +579,48 @@ ECO'd layouts:
 - the pins of each outline against release 1.1 in DEF, LEF and pin order
   file, each of which must give 0 differences;
 - ``eco-stage-fault``: a start database whose state copy takes STATE bit
-  114 in place of 113 must stop the ECO stage with its reset gate message.
+  114 in place of 113 must stop the ECO stage with its reset gate message;
+  ``eco-hold-bound-fault``, ``eco-patch-setup-fault``,
+  ``eco-worst-setup-fault`` and ``eco-reset-slew-fault`` plant starts that
+  must stop it on its hold bound, a patch end's setup, the design's worst
+  setup and new slew violations (added after release 1.2, run r17).
 
-All passed in run r15. The comparison scripts are those of revision B,
-whose planted faults are run by ``make signoff`` on 1.1's layouts.
+All passed in run r15, and the four later faults in run r17. The
+comparison scripts are those of revision B, whose planted faults are run by
+``make signoff`` on 1.1's layouts.
+
+Release 1.3 layouts
+-------------------
+
+The spare configurations run the same bench on the final netlists
+(``gatesim``), prove the base spare layout's netlist against the patched
+synthesis (``equiv``) and the patched RTL (``rtl``), and revision B's
+against the base spare netlist (``equiv``), so that the proof covers the
+spares. ``make spare-own-checks`` runs on both spare layouts:
+
+- scan shift through all 16 chains (revision B against the base's chain
+  file). The check leaves out of its count only the 42 flops named
+  ``spare_*`` and fails if one of them is on a chain;
+- the four-state reset check, utilization by region, SLVT share, the clock
+  report (which lists the spare flops' tied clocks apart and fails any other
+  clock pin that no clock reaches) and hold buffer count;
+- revision B's chain, clock and pin comparisons against the base, and the
+  pins of each outline against release 1.2;
+- the spare check (``scripts/spare_check.py``): cluster count and mix, every
+  register and clock gate within 15 um of a complete cluster, each input's
+  tie level in its own cluster, open outputs, no spare in a chain or on a
+  functional net, area share, output levels and leakage;
+- ``spare-check-fault``: a cluster taken out, a floating input, a tie net
+  into a second cluster, a chained spare, a DEF without nets and a missing
+  DEF, each of which the spare check must fail and name;
+- ``spare-moved-fault``, ``spare-floating-fault``, ``spare-setup-fault`` and
+  ``spare-hold-fault``: a planted start or plan must stop the spare stage on
+  a changed start cell, an untied input and the design's worst setup and
+  hold. The stop on new electrical violations has no planted input. The
+  spares load no functional net, so only a neighbour's new wiring could
+  raise the count, and no clean start plants that.
+
+All passed in run r17.
 
 What is not checked
 -------------------

@@ -189,3 +189,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r15, the same DEFs
      - r16_release.rst
+   * - r17
+     - 6054bc9 to 0afd8b8 (release 1.3 spares; layouts as built by 77a809d)
+     - 1.2's final databases rebuilt, 42 spare clusters put into both outlines, ``signoff run --record`` on ``rop_spare`` and ``rop_revb_spare``: SIGNOFF PASS, every own check passed; three attempts at the neighbours rerouted
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B (macro pin, estimate)
+     - none
+     - 0
+     - 798 cells added in each, 84.5 um2 (2.6%); 148 and 156 nets routed again
+     - r17_spares.rst
