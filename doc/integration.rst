@@ -8,6 +8,33 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.3
+-----------
+
+Release 1.3 puts 42 clusters of spare cells into release 1.2's routed
+layouts of both outlines, so that a logic fix found after the base layers
+are made can be wired in metal alone (see the ECO notes). The function, the
+ports, the latencies and the scan chains are 1.2's. Its hand-off views
+replace 1.2's in both outlines, and are built under ``build/rop_spare`` and
+``build/rop_revb_spare``. For the top:
+
+- The LEF abstract and the pin order file are unchanged: 0 differences in
+  DEF, LEF and pin order file against 1.2, in both outlines (run r17).
+- The netlist gains 798 cells named ``spare_NN_KIND_I``, 17 spares and two
+  tie cells in each cluster, and 84 tie nets ``spare_NN_low`` and
+  ``spare_NN_high``. Every spare input is tied in its cluster and every
+  spare output is open. The top must keep them: a tool that sweeps
+  unloaded cells from the block's netlist must be told not to.
+- The spare list (``views/rop_spares.txt``) gives each spare's cell, place,
+  cluster and the level on each input. It is the same list in both
+  outlines, with each outline's own places.
+- The 42 spare flops are not in the scan chains and their clocks are tied
+  low, so the chain order file and the clock tree are 1.2's. Their stuck-at
+  faults cannot be observed and count as tied or unused.
+- Timing, power and IR drop are 1.2's: worst setup and hold unchanged, the
+  clock arrivals within 0.1 ps, 2 uW more standard-cell power and 0.7 uW
+  more leakage at TT (run r17).
+
 Release 1.2
 -----------
 
@@ -376,15 +403,18 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
 Hand-off views
 --------------
 
-``make signoff`` writes the views of both outlines, release 1.2's under
-``build/rop_eco`` for the base and ``build/rop_revb_eco`` for revision B, and
-release 1.1's, the ECO's start, under ``build/rop`` and ``build/rop_revb``.
-``make eco-layout-all`` builds release 1.2's views of both outlines (and 1.1's
-final databases first), ``make layout-all`` 1.1's base views alone, and
-``make revb-layout-all`` 1.1's revision B views. None of them is committed.
-They are rebuilt from the checkout. The files and targets below are the same
-in each build folder. In an ECO build the final database comes from the ECO
-stage instead of the stages of 1.1.
+``make signoff`` writes the views of both outlines, release 1.3's under
+``build/rop_spare`` for the base and ``build/rop_revb_spare`` for revision
+B, release 1.2's, the spares' start, under ``build/rop_eco`` and
+``build/rop_revb_eco``, and release 1.1's, the ECO's start, under
+``build/rop`` and ``build/rop_revb``. ``make spare-layout-all`` builds
+release 1.3's views of both outlines (and 1.1's and 1.2's final databases
+first), ``make eco-layout-all`` release 1.2's, ``make layout-all`` 1.1's
+base views alone, and ``make revb-layout-all`` 1.1's revision B views. None
+of them is committed. They are rebuilt from the checkout. The files and
+targets below are the same in each build folder. In an ECO or spare build
+the final database comes from the ECO or spare stage instead of the stages
+of 1.1. A spare build also writes the spare list, ``views/rop_spares.txt``.
 
 .. list-table::
    :header-rows: 1
