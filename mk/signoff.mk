@@ -16,7 +16,7 @@ layout-all: layout-final gds views pictures-final
 # into those. The six configurations are then signed off, two at a time with pinned threads, and the
 # project's own checks run on 1.1's, the ECO'd and the spare layouts.
 SIGNOFF_THREADS ?= 7
-SIGNOFF_PAIRS := "rop $(SIGNOFF_DIR) rop_revb $(REVB_SIGNOFF_DIR)" \
+SIGNOFF_PAIRS = "rop $(SIGNOFF_DIR) rop_revb $(REVB_SIGNOFF_DIR)" \
   "rop_eco $(ECO_SIGNOFF_DIR) rop_revb_eco $(REVB_ECO_SIGNOFF_DIR)" \
   "rop_spare $(SPARE_SIGNOFF_DIR) rop_revb_spare $(REVB_SPARE_SIGNOFF_DIR)"
 
