@@ -199,3 +199,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 798 cells added in each, 84.5 um2 (2.6%); 148 and 156 nets routed again
      - r17_spares.rst
+   * - r18
+     - 0cf67ec
+     - fresh clone: 1.1's outlines, 1.2's ECO and 1.3's spares of both to GDS and views, ``signoff run --release`` on the six configurations two at a time: SIGNOFF PASS for each, every own check passed (a first run of 96ba36b stopped after four, on a make variable)
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B
+     - none
+     - 0
+     - as r17, the same DEFs
+     - r18_release.rst
