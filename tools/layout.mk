@@ -94,7 +94,32 @@ $(LAYOUT_STAMPS)/route.inputs: $(LAYOUT_DIR)/cts/rop_cts.odb FORCE
 $(LAYOUT_DIR)/route/rop_routed.odb: $(LAYOUT_STAMPS)/route.inputs
 	$(call run_layout_stage,route)
 
-ifneq ($(LAYOUT_SPARE_START),)
+ifneq ($(LAYOUT_METAL_START),)
+# METAL-ONLY CHANGE
+# A metal-only build, like a spare build, has no stages of its own before the final one: the cut points are
+# found by function in the start's netlist (scripts/metal_cut_points.py), and flow/metal_alpha_order.tcl
+# rewires spares of the final database named by LAYOUT_METAL_START. Revision B repeats the base's plan,
+# given by LAYOUT_METAL_PLAN.
+LAYOUT_METAL_ENV = $(LAYOUT_ENV) ROP_METAL_START=$(LAYOUT_METAL_START) ROP_METAL_PLAN=$(LAYOUT_METAL_PLAN) \
+  ROP_METAL_CUTS=$(LAYOUT_DIR)/metal/cut_points.tcl
+LAYOUT_METAL_INPUTS = flow/metal_alpha_order.tcl flow/spare_plan.tcl flow/read_corners.tcl $(LAYOUT_COMMON) \
+  scripts/metal_cut_points.py scripts/compare_layers.py rtl/rop_pkg.sv model/rop_model.py $(CELL_LIBS) \
+  $(addprefix $(LAYOUT_METAL_START)/final/,rop.odb rop.def rop.v rop.spef scan_chains.txt) $(LAYOUT_METAL_PLAN)
+
+$(LAYOUT_STAMPS)/metal_alpha_order.inputs: FORCE
+	@for file in $(LAYOUT_METAL_INPUTS); do test -f $$file || { echo "metal: $$file is missing"; exit 1; }; done
+	$(call write_stamp,$(LAYOUT_METAL_INPUTS),$(LAYOUT_METAL_ENV),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v $(LAYOUT_DIR)/final/scan_chains.txt \
+    $(LAYOUT_DIR)/metal/change_list.txt $(LAYOUT_DIR)/metal/plan.txt &: $(LAYOUT_STAMPS)/metal_alpha_order.inputs
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/metal
+	@echo "layout: metal_alpha_order from $(LAYOUT_METAL_START)"
+	@python3 scripts/metal_cut_points.py --netlist $(LAYOUT_METAL_START)/final/rop.v --package rtl/rop_pkg.sv \
+	  --out $(LAYOUT_DIR)/metal/cut_points.tcl $(CELL_LIBS) > $(LAYOUT_DIR)/logs/metal_cut_points.log 2>&1 \
+	  || { cat $(LAYOUT_DIR)/logs/metal_cut_points.log; exit 1; }
+	@$(LAYOUT_METAL_ENV) $(LAYOUT_TOOL) -exit flow/metal_alpha_order.tcl > $(LAYOUT_DIR)/logs/metal_alpha_order.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/metal_alpha_order.log; echo "layout: metal_alpha_order failed, see $(LAYOUT_DIR)/logs/metal_alpha_order.log"; exit 1; }
+else ifneq ($(LAYOUT_SPARE_START),)
 # SPARE CELLS
 # A spare build, like an ECO build, has no stages of its own before the final one: flow/spare_cells.tcl
 # puts the spare clusters into the final database of the build named by LAYOUT_SPARE_START.
