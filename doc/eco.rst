@@ -375,3 +375,162 @@ the flop is 2.9 and 28 nW. Forty-two clusters add 0.69 uW at TT and 6.4 uW
 at SS (the spare check, run r17), against the 1.05 mW of leakage that
 sign-off gives 1.2 at TT (run r15). The spares draw no switching current,
 so the static drop changes by their leakage alone.
+
+Release 1.4 metal-only change
+-----------------------------
+
+Release 1.4 adds the alpha-to-coverage order, STATE bit [120] (see the
+specification, sections Coverage and Render state), as a change to the metal
+layers alone of 1.3's routed layouts of both outlines. Every cell of 1.3,
+spares, fill and decap included, keeps its master, place and orientation.
+The change only moves pins from one net to another: spare inputs leave
+their ties for functional nets, spare outputs take the loads that they now
+drive, and those loads leave their old drivers. The patch is planned here
+before it is written.
+
+Logic
+~~~~~
+
+With alpha to coverage on, a pixel's alpha and threshold give a sample
+count ``n``, and the thermometer mask ``m[k] = (n > k)`` covers samples 0 to
+``n - 1``. The new bit takes the order 0, 3, 1, 2, which is a fixed
+permutation of the same four terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - bit clear
+     - bit set
+   * - 0
+     - ``m[0]``
+     - ``m[0]``
+   * - 1
+     - ``m[1]``
+     - ``m[2]``
+   * - 2
+     - ``m[2]``
+     - ``m[3]``
+   * - 3
+     - ``m[3]``
+     - ``m[1]``
+
+Since ``m[3] <= m[2] <= m[1]``, samples 1 and 2 can only lose coverage when
+the bit is set, and sample 3 can only gain it. With ``o`` the new register,
+``a`` the state copy's ``alpha_to_coverage``, ``RS[k]`` a sample's raster
+and shader bits, ``d[k]`` its ``sample_disable`` bit and ``D[k]`` the
+present next state of ``s1_covered[k]``, each pixel group of four lanes
+needs:
+
+- ``oa = o & a``, once for the design (a NOR2 of the two registers' QN
+  nets);
+- sample 1: ``D[1] & ~(oa & ~m[2])``;
+- sample 2: ``D[2] & ~(oa & ~m[3])``;
+- sample 3: ``RS[3] & ~d[3] & (m[3] | (oa & m[1]))``, which is 1.2's AND at
+  that lane with its coverage input taken from ``RSM[3] | (oa & RS[3] &
+  m[1])``, where ``RSM[3]`` is that input today.
+
+While alpha to coverage is off, ``oa`` is 0 and every lane keeps 1.3's
+logic, so the bit has no effect, as the specification requires.
+
+Cut points
+~~~~~~~~~~
+
+Synthesis merged the mask into each lane's raster and shader logic, so no
+single net carries ``m[2]`` or ``m[3]``. The stage finds its nets by
+function, never by a synthesized gate or net name:
+``scripts/metal_cut_points.py`` reads the outline's 1.3 final netlist and
+the kit's Liberty, simulates the fan-in of each group's four
+``s1_covered`` D pins from the RTL registers that feed them
+(``u_input.in_data``, ``u_input.in_beat``, ``u_coverage.alpha_to_coverage``,
+``dither`` and ``sample_disable``), and compares every net with the mask
+terms of the model's alpha rule under the same register values. It must
+find, for each group, nets ``P`` and ``Q`` whose OR is ``~m[2]`` (and
+another pair for ``~m[3]``) while alpha to coverage is on, a pair whose AND
+is ``~m[1]``, and the net ``~RS[3]``. It stops if a term has no match, or
+if its own simulation of the patched cone differs from the patched rule in
+any vector. The registers give the rest: ``s1_covered[k]`` the cut D pins
+and, through 1.2's AND at each, ``D[k]`` and ``RSM[3]``;
+``alpha_to_coverage`` the gated clock, the scan enable and, through its
+reset gate NOR(~bit 113, reset), the reset net; ``in_data[120]`` the data.
+
+Spares
+~~~~~~
+
+Per group one cluster serves: an OAI21 for sample 1 (``~((P | Q) & oa)``
+into an AND2 with ``D[1]``); for sample 2 the cluster's only OAI21 is
+taken, so an OR2 and a NAND2 build it; for sample 3 an AOI21 gives
+``RS[3] & m[1]``, the AOI22 with both B inputs on ``RSM[3]`` acts as a
+second AOI21, and an INV restores the polarity before 1.2's AND. The
+shared part is the flop, a NOR2 as its reset gate and a NOR2 for ``oa``.
+That takes from one cluster the SDFH, both NOR2, the OAI21, OR2, one
+NAND2, both AND2, AOI21, AOI22 and one INV, and from a second cluster the
+same less the flop and the NOR2s: 21 spares. The stage takes for each role
+the nearest cluster that still has the cell, measured from the centroid of
+the pins the spare joins. In both outlines the coverage logic of group 0
+and the state copy lie nearest cluster 03 (5.2 um in the base, 3.2 um in
+revision B from the lanes' centre) and group 1 nearest cluster 02 (6.1 and
+5.5 um).
+
+Both outlines must keep one netlist and one chain order. A renamed spare
+reads as one cell removed and one added in the frozen check with
+``base_layers`` (a 1.3 DEF with one spare renamed gave cells_added 1 and
+cells_removed 1, with base_layers passing), which the release's goals of 0
+forbid. The plan of 1.3 to rename the spares that a fix takes is
+therefore dropped. The base stage writes its choice of spares and chain
+place to ``build/rop_metal/metal/plan.txt``, and revision B's stage takes
+the same spares by name and the same chain place, after checking that each
+lies within the 15 um reach there too.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The new register ``o`` is the cluster's spare flop. Its CLK joins the state
+copy's gated clock net, which is the leaf that the state copy's clock gate
+drives directly (no buffer stands below that gate), so it clocks with
+``alpha_to_coverage``, ``dither`` and the sample disable mask, and loads
+when a STATE packet issues, as the rest of the render state does. The new
+sink is the only exception to the frozen clock tree. Its D takes
+NOR(~in_data[120], reset) from a spare NOR2, the form of every state copy
+register, so it resets to 0 whenever the reset holds the state copy's
+clock on.
+
+The flop joins a chain of 291 flops, ahead of that chain's flop nearest to
+it (never a chain's first flop), which leaves eight chains of 292 flops and
+eight of 291. Its SI takes the QN net of the flop before, the next flop's SI
+takes its QN, and its SE joins the scan enable net of
+``alpha_to_coverage``. The chain file is traced again from the patched
+database and must equal the planned order.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The coverage S1 registers have about 390 ps of setup slack at SS in 1.3's
+flow timing (base), so the two or three spare levels and about 10 um of
+wire that each lane gains cost nothing there. The new register launches on
+the gated clock and is captured, through ``oa``, by the S1 registers on
+another gated clock; its D and SI paths start on the free-running tree and
+end on the later gated leaf, so they are the hold risks. Before routing the
+stage times both at FF with estimated wires, and an end under the 12 ps
+margin takes the cluster's HB1, then its HB4 in series. An end still short
+stops the stage.
+
+Layers
+~~~~~~
+
+Only the changed nets lose their wiring, and the router routes them with
+signal layers M2 to M5; pins stand on M1, so the change touches M1 to M5 and
+V1 to V4 at most. The stage compares every wire and via on M6 to M9 and V5
+to V9 with 1.3's and stops on any difference. The neighbours that the
+router's repair passes move are counted as nets routed again (the target
+is at most 100).
+
+Stops
+~~~~~
+
+The stage stops on a start cell added, removed, moved or resized (fill and
+decap included); on a spare input left floating; on a new path end with
+negative setup or hold slack after extraction; on a negative worst setup
+or hold slack of the design; on more slew, capacitance or fanout violations
+than 1.3 had; and on a changed wire above M5. Each stop is seen to fail on
+a planted input (``make metal-stage-faults``).

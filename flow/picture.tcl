@@ -105,6 +105,51 @@ if {$kind eq "placed"} {
   set margin 6.0
   lappend options -area [list [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
     [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
+} elseif {$kind eq "metal"} {
+  # The spares that a metal-only change took and the nets that it rewired, highlighted over the region
+  # around them; other wiring and the fill are hidden.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changes [open $::env(ROP_PICTURE_CHANGES)]
+  set box {}
+  set nets 0
+  while {[gets $changes line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "net"} {
+      if {[$block findNet [lindex $words 1]] eq "NULL"} {
+        error "[lindex $words 1] of the change list is not in the layout"
+      }
+      gui::highlight_net [lindex $words 1] 1
+      incr nets
+      continue
+    }
+    if {[lindex $words 0] ne "spare"} {
+      continue
+    }
+    set inst [$block findInst [lindex $words 2]]
+    if {$inst eq "NULL"} {
+      error "[lindex $words 2] of the change list is not in the layout"
+    }
+    gui::highlight_inst [$inst getName] 0
+    set cell [$inst getBBox]
+    set corners [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    if {$box eq ""} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+  }
+  close $changes
+  if {$box eq "" || $nets == 0} {
+    error "the change list names no spare or no net"
+  }
+  set margin 8.0
+  lappend options -area [list [expr {[lindex $box 0] / double($dbu) - $margin}] [expr {[lindex $box 1] / double($dbu) - $margin}] \
+    [expr {[lindex $box 2] / double($dbu) + $margin}] [expr {[lindex $box 3] / double($dbu) + $margin}]]
+  foreach option {Nets/Signal Nets/Power Nets/Ground Nets/Clock Instances/Physical/Welltap {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $option false]
+  }
 } else {
   error "unknown picture kind $kind"
 }
