@@ -8,6 +8,17 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.4 senders
+-------------------
+
+Release 1.4 adds one field to the STATE packet: bit [120] is the
+alpha-to-coverage order. When it is set, alpha to coverage takes its samples
+in the order 0, 3, 1, 2 (the specification, section Coverage). Releases 1.3
+and earlier ignore this bit. A sender written for 1.3 must therefore write 0
+into bit 120 of every STATE packet, which gives 1.3's behaviour. A sender
+that leaves junk in the unnamed bits of STATE must clear this bit before it
+moves to 1.4. No other port, field, latency or throughput changes.
+
 Release 1.3
 -----------
 

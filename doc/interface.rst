@@ -175,6 +175,8 @@ are ignored.
      - color write enable
    * - [119:116]
      - sample disable mask: bit s set removes sample s of every pixel from the coverage of the quads that follow (release 1.2; release 1.1 ignores these bits)
+   * - [120]
+     - alpha-to-coverage order: with the bit set, alpha to coverage covers the first n samples of the order 0, 3, 1, 2 (n = 1 gives 0; 2 gives 0 and 3; 3 gives 0, 3 and 1; 4 all), and with it clear samples 0 to n-1; no effect while alpha to coverage is disabled (release 1.4; earlier releases ignore this bit)
 
 .. list-table:: CLEAR (kind 3)
    :header-rows: 1
@@ -265,9 +267,9 @@ it at which it is sampled high, and H - R is at least 4.
      - normal
 
 After reset every tag is cleared, the render state and clear values are the
-defaults of the specification (sample disable mask 0) and the occlusion
-counter is 0. No mask, query result or pixel pair appears for a packet
-transferred before reset.
+defaults of the specification (sample disable mask 0, alpha-to-coverage
+order 0) and the occlusion counter is 0. No mask, query result or pixel pair
+appears for a packet transferred before reset.
 
 Where requests meet
 -------------------
@@ -280,7 +282,7 @@ Where requests meet
    * - two QUADs on one pixel, 1 to 4 slots apart, with or without idle cycles between them
      - the later quad is tested against the depth, stencil, tag and color that the earlier one left, exactly as if it had arrived after any gap
    * - STATE between two QUADs
-     - the earlier quad uses the old state, the later one the new state; no cycle is lost. This holds for the sample disable mask as for every other field, at any spacing of the two quads
+     - the earlier quad uses the old state, the later one the new state; no cycle is lost. This holds for the sample disable mask and the alpha-to-coverage order as for every other field, at any spacing of the two quads
    * - QUAD whose coverage the sample disable mask empties
      - ``e_mask_valid`` high at edge N+L with both masks 0; no depth, stencil, tag or color changes and nothing is counted
    * - single-color pixel whose color mask the sample disable mask makes partial

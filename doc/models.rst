@@ -278,3 +278,21 @@ reasons:
 
 A new data field would touch the models only if it changed when a beat may
 read or write a pixel, or which packets wait for the pipeline to drain.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the alpha-to-coverage order to STATE bit [120]. The Python
+reference model of the patched copy (``rop_model.py``, ``eco/1.4/``) gives
+the rule: ``alpha_mask`` covers the first n samples of ``SAMPLE_ORDERS[bit]``,
+which is 0, 1, 2, 3 or 0, 3, 1, 2, with n, the thresholds and the dither as
+before. Its unit tests give the masks for n = 0 to 4 in both orders, with and
+without dither, with alpha to coverage off, and a STATE that changes the
+bit between quads. Its directed case ``alpha_order`` goes to the copy's case
+files, which the bench replays.
+
+We did not change the Murphi models, for the reasons given for release 1.2:
+they carry no sample, mask or render state, and the bit is one more
+register of the STATE copy at S1, which adds no packet kind, drain rule,
+forward path or stall. A beat whose coverage the order changes is already
+one of the beats that the pipeline model lets change its pixel or not.

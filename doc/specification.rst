@@ -113,7 +113,7 @@ the fixed latency. Release 1.1 ignores the field, and its value after reset is
 0, so a sender that writes 0 there sees release 1.1's behaviour.
 
 With alpha to coverage disabled its mask is 1111 for every pixel. Enabled,
-pixel p with 8-bit alpha A covers its first n samples (samples 0 to n-1),
+pixel p with 8-bit alpha A covers the first n samples of a sample order,
 where
 
   n = (4*A + t) >> 8,
@@ -133,6 +133,37 @@ enabled it depends on the pixel's position in the quad:
    * - dy = 1
      - 224
      - 96
+
+The order is 0, 1, 2, 3 while the render state's alpha-to-coverage order bit
+is 0, so the pixel covers samples 0 to n-1. From release 1.4 the bit set
+selects the order 0, 3, 1, 2, which spreads the samples over the pixel. Two
+samples are then 0 and 3, the pair symmetric about the pixel centre at the
+default sample positions. n, t and the dither are the same in both orders,
+and the bit has no effect while alpha to coverage is disabled. Release 1.3
+ignores the bit, and its value after reset is 0, so a sender that writes 0
+there sees release 1.3's behaviour.
+
+.. list-table:: Samples covered by alpha to coverage (mask bit s is sample s)
+   :header-rows: 1
+
+   * - n
+     - order bit 0
+     - order bit 1
+   * - 0
+     - none (0000)
+     - none (0000)
+   * - 1
+     - 0 (0001)
+     - 0 (0001)
+   * - 2
+     - 0, 1 (0011)
+     - 0, 3 (1001)
+   * - 3
+     - 0, 1, 2 (0111)
+     - 0, 3, 1 (1011)
+   * - 4
+     - all (1111)
+     - all (1111)
 
 Per-sample depth
 ----------------
@@ -296,6 +327,8 @@ drain and no bubble. After reset the state is:
      - 1
    * - sample disable mask (release 1.2)
      - 0
+   * - alpha-to-coverage order (release 1.4)
+     - 0 (samples 0, 1, 2, 3)
    * - clear depth, clear stencil, clear color
      - FFFFFF, 00, 00000000
 

@@ -622,6 +622,148 @@ spares. ``make spare-own-checks`` runs on both spare layouts:
 
 All passed in run r17.
 
+Release 1.4 bench
+-----------------
+
+Release 1.4 adds the alpha-to-coverage order to STATE bit [120]. As for
+release 1.2, the frozen RTL, bench, model and case files stay as they are.
+The change is a second patch set in ``eco/1.4/``, which ``make
+metal-source`` applies on top of 1.2's patches to a copy in
+``build/metal/src``. Between the two sets the model of 1.2 writes release
+1.3's case files to the copy's ``tests/cases_1_3`` (1.3 has 1.2's function,
+and the files equal those of ``make eco-source``). After them the model of
+1.4 writes the copy's own case files, whose random STATE packets now draw
+the bit. The configurations ``signoff/rop_metal.toml`` and
+``signoff/rop_metal_lanes4.toml`` (with ``designs/rop_metal.json`` and
+``designs/rop_metal_lanes4.json``) run the patched bench on the patched RTL
+at eight and four lanes.
+
+The patched bench keeps every run and check of 1.2's. Its random states set
+the bit in about half of them, and its scoreboard takes the samples of alpha
+to coverage in the order that the bit selects. The new tests ride in
+existing runs, so the run count stays at twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it does
+   * - ``alpha_order``
+     - ``+test=state,sample_mask,alpha_order``
+     - every n from 0 to 4 at every pixel of the quad, at the lowest and the
+       highest alpha that give it, in both orders, with and without dither
+       (40 quads, each held to a table of the specification's masks); the
+       bit set, cleared and set again by STATE packets between three quads
+       on one pixel under a depth test, the STATE 1 to 4 slots ahead of the
+       quad behind it, then depth probes that show which samples each quad
+       wrote; the bit set with alpha to coverage off, which must cover every
+       sample at any alpha, each time followed by a STATE in the fixed
+       order; random states with alpha to coverage on in three of four, at
+       one position, slot after slot
+   * - ``order_reset``
+     - ``+test=reset_clear,reset,mask_reset,order_reset``
+     - the bit set with alpha to coverage on and dither on or off, reset in
+       mid-traffic with valid held high and a STATE with the bit set offered
+       at edges R and R+1; then at edge H+4, the first edge at which a
+       transfer can happen, a STATE in the fixed order, in the spread order
+       or with the bit set and alpha to coverage off, or a quad (fully
+       covered) and then a STATE; the quad behind it must follow the STATE
+       after the reset alone, and the count must start again from 0
+   * - ``cases_1_3``
+     - ``+test=cases,legacy_cases,cases_1_3``
+     - replays release 1.3's case files (``+cases_1_3``, the copy's
+       ``tests/cases_1_3``) with bit 120 of every STATE cleared and compares
+       with 1.3's expected outputs
+   * - ``legacy_cases``
+     - ``+test=cases,legacy_cases,cases_1_3``
+     - as in 1.2, with bits [120:116] of every STATE cleared
+
+The patched model has a directed case of its own, ``alpha_order``, in the
+copy's case files, and unit tests for the field's encoding, reset value and
+masks.
+
+``make metal-mutants`` plants the 27 mutants of
+``tests/cases/metal_mutants.txt`` in the patched lines with 1.2's runner
+(``eco/mutants.py``): the field read one bit higher or lower, from the
+dither bit, or tied to 0 or 1; the load lost, inverted or stuck at 1; and
+for each mask bit its count in the spread order changed, the order ignored,
+the orders swapped, its count in the fixed order changed, or the bit acting
+while alpha to coverage is off, with the order of bit 3 also taken from the
+dither bit. The RTL patch writes the mask as four ``assign`` lines so that
+the runner can change each bit. The reset line of ``alpha_order`` has no
+mutant. Every STATE loads the bit together with ``alpha_to_coverage``,
+which resets to 0, so the reset value cannot reach a port. A reset value of
+1 and a lost reset, planted by hand, passed all twelve runs.
+
+``make metal-function`` runs the patched copy's lock, design, bench,
+coverage and mutant checks (``signoff/rop_metal.toml``, which needs no
+layout file for these checks), the four-lane design and bench checks
+(``signoff/rop_metal_lanes4.toml``), the patched model's unit tests and
+case check, and ``metal-mutants``. CI runs it.
+
+Results of ``make metal-function`` on 2026-12-20, from a clean copy
+(sign-off runs ``build/signoff/metal_function`` and
+``build/signoff/metal_lanes4``), against 1.2's from the section above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 and 1.3
+     - release 1.4 patch
+   * - lines covered
+     - 100% (359)
+     - 100% (353)
+   * - branches covered
+     - 100% (122)
+     - 100% (120)
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``metal-mutants`` (``eco-mutants`` for 1.2)
+     - 17 of 17
+     - 27 of 27
+   * - ``cycles_per_quad``, ``mask_latency``, eight lanes
+     - 2.00, 8
+     - 2.00, 8
+   * - ``cycles_per_quad``, ``mask_latency``, four lanes
+     - 4.00, 10
+     - 4.00, 10
+   * - simulation of all twelve runs, eight and four lanes
+     - 1.3 s, not recorded
+     - 1.2 s, 1.1 s
+
+- The line and branch counts fell because 1.1's ``always_comb`` block of
+  the mask went. The coverage check counts procedural code only, so the four
+  ``assign`` lines of the mask are not in its figures, and the targeted
+  mutants stand in for them.
+- The survivors of the draw are the three of release 1.1 (see Mutants
+  above). The draw has one mutant in ``rop_coverage``, in 1.1's dither
+  threshold, which was caught, and none in the patched lines.
+- ``metal-mutants`` caught 27 of 27 in 43 s. Run by hand, the test
+  ``alpha_order`` alone catches all 27, and ``order_reset`` all but the
+  mutant that drops the enable of mask bit 0. A planted mutant that changes
+  nothing (``STATE_ALPHA_ORDER`` written as ``120``) survived, and the
+  target failed as it should.
+- The patched bench on release 1.2's RTL fails ``alpha_order``,
+  ``order_reset``, ``state``, ``random`` and the regenerated ``cases``, and
+  passes ``workload``, ``legacy_cases`` and ``cases_1_3`` (by hand), so the
+  new tests see the bit and the replays of 1.1's and 1.3's cases do not
+  depend on it. Replayed on 1.4's RTL without bit 120 cleared, 1.3's case
+  files fail (7 errors in 13 cases, by hand), because junk in their STATE
+  packets sets the bit.
+- ``make metal-function`` took 4 minutes 13 seconds with the copy already
+  made, and 5 minutes 31 seconds with a layout run beside it after a clean
+  ``make metal-source`` (3 s).
+
+Not run on the patched copy here: gate-level simulation, synthesis,
+equivalence and the layout checks, which belong to the metal-only change's
+own sign-off run on its netlist and layout.
+
 What is not checked
 -------------------
 

@@ -54,3 +54,65 @@ Edit a copy of the frozen files and write the diffs again from the project's
 root view, with paths ``a/rtl/...`` and ``b/rtl/...``, one patch per folder.
 Keep the RTL change to the lines above, since the physical ECO finds the new
 registers by the names ``sample_disable`` and ``u_gate_state``.
+
+Release 1.4 functional patch
+============================
+
+Release 1.4 adds the alpha-to-coverage order to STATE bit [120] (see the
+specification, section Coverage). Its patches stand in ``eco/1.4/`` and
+apply on top of release 1.2's, which stay as they are, so that make still
+builds 1.2 from ``eco/*.patch`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - files
+     - change
+   * - ``alpha_order_rtl.patch``
+     - ``rtl/rop_pkg.sv``, ``rtl/rop.sv``, ``rtl/rop_coverage.sv``
+     - ``STATE_ALPHA_ORDER`` (120), the one-bit register ``alpha_order`` in
+       the coverage unit's state copy (reset to 0, on the clock gate
+       ``u_gate_state``), and the four bits of ``alpha_mask``, which need
+       at least 1, 3, 4 and 2 samples with the bit set
+   * - ``alpha_order_model.patch``
+     - ``model/packets.py``, ``model/rop_model.py``, ``model/gen_cases.py``,
+       ``model/test_model.py``
+     - the field, its encoding and reset value, random STATE draws of it,
+       the directed case ``alpha_order`` and unit tests
+   * - ``alpha_order_tb.patch``
+     - ``tb/rop_tb_pkg.sv``, ``tb/rop_tb.sv``
+     - the field in the bench's state and scoreboard, random draws, the
+       tests ``alpha_order``, ``order_reset`` and ``cases_1_3``, and bit 120
+       cleared with [119:116] in the replay of 1.1's cases
+
+The patch writes ``alpha_mask`` as four ``assign`` lines in place of 1.1's
+``always_comb`` block. The logic is the same with the bit clear, and each
+mask bit is then a line that the mutant runner can change.
+
+How make applies it
+-------------------
+
+``make metal-source`` (``mk/metal_function.mk``) copies ``rtl/``, ``tb/``,
+``model/`` and ``tests/cases/`` to ``build/metal/src`` and applies every
+``eco/*.patch`` there, then every ``eco/1.4/*.patch``, each set in name order
+with ``patch -p1 --fuzz=0``. Between the two sets the model of 1.2 writes its
+case files to ``build/metal/src/tests/cases_1_3``. Release 1.3 has 1.2's
+function, so these are the cases that 1.3's outputs are judged by, and they
+equal the case files of ``make eco-source``. After the second set the model
+of 1.4 writes the copy's ``tests/cases``. The copy is made again whenever a
+patch of either set or one of the copied files changes in content.
+``METAL_RTL_FILES`` lists the copy's RTL in the order of ``design.json``.
+
+``designs/rop_metal.json`` and ``designs/rop_metal_lanes4.json`` name the
+copy's RTL, bench and model. ``make metal-function`` runs the patched copy's
+checks (the verification notes, section Release 1.4 bench, give the list),
+and CI runs it. ``make metal-mutants`` plants the mutants of
+``tests/cases/metal_mutants.txt`` with ``mutants.py``.
+
+To change the patch, apply 1.2's patches to a copy of the frozen files and
+copy that again. Edit the second copy and write the diffs against the first
+from the project's root view, with paths ``a/rtl/...`` and ``b/rtl/...``, one
+patch per folder. Keep the names ``alpha_order``, ``u_gate_state``,
+``alpha_mask`` and ``s1_covered``, which the metal-only change and the ECO
+notes use.
