@@ -107,7 +107,6 @@ proc find_net {name} {
 # NOR(~bit 113, reset), the reset net.
 set state_flop [register u_coverage.alpha_to_coverage]
 set state_clock_net [pin_net $state_flop CLK]
-set scan_enable_net [pin_net $state_flop SE]
 set enabled_n_net [pin_net $state_flop QN]
 set reset_gate [[net_driver [source_net [pin_net $state_flop D]]] getInst]
 set bit_113 [pin_net [register "u_input.in_data\[113\]"] QN]
@@ -147,7 +146,7 @@ if {[llength $groups] != 2} {
 proc cut {group role} {
   return [dict get $::cut_points $group $role]
 }
-puts "metal: state clock [$state_clock_net getName], reset [$reset_net getName], scan enable [$scan_enable_net getName]"
+puts "metal: state clock [$state_clock_net getName], reset [$reset_net getName]"
 
 # Nets with wiring above M5 in the start. Such a net may gain pins, since its wiring stays, but may not lose
 # one, since a net that loses a pin is routed again whole.
@@ -356,6 +355,28 @@ connect $order_reset B $order_reset_net
 connect $order_reset Y $order_next
 connect $order_flop CLK $state_clock_net
 connect $order_flop D $order_next
+# SE joins the scan enable net of the nearest register whose net has no wiring above M5.
+lassign [inst_center $order_flop] x y
+set best ""
+dict for {name inst} $registers {
+  if {[string match $spare_prefix* [$inst getName]] || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [dict exists $high_nets [$net getName]]} {
+    continue
+  }
+  lassign [inst_center $inst] rx ry
+  set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $net]
+  }
+}
+if {$best eq ""} {
+  error "metal: no scan enable net without wiring above M5"
+}
+set scan_enable_net [lindex $best 1]
+puts "metal: scan enable [$scan_enable_net getName]"
 connect $order_flop SE $scan_enable_net
 connect $order_flop QN $order_n
 
