@@ -462,15 +462,15 @@ into an AND2 with ``D[1]``); for sample 2 the cluster's only OAI21 is
 taken, so an OR2 and a NAND2 build it; for sample 3 an AOI21 gives
 ``RS[3] & m[1]``, the AOI22 with both B inputs on ``RSM[3]`` acts as a
 second AOI21, and an INV restores the polarity before 1.2's AND. The
-shared part is the flop, a NOR2 as its reset gate and a NOR2 for ``oa``.
-That takes from one cluster the SDFH, both NOR2, the OAI21, OR2, one
-NAND2, both AND2, AOI21, AOI22 and one INV, and from a second cluster the
-same less the flop and the NOR2s: 21 spares. The stage takes for each role
-the nearest cluster that still has the cell, measured from the centroid of
-the pins the spare joins. In both outlines the coverage logic of group 0
+shared part is the flop, a NOR2 as its reset gate, an INV for its reset
+(below) and a NOR2 for ``oa``: 20 spares in all. The stage takes for each
+role the nearest free spare of its kind, measured from the centroid of the
+cells whose pins it joins. In both outlines the coverage logic of group 0
 and the state copy lie nearest cluster 03 (5.2 um in the base, 3.2 um in
 revision B from the lanes' centre) and group 1 nearest cluster 02 (6.1 and
-5.5 um).
+5.5 um), so the change takes 12 spares of cluster 03 and 7 of cluster 02.
+The reset inverter comes from the cluster next to the design's own reset
+inverter of the coverage unit (cluster 24 in the base).
 
 Both outlines must keep one netlist and one chain order. A renamed spare
 reads as one cell removed and one added in the frozen check with
@@ -479,8 +479,12 @@ cells_removed 1, with base_layers passing), which the release's goals of 0
 forbid. The plan of 1.3 to rename the spares that a fix takes is
 therefore dropped. The base stage writes its choice of spares and chain
 place to ``build/rop_metal/metal/plan.txt``, and revision B's stage takes
-the same spares by name and the same chain place, after checking that each
-lies within the 15 um reach there too.
+the same spares by name and the same chain place, checks that each is
+still free and reports its distance there. In revision B the spares of
+clusters 02 and 03 lie within 10.4 um of the cells that they join; the
+reset inverter of cluster 24 lies 35.7 um from revision B's own reset
+inverter, which was placed elsewhere, and costs nothing in timing (the state
+copy's D ends keep over 600 ps of setup slack).
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -492,15 +496,22 @@ drives directly (no buffer stands below that gate), so it clocks with
 when a STATE packet issues, as the rest of the render state does. The new
 sink is the only exception to the frozen clock tree. Its D takes
 NOR(~in_data[120], reset) from a spare NOR2, the form of every state copy
-register, so it resets to 0 whenever the reset holds the state copy's
-clock on.
+register, so it resets to 0 whenever the reset holds the state copy's clock
+on. The coverage unit's reset net runs on M6 and M7 in the base, and a net
+with wiring above M5 may not change (below), so the NOR2 takes the reset
+from a spare INV on the QN of the reset register ``u_reset.reset[1]``,
+which drives the design's own inverter of that net.
 
 The flop joins a chain of 291 flops, ahead of that chain's flop nearest to
 it (never a chain's first flop), which leaves eight chains of 292 flops and
-eight of 291. Its SI takes the QN net of the flop before, the next flop's SI
-takes its QN, and its SE joins the scan enable net of
-``alpha_to_coverage``. The chain file is traced again from the patched
-database and must equal the planned order.
+eight of 291, as the architecture's balance of one flop requires. Every
+chain of 291 runs far from the coverage unit (the nearest flop of chain 7
+lies 41.5 um away in the base), so the new scan net is about 45 um long; it
+has 700 ps of setup slack in shift. Its SI takes the QN net of the flop
+before, the next flop's SI takes its QN, and its SE joins the scan enable
+net of the nearest register whose net has no wiring above M5 (the state
+copy's in the base; revision B's runs on M6). The chain file is traced
+again from the patched database and must equal the planned order.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
@@ -518,12 +529,21 @@ stops the stage.
 Layers
 ~~~~~~
 
-Only the changed nets lose their wiring, and the router routes them with
-signal layers M2 to M5; pins stand on M1, so the change touches M1 to M5 and
-V1 to V4 at most. The stage compares every wire and via on M6 to M9 and V5
-to V9 with 1.3's and stops on any difference. The neighbours that the
-router's repair passes move are counted as nets routed again (the target
-is at most 100).
+The change touches M1 to M5 and V1 to V4 at most. A net whose pins change
+loses its wiring only if it lost a pin (its stub would otherwise touch a pin
+of another net); a net that only gains pins keeps its wiring, and the
+router adds the branch. The global router's incremental session starts with
+signal layers M2 to M5, so the changed nets' guides stand there. The
+detailed router does not keep to the guides' layers, and a top layer of M5
+makes it route again every net with wire above M5 (2,328 nets). The stage
+therefore holds every net with wiring above M5 as special wiring while the
+changed nets are routed with a top layer of M5, gives them back, and
+counts the violations with every net in place (0 are allowed). A net with
+wiring above M5 can therefore neither gain nor lose a pin, and the stage
+stops if the plan asks for that. After routing, ``scripts/compare_layers.py``
+compares every wire and via of the final DEF with 1.3's, special wiring
+included, counts the nets routed again and stops the stage on any
+difference on M6 to M9 or V5 to V8.
 
 Stops
 ~~~~~

@@ -12,23 +12,22 @@ REVB_OWN_CHECKS := revb-check-floorplan revb-scan-shift revb-reset-x-gate revb-r
 
 layout-all: layout-final gds views pictures-final
 
-# Release 1.1's outlines are built first, release 1.2's ECO applied to both and release 1.3's spares put
-# into those. The six configurations are then signed off, two at a time with pinned threads, and the
-# project's own checks run on 1.1's, the ECO'd and the spare layouts.
-SIGNOFF_THREADS ?= 7
-SIGNOFF_PAIRS = "rop $(SIGNOFF_DIR) rop_revb $(REVB_SIGNOFF_DIR)" \
-  "rop_eco $(ECO_SIGNOFF_DIR) rop_revb_eco $(REVB_ECO_SIGNOFF_DIR)" \
-  "rop_spare $(SPARE_SIGNOFF_DIR) rop_revb_spare $(REVB_SPARE_SIGNOFF_DIR)"
+# Release 1.1's outlines are built first, release 1.2's ECO applied to both, release 1.3's spares put into
+# those and release 1.4's metal-only change made on them. The eight configurations are then signed off four
+# at a time with pinned threads, and the project's own checks run on every layout.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_GROUPS = "rop $(SIGNOFF_DIR) rop_revb $(REVB_SIGNOFF_DIR) rop_eco $(ECO_SIGNOFF_DIR) rop_revb_eco $(REVB_ECO_SIGNOFF_DIR)" \
+  "rop_spare $(SPARE_SIGNOFF_DIR) rop_revb_spare $(REVB_SPARE_SIGNOFF_DIR) rop_metal $(METAL_SIGNOFF_DIR) rop_revb_metal $(REVB_METAL_SIGNOFF_DIR)"
 
-signoff: layout-all revb-layout-all eco-layout-all spare-layout-all
+signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all
 	@status=0; \
 	run() { mkdir -p $$(dirname $$2); $(SIGNOFF) run signoff/$$1.toml --out $$2 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$2.log 2>&1; }; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  set -- $$pair; \
-	  run $$1 $$2 & first=$$!; run $$3 $$4 & second=$$!; \
-	  wait $$first || status=1; wait $$second || status=1; \
-	  tail -n 1 $$2.log $$4.log; \
+	for group in $(SIGNOFF_GROUPS); do \
+	  set -- $$group; start=$$(date +%s); pids=""; logs=""; \
+	  while [ $$# -ge 2 ]; do run $$1 $$2 & pids="$$pids $$!"; logs="$$logs $$2.log"; shift 2; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  tail -n 1 $$logs; echo "signoff: group of four took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	for check in $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; done; \
 	exit $$status
