@@ -115,12 +115,18 @@ violations, and stops if a new path end or the design misses, or if there
 are more electrical violations than in 1.1. It lists every other end whose
 slack moved by over 5 ps. No other path is repaired. Each of these stops
 fails on a planted start (``make eco-stage-fault``, ``eco-hold-bound-fault``,
-``eco-patch-setup-fault``, ``eco-worst-setup-fault`` and
-``eco-reset-slew-fault``); the stops on hold after extraction, capacitance
-and fanout share their code with those and have no start of their own, since
-no clean one exists (the hold repair before routing leaves 12 ps, the
-smallest capacitance limit is 23 fF against the 18 fF of the most loaded
-net, and no fanout limit is set).
+``eco-patch-setup-fault``, ``eco-worst-setup-fault``,
+``eco-reset-slew-fault`` and ``eco-worst-hold-fault``) or a planted limit
+(``eco-capacitance-fault`` and ``eco-fanout-fault``). The start of
+``eco-worst-hold-fault`` has a hold buffer between the state copy's clock
+gate and its registers. It holds by 4.0 ps, and the four mask registers
+routed onto the buffer's net take ``alpha_to_coverage``'s scan input to
+-37 ps. Every net that the patch loads stays over 40 fF under its library
+limit and no fanout limit is set, so the capacitance and fanout stops run on
+the real start with a limit given to the stage by the fault target alone.
+The limits of 26.6 fF and 22 loads lie between the scan enable net's load
+before and after its four new SE pins (24.9 to 30.5 fF, 20 to 24 loads), so
+that the count after exceeds the count before.
 
 Sign-off
 --------

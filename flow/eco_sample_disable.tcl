@@ -106,6 +106,15 @@ if {![string match NOR2* [[$reset_gate getMaster] getName]] || $data_inputs != 1
 set reset_net [lindex $reset_inputs 0]
 puts "eco: state clock [$state_clock_net getName], reset [$reset_net getName] through [$reset_gate getName]"
 
+# PLANTED LIMITS
+# Only the fault targets set these, so that the capacitance and fanout stops can be seen to fire.
+if {[info exists ::env(ROP_FAULT_MAX_CAPACITANCE)]} {
+  set_max_capacitance $::env(ROP_FAULT_MAX_CAPACITANCE) [current_design]
+}
+if {[info exists ::env(ROP_FAULT_MAX_FANOUT)]} {
+  set_max_fanout $::env(ROP_FAULT_MAX_FANOUT) [current_design]
+}
+
 # TIMING BEFORE
 proc slack_ps {pin_name min_max} {
   set pin [get_pins $pin_name]

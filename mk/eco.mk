@@ -58,7 +58,8 @@ signoff-eco: eco-layout-all
 # pins against the base ECO; and the pins of each outline against release 1.1.
 ECO_OWN_CHECKS := eco-scan-shift eco-reset-x eco-reports revb-eco-scan-shift revb-eco-reset-x revb-eco-reports \
   eco-chain-compare eco-clock-compare eco-pin-compare eco-pins-unchanged eco-stage-fault eco-hold-bound-fault \
-  eco-patch-setup-fault eco-worst-setup-fault eco-reset-slew-fault
+  eco-patch-setup-fault eco-worst-setup-fault eco-worst-hold-fault eco-reset-slew-fault eco-capacitance-fault \
+  eco-fanout-fault
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks
 
@@ -107,11 +108,13 @@ eco-own-checks:
 	exit $$status
 
 # ECO STAGE FAULTS
-# Each planted start must stop the ECO stage with its own message, matched as an extended regular
-# expression on the stage's log. The case script writes the start from the base build's final database,
-# and the stage runs on it in a folder of its own.
+# Each planted start or limit must stop the ECO stage with its own message, matched as an extended regular
+# expression on the stage's log. A case script writes the start from the base build's final database, and
+# the stage runs on it, or on that database itself, in a folder of its own. A planted limit reaches the
+# stage through its ROP_FAULT_MAX_* variable alone.
 ECO_FAULT_DIR := build/eco_fault
-ECO_STAGE_FAULTS := eco-stage-fault eco-hold-bound-fault eco-patch-setup-fault eco-worst-setup-fault eco-reset-slew-fault
+ECO_STAGE_FAULTS := eco-stage-fault eco-hold-bound-fault eco-patch-setup-fault eco-worst-setup-fault \
+  eco-worst-hold-fault eco-reset-slew-fault eco-capacitance-fault eco-fanout-fault
 
 # A state copy whose reset gate takes STATE bit 114
 eco-stage-fault: ECO_FAULT_CASE = eco_start_fault.tcl
@@ -135,16 +138,32 @@ eco-worst-setup-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{the
 eco-reset-slew-fault: ECO_FAULT_CASE = eco_driver_fault.tcl
 eco-reset-slew-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{max slew \([0-9]+ violations\)\}$$
 
+# A hold buffer between the state copy's clock gate and its registers. The start holds (4.0 ps at
+# alpha_to_coverage/SI), and the routed mask registers on the weak buffer's net take that end to -37 ps.
+eco-worst-hold-fault: ECO_FAULT_CASE = eco_clock_fault.tcl
+eco-worst-hold-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{the design.s worst hold slack\}$$
+
+# The scan enable net of the state copy (net14) goes from 24.9 to 30.5 fF with the four new SE pins. The
+# planted limit lies between, and clear of every other net that the patch's routing changes, so that the
+# count after exceeds the count before by that net (305 before).
+eco-capacitance-fault: ECO_FAULT_LIMITS = ROP_FAULT_MAX_CAPACITANCE=26.6
+eco-capacitance-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{max capacitance \([0-9]+ violations\)\}$$
+
+# The same net goes from 20 to 24 loads, past the planted limit of 22 (313 drivers over it before).
+eco-fanout-fault: ECO_FAULT_LIMITS = ROP_FAULT_MAX_FANOUT=22
+eco-fanout-fault: ECO_FAULT_MESSAGE = eco: the patch misses timing at \{max fanout \([0-9]+ violations\)\}$$
+
 .PHONY: $(ECO_STAGE_FAULTS)
 $(ECO_STAGE_FAULTS): layout-final
 	rm -rf $(ECO_FAULT_DIR)/$@
 	mkdir -p $(ECO_FAULT_DIR)/$@/logs
-	ROP_FAULT_START=$(BUILD) ROP_FAULT_OUT=$(ECO_FAULT_DIR)/$@/start NUM_THREADS=$(NUM_THREADS) $(ECO_FAULT_SETTINGS) \
-	  $(LAYOUT_TOOL) -exit tests/cases/$(ECO_FAULT_CASE) > $(ECO_FAULT_DIR)/$@/logs/fault.log 2>&1 \
-	  || { tail -n 20 $(ECO_FAULT_DIR)/$@/logs/fault.log; exit 1; }
-	@if $(MAKE) --no-print-directory BUILD=$(ECO_FAULT_DIR)/$@/eco LAYOUT_DIR=$(ECO_FAULT_DIR)/$@/eco \
-	  LAYOUT_ECO_START=$(ECO_FAULT_DIR)/$@/start layout-final > $(ECO_FAULT_DIR)/$@/logs/eco.log 2>&1; then \
-	  echo "$@: the ECO stage patched a faulty start"; exit 1; fi
+	$(if $(ECO_FAULT_CASE),ROP_FAULT_START=$(BUILD) ROP_FAULT_OUT=$(ECO_FAULT_DIR)/$@/start NUM_THREADS=$(NUM_THREADS) \
+	  $(ECO_FAULT_SETTINGS) $(LAYOUT_TOOL) -exit tests/cases/$(ECO_FAULT_CASE) > $(ECO_FAULT_DIR)/$@/logs/fault.log 2>&1 \
+	  || { tail -n 20 $(ECO_FAULT_DIR)/$@/logs/fault.log; exit 1; })
+	@if $(ECO_FAULT_LIMITS) $(MAKE) --no-print-directory BUILD=$(ECO_FAULT_DIR)/$@/eco LAYOUT_DIR=$(ECO_FAULT_DIR)/$@/eco \
+	  LAYOUT_ECO_START=$(if $(ECO_FAULT_CASE),$(ECO_FAULT_DIR)/$@/start,$(BUILD)) layout-final \
+	  > $(ECO_FAULT_DIR)/$@/logs/eco.log 2>&1; then \
+	  echo "$@: the ECO stage passed a planted fault"; exit 1; fi
 	@grep -E '$(ECO_FAULT_MESSAGE)' $(ECO_FAULT_DIR)/$@/eco/logs/eco_sample_disable.log > $(ECO_FAULT_DIR)/$@/logs/message.txt \
 	  || { echo "$@: not reported: $(ECO_FAULT_MESSAGE)"; exit 1; }
 	@echo "$@: reported: $$(cut -d ' ' -f 4- $(ECO_FAULT_DIR)/$@/logs/message.txt)"
