@@ -22,6 +22,18 @@ set spare_dir $build_dir/spare
 set final_dir $build_dir/final
 file mkdir $spare_dir $final_dir
 
+# PLANTED LIMITS
+# Only the fault targets set these, so that the electrical stops can be seen to fire.
+if {[info exists ::env(ROP_FAULT_MAX_SLEW)]} {
+  set_max_transition $::env(ROP_FAULT_MAX_SLEW) [current_design]
+}
+if {[info exists ::env(ROP_FAULT_MAX_CAPACITANCE)]} {
+  set_max_capacitance $::env(ROP_FAULT_MAX_CAPACITANCE) [current_design]
+}
+if {[info exists ::env(ROP_FAULT_MAX_FANOUT)]} {
+  set_max_fanout $::env(ROP_FAULT_MAX_FANOUT) [current_design]
+}
+
 # TIMING BEFORE
 proc worst_slack_ps {min_max} {
   return [format %.1f [expr {[sta::worst_slack_cmd $min_max] * 1e12}]]

@@ -55,11 +55,13 @@ signoff-spare: spare-layout-all
 	exit $$status
 
 # SPARE STAGE FAULTS
-# Each planted start or plan must stop the spare stage with its own message, matched as an extended regular
-# expression on the stage's log. A case script writes the start from the base 1.2 build's final database;
-# a plan case replaces the spare plan. The ECO's planted starts serve for the timing stops.
+# Each planted start, plan or limit must stop the spare stage with its own message, matched as an extended
+# regular expression on the stage's log. A case script writes the start from the base 1.2 build's final
+# database; a plan case replaces the spare plan. The ECO's planted starts serve for the timing stops. A
+# planted limit reaches the stage through its ROP_FAULT_MAX_* variable alone.
 SPARE_FAULT_BUILD := build/spare_fault
-SPARE_STAGE_FAULTS := spare-moved-fault spare-floating-fault spare-setup-fault spare-hold-fault
+SPARE_STAGE_FAULTS := spare-moved-fault spare-floating-fault spare-setup-fault spare-hold-fault spare-slew-fault \
+  spare-capacitance-fault spare-fanout-fault
 
 # A cell half a site off its place and left unlocked
 spare-moved-fault: SPARE_FAULT_CASE = spare_start_fault.tcl
@@ -78,6 +80,24 @@ spare-hold-fault: SPARE_FAULT_CASE = eco_chain_fault.tcl
 spare-hold-fault: SPARE_FAULT_SETTINGS = ROP_FAULT_PIN=CLK
 spare-hold-fault: SPARE_FAULT_MESSAGE = spare: the layout with spares misses .*the design.s worst hold slack \(-[0-9.]+ ps\)
 
+# The stage times its result with the start's parasitics on every net whose pins it left alone, and its
+# tie nets carry constants, which the electrical checks pass by, so no limit alone can fire on the real
+# plan. The planted plan puts each spare flop's QN on its cluster's high tie net, which gives 42 live nets
+# of 12 loads and 12.3 to 13.4 fF, and the outputs of the gates on them 6 to 22 ps of slew. Each planted
+# limit lies below the most loaded net of the start and below these 42 nets or pins, so that the count
+# after exceeds the count before by 42.
+spare-slew-fault: SPARE_FAULT_PLAN = tests/cases/spare_plan_driven_tie.tcl
+spare-slew-fault: SPARE_FAULT_LIMITS = ROP_FAULT_MAX_SLEW=15
+spare-slew-fault: SPARE_FAULT_MESSAGE = spare: the layout with spares misses max slew \([0-9]+ violations, [0-9]+ before\)$$
+
+spare-capacitance-fault: SPARE_FAULT_PLAN = tests/cases/spare_plan_driven_tie.tcl
+spare-capacitance-fault: SPARE_FAULT_LIMITS = ROP_FAULT_MAX_CAPACITANCE=11
+spare-capacitance-fault: SPARE_FAULT_MESSAGE = spare: the layout with spares misses max capacitance \([0-9]+ violations, [0-9]+ before\)$$
+
+spare-fanout-fault: SPARE_FAULT_PLAN = tests/cases/spare_plan_driven_tie.tcl
+spare-fanout-fault: SPARE_FAULT_LIMITS = ROP_FAULT_MAX_FANOUT=10
+spare-fanout-fault: SPARE_FAULT_MESSAGE = spare: the layout with spares misses max fanout \([0-9]+ violations, [0-9]+ before\)$$
+
 .PHONY: $(SPARE_STAGE_FAULTS) spare-stage-faults
 spare-stage-faults: $(SPARE_STAGE_FAULTS)
 
@@ -87,7 +107,7 @@ $(SPARE_STAGE_FAULTS): eco-layout
 	$(if $(SPARE_FAULT_CASE),ROP_FAULT_START=$(ECO_BUILD) ROP_FAULT_OUT=$(SPARE_FAULT_BUILD)/$@/start \
 	  NUM_THREADS=$(NUM_THREADS) $(SPARE_FAULT_SETTINGS) $(LAYOUT_TOOL) -exit tests/cases/$(SPARE_FAULT_CASE) \
 	  > $(SPARE_FAULT_BUILD)/$@/logs/fault.log 2>&1 || { tail -n 20 $(SPARE_FAULT_BUILD)/$@/logs/fault.log; exit 1; })
-	@if $(MAKE) --no-print-directory BUILD=$(SPARE_FAULT_BUILD)/$@/spare LAYOUT_DIR=$(SPARE_FAULT_BUILD)/$@/spare \
+	@if $(SPARE_FAULT_LIMITS) $(MAKE) --no-print-directory BUILD=$(SPARE_FAULT_BUILD)/$@/spare LAYOUT_DIR=$(SPARE_FAULT_BUILD)/$@/spare \
 	  LAYOUT_SPARE_START=$(if $(SPARE_FAULT_CASE),$(SPARE_FAULT_BUILD)/$@/start,$(ECO_BUILD)) \
 	  $(if $(SPARE_FAULT_PLAN),LAYOUT_SPARE_PLAN=$(SPARE_FAULT_PLAN)) layout-final > $(SPARE_FAULT_BUILD)/$@/logs/spare.log 2>&1; then \
 	  echo "$@: the spare stage passed a faulty input"; exit 1; fi
