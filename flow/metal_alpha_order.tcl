@@ -211,6 +211,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Planted fault: the stage places no cell, so its own test moves one by a site here.
+if {[info exists ::env(ROP_FAULT_MOVE)]} {
+  set inst [find_inst $::env(ROP_FAULT_MOVE)]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [[[$inst getMaster] getSite] getWidth]}] $y
+}
+
 # FREE SPARES
 # A spare is free while every input is on its own cluster's tie nets and its output drives nothing.
 proc spare_kind {inst} {
@@ -329,6 +336,10 @@ proc connect {inst pin net} {
     if {$old_name ni $::stripped_nets} {
       lappend ::stripped_nets $old_name
     }
+  }
+  # Planted fault: the pin is left open once off its tie.
+  if {[info exists ::env(ROP_FAULT_OPEN)] && "[$inst getName]/$pin" eq $::env(ROP_FAULT_OPEN)} {
+    return
   }
   $iterm connect $net
   note_net $net
@@ -732,16 +743,20 @@ file copy -force $metal_dir/scan_chains.txt $final_dir/scan_chains.txt
 
 # LAYERS
 # Every wire and via above M5, special wiring included, must stand as 1.3 left it.
+# A planted list (ROP_FAULT_LAYERS) stands in for a change outside M1 to M5 in the stage's own test.
+set final_layers [setting_from_env ROP_FAULT_LAYERS [join $metal_layers ,]]
 set compare [list python3 scripts/compare_layers.py --start $start_dir/final/rop.def --final $final_dir/rop.def \
-  --allowed [join $metal_layers ,] --report $metal_dir/layers.txt]
+  --allowed $final_layers --report $metal_dir/layers.txt]
 if {[catch {exec {*}$compare} message]} {
-  error "metal: wiring outside [join $metal_layers ,] changed: $message"
+  error "metal: wiring outside $final_layers changed: $message"
 }
 puts $message
 
 # TIMING AFTER
+# The timer keeps the start's parasitics after an extraction, so the new ones are read back.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final_dir/rop.spef
+read_spef $final_dir/rop.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $final_dir/setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $final_dir/hold_paths.rpt
 report_clock_skew > $final_dir/clock_skew.rpt
@@ -757,6 +772,12 @@ foreach end $new_ends {
   puts $after [format "%s/%s setup %.1f hold %.1f" [$inst getName] $pin $setup $hold]
   if {$setup < 0 || $hold < 0} {
     lappend missed "[$inst getName]/$pin"
+  }
+}
+# Planted fault: limits given as pairs of kind and value, such as "fanout 4", apply to the count after only.
+if {[info exists ::env(ROP_FAULT_LIMITS)]} {
+  foreach {kind value} $::env(ROP_FAULT_LIMITS) {
+    set_max_[dict get {slew transition capacitance capacitance fanout fanout} $kind] $value [current_design]
   }
 }
 foreach kind {slew capacitance fanout} {
