@@ -34,6 +34,16 @@ legalized the clusters in its own script to measure the distances. DR36 to
 DR43 are the cases that it was asked to work through, DR44 to DR50 its
 further findings. The plan named in the rows is the one reviewed: RVT gates,
 no hold buffers and one flop a cluster.
+DR51 to DR63 come from a review of release 1.4's alpha-to-coverage order and
+its metal-only change (the ECO notes, section Release 1.4 metal-only change),
+by a reader who had no part in either and was given the specification, the
+interface notes, the ECO notes and the plan, and who worked the cases DR51 to
+DR59 through cycle by cycle from the RTL and its 1.4 patch, ran the cut-point
+script on both outlines' 1.3 final netlists, simulated the planned gates and
+both outlines' patched final netlists against the rule in every vector that
+matters, measured distances, chain places and wiring layers on 1.3's final
+layouts in its own scripts, and read the stage files and sign-off reports of
+the first metal build of both outlines, which has no run record yet.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +304,68 @@ no hold buffers and one flop a cluster.
      - low
      - The plan states that they are classified as tied or unused, and that a fix stitches a used flop and joins its SE to ``scan_en``.
      - the ECO notes, section Scan and test
+   * - DR51
+     - A STATE that sets the order bit between two back-to-back quads on one pixel. Quad A, accepted at edge E, is captured into ``s1_covered`` at E+1 and E+2 with the old state copy. The STATE, accepted at E+2, opens ``u_gate_state`` for E+3 and E+4, and quad B, accepted at E+4, is captured at E+5 and E+6 with the new bit. In the netlist the new flop ``spare_03_flop_0`` takes its clock from ``u_coverage._013_``, the gate's own output, which drives the six state copy flops with no buffer, and its D from ``in_data[120]``, so it loads on the same edges as ``alpha_to_coverage``.
+     - none
+     - None needed: the bit is one more field of the S1 state copy, as the sample disable mask is (DR26).
+     - bench ``test=alpha_order`` (the bit set, cleared and set again on one pixel with 0 to 3B idle cycles, eight and four lanes, ``make metal-function``); sign-off ``gatesim`` of the first metal build of both outlines
+   * - DR52
+     - The order bit set while alpha to coverage is off. ``oa`` is the NOR of the QN nets of the new flop and ``alpha_to_coverage``, so it is 0 and every lane keeps 1.3's cone.
+     - none
+     - None needed.
+     - this review's simulation of both final netlists (every lane gives 1.3's coverage whenever ``alpha_to_coverage`` is 0); bench ``test=alpha_order`` (the bit with alpha to coverage off) and ``test=cases_1_3``
+   * - DR53
+     - Every n from 0 to 4, dither on and off, both orders, all eight lanes. The table and the gates of samples 1 and 2 are right. The first formula for sample 3, ``RS[3] & ~d[3] & (m[3] | (oa & m[1]))``, drops sample 3 whenever alpha to coverage is off, because ``m[3]`` is defined as the thermometer term. The ``RSM[3]`` form after it, which the stage builds, is right. On both 1.3 netlists the cut-point script finds one pair per term and group, with the same nets in both outlines (``_017_`` with ``_024_`` or ``_027_``, and ``_032_`` for ``~RS[3]`` in group 0).
+     - low
+     - The ECO notes now give the ``RSM[3]`` form alone, with ``m[k]`` defined as 1 while alpha to coverage is off.
+     - this review's simulation of the planned gates on the found nets and of both final netlists against the rule, 2^19 vectors a lane (the five alpha bits that matter of each of the group's two pixels, beat, dither, enable, raster and shader bits of both pixels, disable bit, order bit), where a planted swap of one cut net failed 4,096 vectors; sign-off ``equiv`` of the first metal build
+   * - DR54
+     - The four-lane build. The RTL patch selects each sample's threshold by the order bit and does not depend on ``LANES``. The layout has eight lanes, and the cut-point script stops on another count.
+     - none
+     - None needed.
+     - ``signoff/rop_metal_lanes4.toml`` (``design`` and ``bench`` with ``ROP_LANES=4``, ``alpha_order`` and ``order_reset`` included) in ``make metal-function``
+   * - DR55
+     - A reset in mid-traffic with the bit set, then a STATE at the first edge after it. The clock gate opens on reset (``enable | reset`` in ``rop_clock_gate``), and the new flop's D is NOR(``~in_data[120]``, reset), so it takes 0 at every edge of the reset and a STATE taken just before it is overwritten. The plan takes this reset from a spare INV (``spare_24_inv_0``) on the QN of ``u_reset.reset[1]``, whose QN also feeds the design's inverter of ``u_coverage._014_``, the net that opens ``u_gate_state``. The two nets carry one signal and change on the same edge. A STATE at H+4 loads the flop at H+5, as it loads ``alpha_to_coverage``. The four-state reset check cannot see the flop, which drives no control output (as DR35).
+     - none
+     - None needed.
+     - bench ``test=order_reset`` on the RTL at both lane counts and on the final netlists (sign-off ``gatesim`` of the first metal build); this review's simulation of the flop's D cone in both final netlists (``in_data[120]`` and not ``reset[1]``)
+   * - DR56
+     - Hold of the new register, clocked from ``u_gate_state``'s output net. That net arrives at 135.4 ps at FF in 1.3's hold report, 27 ps after the free-running leaf of ``in_beat``, and ``alpha_to_coverage/SI`` had 10.2 ps there. The D path starts at ``in_data[120]`` on the input gate's tree and the SI path at ``g_lane[5].u_lane.d1_word[12]`` on a lane gate's tree, not on the free-running tree as the plan says. A seventh sink on the gate's output also delays the six existing sinks (in 1.2, four new sinks took ``alpha_to_coverage/SI`` from 20.4 to 7.4 ps), and the plan times only the new ends. In the first metal build the new D and SI ends have 14.9 and 14.4 ps in the base (21.8 and 14.7 ps in revision B), no hold buffer was needed, and the hold of no existing sink moved by over 5 ps except ``dither/SI``, which gained 5 ps.
+     - low
+     - The ECO notes, section Timing and hold, now name the start clocks as they are and say that the existing sinks are judged by the list of moved ends and the design's worst hold.
+     - the stage's ``timing_after.txt`` and ``slack_changes.txt`` of both outlines; sign-off ``slack`` of the first metal build (worst hold at FF +8.0 ps in the base and +5.7 ps in revision B, as in 1.3)
+   * - DR57
+     - Scan through the chain that takes the flop. Chains 0 to 6 hold 292 flops since 1.2 and chains 7 to 15 hold 291, so the flop goes into chain 7 ahead of ``g_lane[5].u_lane.d1_word[7]``, which leaves eight chains of each length. Every link is QN to SI, so the bits ahead of the new place reach ``scan_out[7]`` one shift later and inverted, and 1.3's chain file no longer describes chain 7. The integration notes' section Release 1.4 senders names no other change, and their chain table stops at 1.2. The ECO notes also say that the new SI takes the QN net of the flop before, while 393 of 4,647 links in the base and 532 in revision B pass through a buffer or another cell, which that rule would leave driving nothing. The stage does it right and takes the net of the next flop's SI pin.
+     - medium
+     - The integration notes give 1.4's chain lengths (section Scan chains) and, in section Release 1.4, the new place and that 1.4's chain file replaces 1.3's. The ECO notes say that the new SI takes the net of the next flop's SI pin.
+     - the scan shift check of both metal layouts with 1.4's chain file and the chain comparison (``make metal-own-checks``); the integration notes, sections Scan chains and Release 1.4
+   * - DR58
+     - The chain place. Every chain of 291 flops runs far from the coverage unit. Between cell centres, the nearest flop of such a chain to ``spare_03_flop_0`` is ``g_writer[0].u_writer.u_slot_data[99]`` in a straight line (37.2 um) and ``u_zs_b0_h1.read_data[25]`` in Manhattan distance (44.7 um). The stage takes ``d1_word[7]`` (40.7 um, or 46.2 um Manhattan, and 44.1 um in revision B), because it leaves out every place whose SI net has wiring above M5, as the nearer places have. The notes say neither this nor where their 41.5 um comes from. The stitch adds two wires of about 45 um, and one of them is a branch of ``g_lane[5].u_lane._0069_``, a functional net of lane 5 (``d2_word[12]/D`` setup 777.7 to 724.7 ps in the first build).
+     - low
+     - The ECO notes, section Clock, reset and scan, now give the rule as the stage applies it, the place, the wire lengths and the functional net that takes the branch.
+     - the stage's ``plan.txt`` and ``slack_changes.txt`` of both outlines, first metal build
+   * - DR59
+     - Revision B with the base's spare names. Apart from the chain wires of DR58 and the reset INV of cluster 24, which lies about 44 um from the NOR2 that it drives in both outlines by choice, the 20 spares lie within 11.6 um (Manhattan, cell centres) of the cells whose pins they join in revision B and within 13.2 um in the base. One list therefore serves both. The plan's distances do not reproduce by this measure: group 0's S1 registers lie 3.2 um (base) and 5.0 um (revision B) from cluster 03, not 5.2 and 3.2 um, and group 1 lies nearer cluster 03 (5.2 and 0.5 um) than cluster 02 (6.5 and 9.2 um), which it takes only because cluster 03's gates are used. The trial with a renamed spare is cited without a run. The new flop's scan enable comes from ``net14`` in the base and ``net30`` in revision B, so the two netlists are equivalent but not alike.
+     - low
+     - The ECO notes, section Spares, now name the measure (Manhattan, cell centres, from the centroid of the joined cells) and the stage's figures, name run r19 for the renamed-spare trial, and say that one function and one chain order are kept while the scan enable net may differ. DR41's renaming is dropped there.
+     - sign-off ``equiv`` of revision B against the base's metal netlist and ``frozen`` of both, first metal build; the spare check of both metal layouts with the taken spares (``make metal-spare-check``)
+   * - DR60
+     - The notes and the stage differ in more places than DR57 and DR58. The section Cut points still takes the reset net from ``alpha_to_coverage``'s reset gate, which the section Clock, reset and scan replaces by the spare INV. The section Timing and hold times two ends and takes the cluster's HB1 and then HB4, while the stage times the new D and SI, the next flop's SI and the eight S1 D pins before routing and takes the nearest free hold buffer.
+     - low
+     - The ECO notes, sections Cut points and Timing and hold, now describe the stage as it runs.
+     - the ECO notes, section Release 1.4 metal-only change
+   * - DR61
+     - The search by function. A group's mask terms depend on 13 registers (bits 3 to 7 of the two pixels' alpha, ``in_beat``, ``dither`` and ``alpha_to_coverage``), 8,192 combinations, but the script draws 4,096 random vectors over all registers, which cover fewer than half of them, and checks the patched cone on the same vectors, so a net that matched by chance would pass the check too. Where several nets match, the shallowest is taken without a word. On 1.3's netlists each term has exactly one match, and this review's full enumeration confirms the picks.
+     - low
+     - ``scripts/metal_cut_points.py`` now simulates every combination of the 13 registers four times, checks the patched cone on vectors drawn apart from the search, and lists every match (one for each term and the same nets in both outlines, run r19).
+     - sign-off ``equiv`` of both metal layouts (run r19); the script's enumeration and its second draw in every run of the stage
+   * - DR62
+     - The section Timing and hold gives the S1 coverage registers about 390 ps of setup slack (base) and says that the added levels cost nothing there. Revision B starts from 186 to 351 ps, and in the first build the change costs up to 107 ps in the base and 112 ps in revision B (``s1_covered[7]/D`` 350.9 to 238.8 ps), which leaves 120.8 ps at ``s1_covered[3]/D`` in revision B.
+     - low
+     - The ECO notes, section Timing and hold, now give both outlines' figures before and after and the 125.6 ps left.
+     - the stage's timing files of both outlines, first metal build
+   * - DR63
+     - Layers and nets routed again. The plan as first written routed the coverage unit's reset net ``u_coverage._014_`` again, which runs on M5 to M7 in the base, so the stage would have stopped on its own compare of M6 to M9. The plan now leaves that net alone and holds every net with wiring above M5 (2,460 in the base) as special wiring while the changed nets route, the method that left 87 shorts in run r17 when every net was held. In the first build both outlines route with no violation, M6 to M9 and V5 to V8 equal 1.3's, and 45 nets are routed again, all of them changed nets (r17 moved 64 and 72 neighbours). The notes give no sign-off part for 1.4 (start, kept items, frozen layers, the one clock exception, goals, equivalence references), which 1.2's section has.
+     - low
+     - The ECO notes have a section Sign-off, and run r19 says why holding the nets above M5 works where r17's hold of every net failed.
+     - the stage's ``layers.txt`` and ``route_drc.rpt`` of both outlines; sign-off ``frozen``, ``goals``, ``routing`` and ``drc`` of the first metal build (45 nets routed again, at most 100)

@@ -391,16 +391,18 @@ layers alone of 1.3's routed layouts of both outlines. Every cell of 1.3,
 spares, fill and decap included, keeps its master, place and orientation.
 The change only moves pins from one net to another: spare inputs leave
 their ties for functional nets, spare outputs take the loads that they now
-drive, and those loads leave their old drivers. The patch is planned here
-before it is written.
+drive, and those loads leave their old drivers. The plan below was written
+before the stage; where building the stage changed it, the text gives the
+stage as it runs (run r19) and the review's rows (DR51 to DR63) name what
+changed.
 
 Logic
 ~~~~~
 
 With alpha to coverage on, a pixel's alpha and threshold give a sample
 count ``n``, and the thermometer mask ``m[k] = (n > k)`` covers samples 0 to
-``n - 1``. The new bit takes the order 0, 3, 1, 2, which is a fixed
-permutation of the same four terms:
+``n - 1``; with it off, every ``m[k]`` is 1. The new bit takes the order
+0, 3, 1, 2, which is a fixed permutation of the same four terms:
 
 .. list-table::
    :header-rows: 1
@@ -424,17 +426,17 @@ permutation of the same four terms:
 Since ``m[3] <= m[2] <= m[1]``, samples 1 and 2 can only lose coverage when
 the bit is set, and sample 3 can only gain it. With ``o`` the new register,
 ``a`` the state copy's ``alpha_to_coverage``, ``RS[k]`` a sample's raster
-and shader bits, ``d[k]`` its ``sample_disable`` bit and ``D[k]`` the
-present next state of ``s1_covered[k]``, each pixel group of four lanes
-needs:
+and shader bits, ``d[k]`` its ``sample_disable`` bit, ``RSM[k] = RS[k] &
+m[k]`` the coverage input of 1.2's AND at lane ``k`` and ``D[k] = RSM[k] &
+~d[k]`` that AND's output, the next state of ``s1_covered[k]`` in each
+pixel group of four lanes becomes:
 
 - ``oa = o & a``, once for the design (a NOR2 of the two registers' QN
   nets);
 - sample 1: ``D[1] & ~(oa & ~m[2])``;
 - sample 2: ``D[2] & ~(oa & ~m[3])``;
-- sample 3: ``RS[3] & ~d[3] & (m[3] | (oa & m[1]))``, which is 1.2's AND at
-  that lane with its coverage input taken from ``RSM[3] | (oa & RS[3] &
-  m[1])``, where ``RSM[3]`` is that input today.
+- sample 3: 1.2's AND with its coverage input taken from ``RSM[3] | (oa &
+  RS[3] & m[1])`` in place of ``RSM[3]``.
 
 While alpha to coverage is off, ``oa`` is 0 and every lane keeps 1.3's
 logic, so the bit has no effect, as the specification requires.
@@ -450,15 +452,21 @@ the kit's Liberty, simulates the fan-in of each group's four
 ``s1_covered`` D pins from the RTL registers that feed them
 (``u_input.in_data``, ``u_input.in_beat``, ``u_coverage.alpha_to_coverage``,
 ``dither`` and ``sample_disable``), and compares every net with the mask
-terms of the model's alpha rule under the same register values. It must
+terms of the model's alpha rule under the same register values. The terms
+depend on 13 registers of a group (bits 3 to 7 of its two pixels' alpha,
+``in_beat``, ``dither`` and ``alpha_to_coverage``), so every combination of
+them is simulated four times with the other registers at random. It must
 find, for each group, nets ``P`` and ``Q`` whose OR is ``~m[2]`` (and
 another pair for ``~m[3]``) while alpha to coverage is on, a pair whose AND
-is ``~m[1]``, and the net ``~RS[3]``. It stops if a term has no match, or
-if its own simulation of the patched cone differs from the patched rule in
-any vector. The registers give the rest: ``s1_covered[k]`` the cut D pins
+is ``~m[1]``, and the net ``~RS[3]``. It lists every match and takes the
+shallowest; in both outlines each term has exactly one match, and the same
+nets. It then simulates the patched cone on vectors drawn apart from the
+search and stops if it differs from the rule in any of them, or if a term
+has no match. The registers give the rest: ``s1_covered[k]`` the cut D pins
 and, through 1.2's AND at each, ``D[k]`` and ``RSM[3]``;
-``alpha_to_coverage`` the gated clock, the scan enable and, through its
-reset gate NOR(~bit 113, reset), the reset net; ``in_data[120]`` the data.
+``alpha_to_coverage`` the gated clock and, through its reset gate NOR(~bit
+113, reset), the reset net and the register behind its inverter (below);
+``in_data[120]`` the data.
 
 Spares
 ~~~~~~
@@ -470,34 +478,37 @@ taken, so an OR2 and a NAND2 build it; for sample 3 an AOI21 gives
 second AOI21, and an INV restores the polarity before 1.2's AND. The
 shared part is the flop, a NOR2 as its reset gate, an INV for its reset
 (below) and a NOR2 for ``oa``: 20 spares in all. The stage takes for each
-role the nearest free spare of its kind, measured from the centroid of the
-cells whose pins it joins. In both outlines the coverage logic of group 0
-and the state copy lie nearest cluster 03 (5.2 um in the base, 3.2 um in
-revision B from the lanes' centre) and group 1 nearest cluster 02 (6.1 and
-5.5 um), so the change takes 12 spares of cluster 03 and 7 of cluster 02.
-The reset inverter comes from the cluster next to the design's own reset
-inverter of the coverage unit (cluster 24 in the base).
+role the nearest free spare of its kind, in Manhattan distance between cell
+centres from the centroid of the cells whose pins it joins (for a lane's
+gates the lane's S1 register or 1.2's AND). Group 0 and the shared roles
+take 12 spares of cluster 03, group 1 takes 7 of cluster 02 and its sample
+3 INV from cluster 03, whose second INV lies nearer than cluster 02's. The
+reset inverter comes from cluster 24, next to the design's own inverter of
+the coverage unit's reset. Every spare lies within 7 um of its centroid in
+the base and within 10.4 um in revision B, the reset inverter aside (3.0 um
+in the base, 35.7 um in revision B, whose reset inverter was placed
+elsewhere).
 
-Both outlines must keep one netlist and one chain order. A renamed spare
+Both outlines must keep one function and one chain order. A renamed spare
 reads as one cell removed and one added in the frozen check with
-``base_layers`` (a 1.3 DEF with one spare renamed gave cells_added 1 and
-cells_removed 1, with base_layers passing), which the release's goals of 0
-forbid. The plan of 1.3 to rename the spares that a fix takes is
-therefore dropped. The base stage writes its choice of spares and chain
-place to ``build/rop_metal/metal/plan.txt``, and revision B's stage takes
-the same spares by name and the same chain place, checks that each is
-still free and reports its distance there. In revision B the spares of
-clusters 02 and 03 lie within 10.4 um of the cells that they join; the
-reset inverter of cluster 24 lies 35.7 um from revision B's own reset
-inverter, which was placed elsewhere, and costs nothing in timing (the state
-copy's D ends keep over 600 ps of setup slack).
+``base_layers``: a 1.3 base DEF with ``spare_00_flop_0`` renamed gave
+cells_added 1 and cells_removed 1 with base_layers passing (the frozen
+check alone, run r19), which the release's goals of 0 forbid. 1.3's rule
+to rename the spares that a fix takes (DR41) is therefore dropped. The base
+stage writes its choice of spares and chain place to
+``build/rop_metal/metal/plan.txt``, and revision B's stage takes the same
+spares by name and the same chain place, checks that each is still free
+and reports its distance there. The netlists then hold the same gates and
+chain order; the scan enable net that the new register joins is chosen in
+each outline (below), and a hold buffer, had one been needed, would be
+too.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The new register ``o`` is the cluster's spare flop. Its CLK joins the state
-copy's gated clock net, which is the leaf that the state copy's clock gate
-drives directly (no buffer stands below that gate), so it clocks with
+copy's gated clock net, which the state copy's clock gate drives directly
+(no buffer stands below that gate), so it clocks with
 ``alpha_to_coverage``, ``dither`` and the sample disable mask, and loads
 when a STATE packet issues, as the rest of the render state does. The new
 sink is the only exception to the frozen clock tree. Its D takes
@@ -506,31 +517,54 @@ register, so it resets to 0 whenever the reset holds the state copy's clock
 on. The coverage unit's reset net runs on M6 and M7 in the base, and a net
 with wiring above M5 may not change (below), so the NOR2 takes the reset
 from a spare INV on the QN of the reset register ``u_reset.reset[1]``,
-which drives the design's own inverter of that net.
+which also drives the design's own inverter of that net; the two nets carry
+one signal and change on the same edge.
 
-The flop joins a chain of 291 flops, ahead of that chain's flop nearest to
-it (never a chain's first flop), which leaves eight chains of 292 flops and
-eight of 291, as the architecture's balance of one flop requires. Every
-chain of 291 runs far from the coverage unit (the nearest flop of chain 7
-lies 41.5 um away in the base), so the new scan net is about 45 um long; it
-has 700 ps of setup slack in shift. Its SI takes the QN net of the flop
-before, the next flop's SI takes its QN, and its SE joins the scan enable
-net of the nearest register whose net has no wiring above M5 (the state
-copy's in the base; revision B's runs on M6). The chain file is traced
-again from the patched database and must equal the planned order.
+The flop joins a chain of 291 flops, ahead of the flop of such a chain
+nearest to it in a straight line between cell centres, never a chain's
+first flop and never a flop whose SI net has wiring above M5. That leaves
+eight chains of 292 flops and eight of 291, as the architecture's balance
+of one flop requires. Chains 0 to 6 hold 292 flops since 1.2 and run past
+the coverage unit; the chains of 291 run far from it, and the nearer places
+have SI nets on M6, so the stage takes chain 7 ahead of
+``g_lane[5].u_lane.d1_word[7]`` (40.7 um away in the base, 44.1 um in
+revision B). The new flop's SI takes the net at that flop's SI pin, which is
+``g_lane[5].u_lane._0069_``, a functional net of lane 5 (through a buffer
+or not, the rule takes the SI pin's net), and that flop's SI takes the new
+flop's QN. Both new wires are about 45 um long, with about 700 ps of setup
+slack in shift. Chain 7 then holds 292 flops and the bits ahead of the new
+place reach ``scan_out[7]`` one shift later and inverted (integration notes,
+section Scan chains). Its SE joins the scan enable net of the nearest
+register whose net has no wiring above M5: the state copy's own in the base
+(``net14``), another in revision B (``net30``), since revision B's state
+copy's runs on M6. The chain file is traced again from the patched
+database and must equal the planned order.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
 
-The coverage S1 registers have about 390 ps of setup slack at SS in 1.3's
-flow timing (base), so the two or three spare levels and about 10 um of
-wire that each lane gains cost nothing there. The new register launches on
-the gated clock and is captured, through ``oa``, by the S1 registers on
-another gated clock; its D and SI paths start on the free-running tree and
-end on the later gated leaf, so they are the hold risks. Before routing the
-stage times both at FF with estimated wires, and an end under the 12 ps
-margin takes the cluster's HB1, then its HB4 in series. An end still short
-stops the stage.
+The new register launches on the state copy's gated clock and is captured,
+through ``oa``, by the S1 registers on another gated clock. Its D path
+starts at ``in_data[120]`` on the input registers' gated clock and its SI
+path at the flop ahead in chain 7, on a lane's gated clock, and both end on
+the state copy's gate output, which arrives about 27 ps after the
+free-running leaves at FF, so they are the hold risks. Before routing the
+stage times at FF, with the new nets timed by their pins alone, the new
+flop's D and SI, the next flop's SI and the eight S1 D pins; an end under
+the 12 ps margin takes the nearest free hold buffer (HB1, then HB4) at its
+pin, and three at one end stop the stage. None was needed: after
+extraction the new D and SI ends hold by 14.6 and 19.1 ps in the base
+(21.7 and 20.6 ps in revision B). The state copy's existing sinks, which
+gain a seventh sink on their clock net, are judged by the list of moved
+ends and by the design's worst hold, which stays at +8.0 and +6.7 ps in the
+flow's timing.
+
+The S1 coverage registers start with 390 to 446 ps of setup slack at SS in
+the base and 186 to 351 ps in revision B (flow timing). The two or three
+spare levels and the wire to the clusters cost up to 86 ps in the base
+(``s1_covered[3]/D`` 395.8 to 309.4 ps) and up to 111 ps in revision B
+(``s1_covered[7]/D`` 350.9 to 239.6 ps), which leaves at least 125.6 ps
+(``s1_covered[3]/D`` in revision B).
 
 Layers
 ~~~~~~
@@ -542,14 +576,31 @@ router adds the branch. The global router's incremental session starts with
 signal layers M2 to M5, so the changed nets' guides stand there. The
 detailed router does not keep to the guides' layers, and a top layer of M5
 makes it route again every net with wire above M5 (2,328 nets). The stage
-therefore holds every net with wiring above M5 as special wiring while the
-changed nets are routed with a top layer of M5, gives them back, and
-counts the violations with every net in place (0 are allowed). A net with
-wiring above M5 can therefore neither gain nor lose a pin, and the stage
-stops if the plan asks for that. After routing, ``scripts/compare_layers.py``
-compares every wire and via of the final DEF with 1.3's, special wiring
-included, counts the nets routed again and stops the stage on any
-difference on M6 to M9 or V5 to V8.
+therefore holds every net with wiring above M5 (2,460 in the base) as
+special wiring while the changed nets are routed with a top layer of M5,
+gives them back, and counts the violations with every net in place (0 are
+allowed). Nets that stay on M1 to M5 are not held, so the router could
+still move one out of the way; none was moved (run r19 gives the attempts).
+A net with wiring above M5 can therefore neither gain nor lose a pin, and
+the stage stops if the plan asks for that. After routing,
+``scripts/compare_layers.py`` compares every wire and via of the final DEF
+with 1.3's, special wiring included, counts the nets routed again and stops
+the stage on any difference on M6 to M9 or V5 to V8.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rop_metal.toml`` and ``signoff/rop_revb_metal.toml`` include the
+same locked limits. The base's equivalence reference is the synthesis of
+the RTL with 1.2's and 1.4's patches (``make metal-synth``), revision B's
+the base metal-only layout's final netlist. Each ``[frozen]`` table starts
+from that outline's 1.3 final DEF and keeps ``base_layers``, ports, the
+clock tree (the new register's clock pin excepted by name), pins, pin
+order and outline. The command reads the ``layers`` of ``[frozen]`` as
+layers that must not change (a list of M1 to M5 failed on every new via),
+so the table names M6 to M9 and V5 to V8, the layers that the change must
+leave alone, and the rewired layers are the rest. The goals are 0 cells
+added, removed, resized and moved, and at most 100 nets routed again.
 
 Stops
 ~~~~~
@@ -560,3 +611,19 @@ negative setup or hold slack after extraction; on a negative worst setup
 or hold slack of the design; on more slew, capacitance or fanout violations
 than 1.3 had; and on a changed wire above M5. Each stop is seen to fail on
 a planted input (``make metal-stage-faults``).
+
+The stage places no cell, so no start can make it move one, and a hook
+(``ROP_FAULT_MOVE``) moves a decap by one site after the start is recorded.
+Another hook leaves the B input of group 0's spare OAI21 open once it has
+left its tie. Eight hold buffers ahead of the coverage input of 1.2's AND at
+lane 0 make that new end miss setup, while the cut-point search still finds
+the lane. The design's worst setup path rebuilt in RVT, and two hold
+buffers ahead of the clock pin of ``u_forward.u_order[5]``, make the design
+miss setup and hold away from the change. Limits of 20 ps slew, 1 fF and a
+fanout of 4, set for the count after the change only, stop it on the
+electrical counts, and M1 to M4 given as the layers of the final comparison
+stop it on the new M5 wires. Eight hold buffers ahead of the lane 0
+register's clock pin also exceed the three hold buffers that an end may
+take. The cut-point search stops on a netlist in which lane 1's coverage
+gate has two inputs exchanged, and the layer comparison fails on a final
+DEF with one M6 segment moved (``make metal-own-checks``).

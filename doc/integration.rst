@@ -19,6 +19,34 @@ into bit 120 of every STATE packet, which gives 1.3's behaviour. A sender
 that leaves junk in the unnamed bits of STATE must clear this bit before it
 moves to 1.4. No other port, field, latency or throughput changes.
 
+Release 1.4
+-----------
+
+Release 1.4 makes the alpha-to-coverage order of the previous section from
+release 1.3's spare cells, in the metal layers alone, on 1.3's routed
+layouts of both outlines (see the ECO notes). Every cell of 1.3 keeps its
+master, place and orientation, so only the masks of M1 to M5 and V1 to V4
+change; M6 to M9, V5 to V8 and every base layer are 1.3's. Its hand-off
+views replace 1.3's in both outlines, and are built under ``build/rop_metal``
+and ``build/rop_revb_metal``. For the top:
+
+- The LEF abstract and the pin order file are unchanged: 0 differences in
+  DEF, LEF and pin order file against 1.3, in both outlines.
+- The netlist is 1.3's with 74 pins moved between nets. 20 spares are now
+  in use (the change list, ``views/rop_metal_changes.txt``, gives each with
+  its role, and every pin moved), and the spare list of those still free is
+  ``views/rop_spares_free.txt``. The top must still keep every ``spare_*``
+  cell.
+- The new state register is ``spare_03_flop_0`` on the coverage unit's
+  state clock gate, which now drives seven registers.
+- Chain 7 grows to 292 flops (table in section Scan chains): the new
+  register stands ahead of ``g_lane[5].u_lane.d1_word[7]``, so the bits
+  ahead of it reach ``scan_out[7]`` one shift later and inverted. The 1.4
+  chain order file (``final/scan_chains.txt``) replaces 1.3's.
+- Timing, power and IR drop are 1.3's within the figures of run r19: worst
+  setup and hold unchanged, 5 uW more standard-cell power at TT, leakage
+  unchanged, the same IR drop.
+
 Release 1.3
 -----------
 
@@ -327,10 +355,12 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
 
    * - chain
      - flops in 1.1
-     - flops in 1.2
+     - flops in 1.2 and 1.3
+     - flops in 1.4
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
    * - 0
+     - 292
      - 292
      - 292
      - 6.672
@@ -338,9 +368,11 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
    * - 1
      - 292
      - 292
+     - 292
      - 13.712
      - 15.696
    * - 2
+     - 292
      - 292
      - 292
      - 20.688
@@ -348,29 +380,35 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
    * - 3
      - 291
      - 292
+     - 292
      - 27.728
      - 29.712
    * - 4
      - 291
+     - 292
      - 292
      - 34.704
      - 36.688
    * - 5
      - 291
      - 292
+     - 292
      - 41.744
      - 43.728
    * - 6
      - 291
+     - 292
      - 292
      - 48.720
      - 50.768
    * - 7
      - 291
      - 291
+     - 292
      - 55.760
      - 57.744
    * - 8
+     - 291
      - 291
      - 291
      - 62.800
@@ -378,9 +416,11 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
    * - 9
      - 291
      - 291
+     - 291
      - 69.776
      - 71.760
    * - 10
+     - 291
      - 291
      - 291
      - 76.816
@@ -388,9 +428,11 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
    * - 11
      - 291
      - 291
+     - 291
      - 83.792
      - 85.840
    * - 12
+     - 291
      - 291
      - 291
      - 90.832
@@ -398,14 +440,17 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
    * - 13
      - 291
      - 291
+     - 291
      - 97.808
      - 99.856
    * - 14
      - 291
      - 291
+     - 291
      - 104.848
      - 106.832
    * - 15
+     - 291
      - 291
      - 291
      - 111.888

@@ -209,3 +209,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r17, the same DEFs
      - r18_release.rst
+   * - r19
+     - f70a7c6
+     - release 1.4's metal-only change of both outlines from 1.3's spares, ``signoff run --record``: SIGNOFF PASS for both (five routing attempts decided the stage)
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B
+     - none
+     - 0
+     - as r17: 20 spares taken, no cell added or moved, 45 nets routed again, M1 to M5 only
+     - r19_metal.rst

@@ -29,6 +29,21 @@ rop_eco,setup_slack_ns,0.038364
 rop_eco,synth_cells,16873
 rop_eco,timed_endpoints,21452
 rop_eco,wire_length_um,166099
+rop_metal,bench_cycles_per_quad,2
+rop_metal,bench_mask_latency,8
+rop_metal,bench_resolve_cycles,128
+rop_metal,cell_area_um2,3302.01
+rop_metal,core_area_um2,8251.93
+rop_metal,die_area_um2,9079.37
+rop_metal,excepted_endpoints,0
+rop_metal,exceptions,1
+rop_metal,hold_slack_ns,0.008032
+rop_metal,period_ns,0.943
+rop_metal,power_mw,80.4247
+rop_metal,setup_slack_ns,0.038382
+rop_metal,synth_cells,17037
+rop_metal,timed_endpoints,21456
+rop_metal,wire_length_um,166930
 rop_revb,bench_cycles_per_quad,2
 rop_revb,bench_mask_latency,8
 rop_revb,bench_resolve_cycles,128
@@ -59,6 +74,21 @@ rop_revb_eco,setup_slack_ns,0.041943
 rop_revb_eco,synth_cells,19937
 rop_revb_eco,timed_endpoints,21452
 rop_revb_eco,wire_length_um,162086
+rop_revb_metal,bench_cycles_per_quad,2
+rop_revb_metal,bench_mask_latency,8
+rop_revb_metal,bench_resolve_cycles,128
+rop_revb_metal,cell_area_um2,3269.24
+rop_revb_metal,core_area_um2,7781.29
+rop_revb_metal,die_area_um2,8591.24
+rop_revb_metal,excepted_endpoints,0
+rop_revb_metal,exceptions,1
+rop_revb_metal,hold_slack_ns,0.005741
+rop_revb_metal,period_ns,0.943
+rop_revb_metal,power_mw,80.0028
+rop_revb_metal,setup_slack_ns,0.041876
+rop_revb_metal,synth_cells,20735
+rop_revb_metal,timed_endpoints,21456
+rop_revb_metal,wire_length_um,162941
 rop_revb_spare,bench_cycles_per_quad,2
 rop_revb_spare,bench_mask_latency,8
 rop_revb_spare,bench_resolve_cycles,128

@@ -16,7 +16,10 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 from rop_model import DITHER_THRESHOLDS, alpha_samples  # noqa: E402
 
-VECTORS = 4096
+# A group's mask terms depend on 13 registers: bits 3 to 7 of its two pixels' alpha, in_beat, dither and
+# alpha_to_coverage. Every combination of them is simulated four times, with the other registers at random.
+KEY_COMBINATIONS = 1 << 13
+VECTORS = 4 * KEY_COMBINATIONS
 
 
 class CutError(Exception):
@@ -78,11 +81,12 @@ def python_expression(function):
 
 # SIMULATION
 class Cone:
-    def __init__(self, cells, functions, seed):
+    def __init__(self, cells, functions, seed, key=()):
         self.cells = cells
         self.functions = functions
         self.mask = (1 << VECTORS) - 1
         self.random = random.Random(seed)
+        self.key = {rtl: index for index, rtl in enumerate(key)}
         self.driver = {}
         for name, (kind, pins) in cells.items():
             outputs = functions.get(kind, {})
@@ -99,7 +103,12 @@ class Cone:
 
     def register_value(self, rtl):
         if rtl not in self.stored:
-            self.stored[rtl] = self.random.getrandbits(VECTORS)
+            if rtl in self.key:
+                index = self.key[rtl]
+                period = sum(((combination >> index) & 1) << combination for combination in range(KEY_COMBINATIONS))
+                self.stored[rtl] = sum(period << (KEY_COMBINATIONS * block) for block in range(VECTORS // KEY_COMBINATIONS))
+            else:
+                self.stored[rtl] = self.random.getrandbits(VECTORS)
         return self.stored[rtl]
 
     def value(self, net):
@@ -145,6 +154,12 @@ def rtl_parameters(package):
     return parameters
 
 
+def key_registers(parameters, group):
+    alpha = [f"u_input.in_data[{parameters['QUAD_ALPHA'] + 8 * pixel + bit}]"
+             for pixel in (2 * group, 2 * group + 1) for bit in range(3, 8)]
+    return alpha + ["u_input.in_beat", "u_coverage.dither", "u_coverage.alpha_to_coverage"]
+
+
 def register_named(cells, rtl):
     found = [name for name in cells if rtl_name(name) == rtl and cells[name][0].startswith("SDFH")]
     if len(found) != 1:
@@ -176,22 +191,20 @@ def mask_terms(cone, parameters, group):
 
 # SEARCH
 def find_pair(cone, nets, target, care, combine):
-    """Nets P and Q, shallowest first, whose OR or AND equals the target where care is set."""
+    """Every pair of nets P and Q whose OR or AND equals the target where care is set, shallowest first."""
     ordered = sorted(nets, key=lambda net: (nets[net], net))
-    best = None
+    matches = []
     for i, first in enumerate(ordered):
         for second in ordered[i + 1:]:
             value = combine(cone.values[first], cone.values[second])
             if value & care == target & care:
                 rank = (max(nets[first], nets[second]), nets[first] + nets[second])
-                if best is None or rank < best[0]:
-                    best = (rank, first, second)
-    return None if best is None else best[1:]
+                matches.append((rank, first, second))
+    return [match[1:] for match in sorted(matches)]
 
 
 def find_net(cone, nets, target, care):
-    matches = [net for net in sorted(nets, key=lambda net: (nets[net], net)) if cone.values[net] & care == target & care]
-    return matches[0] if matches else None
+    return [net for net in sorted(nets, key=lambda net: (nets[net], net)) if cone.values[net] & care == target & care]
 
 
 def group_cut(cone, cells, parameters, group):
@@ -224,48 +237,54 @@ def group_cut(cone, cells, parameters, group):
         cone.value(net)
 
     # Sample 1 takes m[2] and sample 2 takes m[3] when the order bit is set: P | Q = ~m[j] with the mask on.
+    matches = {}
     for k, j in ((1, 2), (2, 3)):
-        pair = find_pair(cone, nets, ~mask[j] & full, enabled, lambda a, b: a | b)
-        if pair is None:
+        pairs = find_pair(cone, nets, ~mask[j] & full, enabled, lambda a, b: a | b)
+        if not pairs:
             raise CutError(f"group {group}: no two nets give ~m[{j}] as an OR")
-        cut[f"lane{k}_p"], cut[f"lane{k}_q"] = pair
+        cut[f"lane{k}_p"], cut[f"lane{k}_q"] = pairs[0]
+        matches[f"~m[{j}] as P | Q"] = pairs
     # Sample 3 takes RS[3] & m[1] from an AOI21: P & Q = ~m[1], R = ~RS[3].
-    pair = find_pair(cone, nets, ~mask[1] & full, enabled, lambda a, b: a & b)
-    if pair is None:
+    pairs = find_pair(cone, nets, ~mask[1] & full, enabled, lambda a, b: a & b)
+    if not pairs:
         raise CutError(f"group {group}: no two nets give ~m[1] as an AND")
-    cut["lane3_p"], cut["lane3_q"] = pair
-    raster_net = find_net(cone, nets, ~raster_shader[3] & full, enabled)
-    if raster_net is None:
+    cut["lane3_p"], cut["lane3_q"] = pairs[0]
+    matches["~m[1] as P & Q"] = pairs
+    raster_nets = find_net(cone, nets, ~raster_shader[3] & full, enabled)
+    if not raster_nets:
         raise CutError(f"group {group}: no net gives ~RS[3]")
-    cut["lane3_r"] = raster_net
+    cut["lane3_r"] = raster_nets[0]
+    matches["~RS[3]"] = [(net,) for net in raster_nets]
+    for term, found in matches.items():
+        names = "; ".join(" ".join(verilog_name(net) for net in match) for match in found)
+        print(f"metal_cut_points: group {group}: {term}: {len(found)} match{'es' if len(found) > 1 else ''} ({names})")
     return cut, mask, raster_shader
 
 
-def check_patch(cone, cells, cuts, terms):
-    """Simulates the planned gates on the found nets and compares with the rule of release 1.4."""
+def check_patch(cells, functions, parameters, group, cut, seed):
+    """Simulates the planned gates on the found nets, on vectors drawn apart from the search's, and compares
+    them with the rule of release 1.4."""
+    cone = Cone(cells, functions, seed, key_registers(parameters, group))
     full = cone.mask
+    mask, raster_shader = mask_terms(cone, parameters, group)
     order = cone.random.getrandbits(VECTORS)
     enabled = cone.register_value("u_coverage.alpha_to_coverage")
     both = order & enabled
-    v = cone.values
-    for group, cut in enumerate(cuts):
-        mask, raster_shader = terms[group]
-        wanted = [mask[0], mask[1], mask[2], mask[3]]
-        permuted = [mask[0], mask[2], mask[3], mask[1]]
-        for k in range(4):
-            disabled = cone.register_value(f"u_coverage.sample_disable[{k}]")
-            rule = raster_shader[k] & ~disabled & (permuted[k] & order | wanted[k] & ~order) & full
-            old = v[cut[f"lane{k}_coverage"]] & ~disabled & full
-            if k in (1, 2):
-                gate = ~((v[cut[f"lane{k}_p"]] | v[cut[f"lane{k}_q"]]) & both) & full
-                patched = old & gate
-            elif k == 3:
-                term = ~((v[cut["lane3_p"]] & v[cut["lane3_q"]]) | v[cut["lane3_r"]]) & full
-                patched = (v[cut["lane3_coverage"]] | (both & term)) & ~disabled & full
-            else:
-                patched = old
-            if patched != rule:
-                raise CutError(f"group {group} sample {k}: the planned gates differ from the rule")
+    v = {role: cone.value(net) for role, net in cut.items() if not role.endswith(("_flop", "_and"))}
+    permuted = [mask[0], mask[2], mask[3], mask[1]]
+    for k in range(4):
+        disabled = cone.register_value(f"u_coverage.sample_disable[{k}]")
+        rule = raster_shader[k] & ~disabled & (permuted[k] & order | mask[k] & ~order) & full
+        old = v[f"lane{k}_coverage"] & ~disabled & full
+        if k in (1, 2):
+            patched = old & ~((v[f"lane{k}_p"] | v[f"lane{k}_q"]) & both) & full
+        elif k == 3:
+            term = ~((v["lane3_p"] & v["lane3_q"]) | v["lane3_r"]) & full
+            patched = (v["lane3_coverage"] | (both & term)) & ~disabled & full
+        else:
+            patched = old
+        if patched != rule:
+            raise CutError(f"group {group} sample {k}: the planned gates differ from the rule")
 
 
 def tcl_word(name):
@@ -287,18 +306,16 @@ def main():
         cells = read_netlist(arguments.netlist)
         functions = read_functions(arguments.liberty)
         parameters = rtl_parameters(arguments.package)
-        cone = Cone(cells, functions, arguments.seed)
         lanes = 0
         while any(rtl_name(name) == f"u_coverage.s1_covered[{lanes}]" for name in cells):
             lanes += 1
         if lanes != 8:
             raise CutError(f"found {lanes} coverage lanes, the layout has 8")
-        cuts, terms = [], []
+        cuts = []
         for group in range(lanes // 4):
-            cut, mask, raster_shader = group_cut(cone, cells, parameters, group)
-            cuts.append(cut)
-            terms.append((mask, raster_shader))
-        check_patch(cone, cells, cuts, terms)
+            cone = Cone(cells, functions, arguments.seed, key_registers(parameters, group))
+            cuts.append(group_cut(cone, cells, parameters, group)[0])
+            check_patch(cells, functions, parameters, group, cuts[-1], arguments.seed + 1)
     except (CutError, OSError) as error:
         print(f"metal_cut_points: {error}", file=sys.stderr)
         return 1
@@ -310,7 +327,8 @@ def main():
     for group, cut in enumerate(cuts):
         print(f"metal_cut_points: group {group}: " + ", ".join(
             f"{role} {verilog_name(cut[role])}" for role in sorted(cut) if role.endswith(("_p", "_q", "_r"))))
-    print(f"metal_cut_points: the planned gates give the rule in all {VECTORS} vectors of both groups")
+    print(f"metal_cut_points: the planned gates give the rule in all {VECTORS} vectors of each group, every"
+          f" combination of the mask's {KEY_COMBINATIONS.bit_length() - 1} registers four times, drawn apart from the search")
     return 0
 
 
