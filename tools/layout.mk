@@ -94,6 +94,10 @@ $(LAYOUT_STAMPS)/route.inputs: $(LAYOUT_DIR)/cts/rop_cts.odb FORCE
 $(LAYOUT_DIR)/route/rop_routed.odb: $(LAYOUT_STAMPS)/route.inputs
 	$(call run_layout_stage,route)
 
+# The ECO, spare and metal-only stages read planted faults from ROP_FAULT_* variables in their own tests; any
+# such variable in the environment enters the stage's stamp, so a real build never keeps a planted result.
+LAYOUT_FAULT_STAMP = $(foreach name,$(sort $(filter ROP_FAULT_%,$(.VARIABLES))), $(name)=$($(name)))
+
 ifneq ($(LAYOUT_METAL_START),)
 # METAL-ONLY CHANGE
 # A metal-only build, like a spare build, has no stages of its own before the final one: the cut points are
@@ -108,7 +112,7 @@ LAYOUT_METAL_INPUTS = flow/metal_alpha_order.tcl flow/spare_plan.tcl flow/read_c
 
 $(LAYOUT_STAMPS)/metal_alpha_order.inputs: FORCE
 	@for file in $(LAYOUT_METAL_INPUTS); do test -f $$file || { echo "metal: $$file is missing"; exit 1; }; done
-	$(call write_stamp,$(LAYOUT_METAL_INPUTS),$(LAYOUT_METAL_ENV),$(LAYOUT_TOOL) -version)
+	$(call write_stamp,$(LAYOUT_METAL_INPUTS),$(LAYOUT_METAL_ENV)$(LAYOUT_FAULT_STAMP),$(LAYOUT_TOOL) -version)
 
 $(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v $(LAYOUT_DIR)/final/scan_chains.txt \
     $(LAYOUT_DIR)/metal/change_list.txt $(LAYOUT_DIR)/metal/plan.txt &: $(LAYOUT_STAMPS)/metal_alpha_order.inputs
@@ -130,7 +134,7 @@ LAYOUT_SPARE_INPUTS = flow/spare_cells.tcl $(LAYOUT_SPARE_PLAN) flow/read_corner
 
 $(LAYOUT_STAMPS)/spare_cells.inputs: FORCE
 	@for file in $(LAYOUT_SPARE_INPUTS); do test -f $$file || { echo "spare: $$file is missing"; exit 1; }; done
-	$(call write_stamp,$(LAYOUT_SPARE_INPUTS),$(LAYOUT_SPARE_ENV),$(LAYOUT_TOOL) -version)
+	$(call write_stamp,$(LAYOUT_SPARE_INPUTS),$(LAYOUT_SPARE_ENV)$(LAYOUT_FAULT_STAMP),$(LAYOUT_TOOL) -version)
 
 $(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v $(LAYOUT_DIR)/final/scan_chains.txt \
     $(LAYOUT_DIR)/spare/spare_list.txt &: $(LAYOUT_STAMPS)/spare_cells.inputs
@@ -155,7 +159,7 @@ LAYOUT_ECO_INPUTS = flow/eco_sample_disable.tcl flow/read_corners.tcl $(LAYOUT_C
 
 $(LAYOUT_STAMPS)/eco_sample_disable.inputs: FORCE
 	@for file in $(LAYOUT_ECO_INPUTS); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
-	$(call write_stamp,$(LAYOUT_ECO_INPUTS),$(LAYOUT_ECO_ENV),$(LAYOUT_TOOL) -version)
+	$(call write_stamp,$(LAYOUT_ECO_INPUTS),$(LAYOUT_ECO_ENV)$(LAYOUT_FAULT_STAMP),$(LAYOUT_TOOL) -version)
 
 $(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.def $(LAYOUT_DIR)/final/rop.v $(LAYOUT_DIR)/final/scan_chains.txt \
     $(LAYOUT_DIR)/eco/stitch.txt &: $(LAYOUT_STAMPS)/eco_sample_disable.inputs
