@@ -583,9 +583,15 @@ ECO'd layouts:
   ``eco-hold-bound-fault``, ``eco-patch-setup-fault``,
   ``eco-worst-setup-fault`` and ``eco-reset-slew-fault`` plant starts that
   must stop it on its hold bound, a patch end's setup, the design's worst
-  setup and new slew violations (added after release 1.2, run r17).
+  setup and new slew violations (added after release 1.2, run r17);
+  ``eco-worst-hold-fault`` (a hold buffer planted between the state copy's
+  clock gate and its registers), ``eco-capacitance-fault`` and
+  ``eco-fanout-fault`` (planted limits just under the scan enable net that
+  the patch loads) stop it on the design's worst hold after extraction and
+  on new capacitance and fanout violations (added with release 1.4).
 
-All passed in run r15, and the four later faults in run r17. The
+All passed in run r15, the four later faults in run r17, and the last
+three in the release run of 1.4. The
 comparison scripts are those of revision B, whose planted faults are run by
 ``make signoff`` on 1.1's layouts.
 
@@ -616,11 +622,17 @@ spares. ``make spare-own-checks`` runs on both spare layouts:
 - ``spare-moved-fault``, ``spare-floating-fault``, ``spare-setup-fault`` and
   ``spare-hold-fault``: a planted start or plan must stop the spare stage on
   a changed start cell, an untied input and the design's worst setup and
-  hold. The stop on new electrical violations has no planted input. The
-  spares load no functional net, so only a neighbour's new wiring could
-  raise the count, and no clean start plants that.
+  hold;
+- ``spare-slew-fault``, ``spare-capacitance-fault`` and
+  ``spare-fanout-fault`` (added with release 1.4): a planted plan that puts
+  each spare flop's QN on its cluster's tie high net, so that 42 nets become
+  loaded signals, with a planted slew, capacitance or fanout limit, must
+  stop the spare stage on more violations than the start had. The real plan
+  loads no functional net and its tie nets are constants, which those checks
+  skip, so a planted limit alone cannot fire.
 
-All passed in run r17.
+All passed in run r17, and the three later faults in the release run of
+1.4.
 
 Release 1.4 bench
 -----------------

@@ -11,7 +11,8 @@ from layout_common import Report
 
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 CHAIN_COUNT = 16
-# Spare flops have their clock tied low and stay out of the chains.
+# Spare flops have their clock tied low and stay out of the chains. A spare flop that a metal-only change
+# takes into use has left its tie and counts with the functional flops.
 SPARE_PREFIX = "spare_"
 
 
@@ -49,6 +50,16 @@ def scan_flops(netlist_path):
     except OSError as error:
         fail_run(f"cannot read the netlist: {error}")
     return [name.lstrip("\\") for _, name in SCAN_FLOP.findall(text)]
+
+
+def clock_nets(netlist_path, names):
+    text = pathlib.Path(netlist_path).read_text()
+    nets = {}
+    for name in names:
+        start, close = instance_span(text, name)
+        found = re.findall(r"\.CLK\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", text[start:close])
+        nets[name] = found[0].strip().lstrip("\\") if len(found) == 1 else None
+    return nets
 
 
 # HEADER FOR THE HARNESS
@@ -145,17 +156,25 @@ def check(args):
     report.item(longest - shortest <= 1, "balance", f"chain lengths {shortest} to {longest}")
     listed = [name for chain in sorted(chains) for name in chains[chain]]
     in_netlist = scan_flops(args.netlist)
-    spares = [name for name in in_netlist if name.startswith(SPARE_PREFIX) and name not in listed]
-    functional = [name for name in in_netlist if not name.startswith(SPARE_PREFIX)]
+    spare_flops = [name for name in in_netlist if name.startswith(SPARE_PREFIX)]
+    tied_clock = {name for name, net in clock_nets(args.netlist, spare_flops).items()
+                  if net is None or net.startswith(SPARE_PREFIX)}
+    chained_spares = sorted(name for name in spare_flops if name in listed)
+    in_use = {name for name in spare_flops if name in listed or name not in tied_clock}
+    spares = [name for name in spare_flops if name not in in_use]
+    functional = [name for name in in_netlist if not name.startswith(SPARE_PREFIX) or name in in_use]
     repeated = sorted(name for name, count in collections.Counter(listed).items() if count > 1)
     missing = sorted(set(functional) - set(listed))
     unknown = sorted(set(listed) - set(in_netlist))
-    chained_spares = sorted(name for name in listed if name.startswith(SPARE_PREFIX))
     report.item(not repeated, "repeats", f"{len(repeated)} flops listed twice {repeated[:3]}")
-    report.item(not missing and not chained_spares, "coverage",
-                f"{len(functional)} functional scan flops in the netlist, {len(missing)} not in the chain file {missing[:3]}, "
-                f"{len(spares)} spare flops left out, {len(chained_spares)} spare flops in the chain file "
-                f"{chained_spares[:3]}")
+    coverage = (f"{len(functional)} functional scan flops in the netlist, {len(missing)} not in the chain file "
+                f"{missing[:3]}, {len(spares)} spare flops left out, {len(chained_spares)} spare flops in the chain "
+                f"file {chained_spares[:3]}")
+    # A spare flop in a chain must have left its tie: one still clocked from its cluster's net cannot shift.
+    tied = sorted(name for name in chained_spares if name in tied_clock)
+    if chained_spares:
+        coverage += f", {len(tied)} of them with the clock on a spare net {tied[:3]}"
+    report.item(not missing and not tied, "coverage", coverage)
     report.item(not unknown, "names", f"{len(unknown)} chain file names not in the netlist {unknown[:3]}")
     report.item(header[0] == len(chains) and header[1] == longest, "harness",
                 f"simulated {header[0]} chains with the longest at {header[1]} flops")
@@ -254,6 +273,22 @@ def chain_flop(chains, chain, position):
     return flops[int(position) - 1]
 
 
+def edit_chain_file(chain_lines, words):
+    # drop_name NAME leaves a flop out; insert CHAIN POSITION NAME puts one in at that position of a chain.
+    if words[0] == "drop_name":
+        kept = [entry for entry in chain_lines if entry.split()[1:] != [words[1]]]
+        if len(kept) != len(chain_lines) - 1:
+            sys.exit(f"scan-shift: {words[1]} is not listed once in the chain file")
+        print(f"scan-shift fault: {words[1]} left out of the chain file")
+        return kept
+    chain, position, name = words[1], int(words[2]), words[3]
+    places = [index for index, entry in enumerate(chain_lines) if entry.split()[:1] == [chain]]
+    if not 1 <= position <= len(places):
+        sys.exit(f"scan-shift: chain {chain} has no position {position}")
+    print(f"scan-shift fault: {name} put into chain {chain} at position {position} of the chain file")
+    return chain_lines[:places[position - 1]] + [f"{chain} {name}"] + chain_lines[places[position - 1]:]
+
+
 def write_fault(args):
     chains = read_chains(args.chains)
     text = pathlib.Path(args.netlist).read_text()
@@ -267,6 +302,8 @@ def write_fault(args):
             second = chain_flop(chains, words[3], words[4])
             text, nets = swap_pins(text, first, second, "SI")
             print(f"scan-shift fault: SI of {first} ({nets[0].strip()}) and {second} ({nets[1].strip()}) swapped")
+        elif words[0] == "drop_name" and len(words) == 2 or words[0] == "insert" and len(words) == 4:
+            chain_lines = edit_chain_file(chain_lines, words)
         elif words[0] == "drop" and len(words) == 3:
             chain = int(words[1])
             name = chain_flop(chains, words[1], words[2])

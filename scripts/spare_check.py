@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Spare clusters of a final DEF against their plan: count and mix, reach, ties, scan, area, levels and leakage."""
+"""Spare clusters of a final DEF against their plan: count and mix, reach, ties, scan, area, levels and leakage.
+
+With --taken, the spares that a metal-only change took into use (its change list) are checked apart: each
+must have left its ties and drive a load, and the items that describe free spares leave them out."""
 
 import argparse
 import collections
@@ -80,6 +83,24 @@ def read_plan(path):
         raise CheckError(f"{path}: the plan gives no cluster mix")
     plan["clusters"] = sum(plan["channels"]) + plan["band"][0] * plan["band"][1]
     return plan
+
+
+# CHANGE LIST
+def read_taken(path):
+    """The spares of a metal-only change list: instance to (role, cell, cluster)."""
+    taken = {}
+    for number, line in enumerate(read_text(path, "change list").splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] in ("stitch", "pin", "net"):
+            continue
+        if words[0] != "spare" or len(words) != 8:
+            raise CheckError(f"{path}:{number}: cannot read the change list line {line.strip()[:60]!r}")
+        if words[2] in taken:
+            raise CheckError(f"{path}:{number}: {words[2]} is taken twice")
+        taken[words[2]] = (words[1], words[3], words[4])
+    if not taken:
+        raise CheckError(f"{path} names no spare")
+    return taken
 
 
 # DEF
@@ -350,6 +371,10 @@ def check(args, report):
     components = layout["components"]
     nets = layout["nets"]
     print(f"spare check of {args.def_file} against {args.plan}")
+    taken = {}
+    if args.taken:
+        taken = read_taken(args.taken)
+        print(f"spares taken into use as listed in {args.taken}")
     print()
 
     # DEF AS READ
@@ -434,6 +459,56 @@ def check(args, report):
             raise CheckError(f"the plan ties {', '.join(sorted(levels))} of {cell}, whose inputs are "
                              f"{', '.join(sorted(masters[cell]['inputs']))}")
 
+    # TIE CELLS
+    tie_level = {}
+    tie_cluster = {}
+    for cluster, members in clusters.items():
+        for role, level in (("tielo", 0), ("tiehi", 1)):
+            name = f"{prefix}{cluster}_{role}"
+            if members.get(name) != tie_masters[role]:
+                continue
+            output = masters[tie_masters[role]]["outputs"]
+            net = pin_net.get((name, output[0])) if len(output) == 1 else None
+            if net is not None:
+                tie_level.setdefault(net, []).append(level)
+                tie_cluster.setdefault(net, set()).add(cluster)
+
+    # TAKEN SPARES
+    # A cluster that gave a spare away is no longer complete.
+    if args.taken:
+        taken_faults = []
+        by_cluster = collections.Counter()
+        for name, (role, cell, cluster) in sorted(taken.items()):
+            match = member.match(name)
+            if name not in components:
+                taken_faults.append(f"{name} ({role}) is not in the DEF")
+                continue
+            master = components[name][0]
+            if not match or match.group(2) in tie_masters or master not in masters:
+                taken_faults.append(f"{name} ({role}) is not a spare")
+                continue
+            by_cluster[match.group(1)] += 1
+            if master != cell or match.group(1) != cluster:
+                taken_faults.append(f"{name} is {master} of {prefix}{match.group(1)}, listed as {cell} of "
+                                    f"{prefix}{cluster}")
+            for pin in masters[master]["inputs"]:
+                net = pin_net.get((name, pin))
+                if net is None:
+                    taken_faults.append(f"{name}/{pin} open")
+                elif net in tie_cluster:
+                    taken_faults.append(f"{name}/{pin} still on {net}")
+            for pin in masters[master]["outputs"]:
+                net = pin_net.get((name, pin))
+                if net is None or nets[net] == [(name, pin)]:
+                    taken_faults.append(f"{name}/{pin} drives nothing")
+        complete = [cluster for cluster in complete if cluster not in by_cluster]
+        report.item(not taken_faults, "taken",
+                    f"{len(taken)} spares in {len(by_cluster)} clusters ("
+                    + ", ".join(f"{prefix}{cluster} {count}" for cluster, count in sorted(by_cluster.items()))
+                    + f"), {len(complete)} clusters left complete"
+                    + (f"; {'; '.join(taken_faults[:4])}" if taken_faults else
+                       ", every taken input off its ties and every output driving a load"))
+
     # REACH
     cluster_corners = {}
     for cluster in complete:
@@ -459,6 +534,11 @@ def check(args, report):
         report.item(False, "reach", "no register or clock gate in the DEF")
     elif worst is None:
         report.item(False, "reach", "no complete cluster to measure from")
+    elif args.taken:
+        # Once spares are taken the reach is a figure for the next change, with no limit.
+        report.item(True, "reach", f"{len(registers):,} registers and clock gates, the farthest {worst[1]} at "
+                    f"{worst[0]:.2f} um from a complete cluster ({prefix}{worst[2]}); "
+                    f"{len(beyond)} beyond {REACH:g} um, no limit once spares are taken")
     else:
         text = (f"{len(registers):,} registers and clock gates, worst {worst[1]} at {worst[0]:.2f} um from "
                 f"{prefix}{worst[2]}, limit {REACH:g} um")
@@ -467,23 +547,10 @@ def check(args, report):
         report.item(not beyond, "reach", text)
 
     # TIES
-    tie_level = {}
-    tie_cluster = {}
-    for cluster, members in clusters.items():
-        for role, level in (("tielo", 0), ("tiehi", 1)):
-            name = f"{prefix}{cluster}_{role}"
-            if members.get(name) != tie_masters[role]:
-                continue
-            output = masters[tie_masters[role]]["outputs"]
-            net = pin_net.get((name, output[0])) if len(output) == 1 else None
-            if net is not None:
-                tie_level.setdefault(net, []).append(level)
-                tie_cluster.setdefault(net, set()).add(cluster)
-
     spares = []
     for cluster in sorted(clusters):
         for name, master in sorted(clusters[cluster].items()):
-            if master in masters and name[len(prefix) + len(cluster) + 1:] not in tie_masters:
+            if master in masters and name[len(prefix) + len(cluster) + 1:] not in tie_masters and name not in taken:
                 spares.append((name, master, cluster))
     inputs = {}
     tie_faults = []
@@ -557,24 +624,29 @@ def check(args, report):
         chain_names.append(words[1].replace("\\", ""))
     if not chain_names:
         chain_faults.append("no flop listed")
-    chained = sorted(name for name in chain_names if name.startswith(prefix))
+    chained = sorted(name for name in chain_names if name.startswith(prefix) and name not in taken)
     if chained:
         chain_faults.append(f"spares listed: {len(chained)} ({', '.join(chained[:3])})")
+    chained_taken = sorted(name for name in chain_names if name in taken)
     report.item(not chain_faults, "chains",
                 f"{len(chain_names):,} flops in {args.chains}" + (f", {'; '.join(chain_faults)}" if chain_faults
-                                                                 else ", no spare among them"))
+                                                                 else ", no spare among them" if not chained_taken
+                                                                 else f", the taken {', '.join(chained_taken)} "
+                                                                      f"and no free spare among them"))
 
+    # A taken spare is functional logic.
+    free_names = spare_names - set(taken)
     functional_faults = []
     for net, connections in nets.items():
-        touching = [instance for instance, _ in connections if instance in spare_names]
+        touching = [instance for instance, _ in connections if instance in free_names]
         if not touching:
             continue
         outside = [f"{instance}/{pin}" if instance != "PIN" else f"port {pin}"
-                   for instance, pin in connections if instance not in spare_names]
+                   for instance, pin in connections if instance not in free_names]
         if outside:
             functional_faults.append(f"{net} joins {touching[0]} to {', '.join(outside[:2])}")
     report.item(not functional_faults, "functional nets",
-                f"{len(functional_faults)} nets join a spare to a functional cell or port"
+                f"{len(functional_faults)} nets join a {'free ' if taken else ''}spare to a functional cell or port"
                 + (f": {'; '.join(functional_faults[:4])}" if functional_faults else ""))
 
     # AREA
@@ -654,7 +726,8 @@ def check(args, report):
     report.item(not unknown_levels and spares, "levels",
                 f"{known} gate and tie outputs at a known level from their Liberty functions, "
                 f"{len(unknown_levels)} unknown" + (f": {', '.join(unknown_levels[:4])}" if unknown_levels else "")
-                + f"; {held} flops hold their power-up value")
+                + f"; {held} flops hold their power-up value"
+                + (f"; the {len(taken)} taken spares left out" if taken else ""))
 
     # LEAKAGE
     leakage_faults = []
@@ -684,11 +757,11 @@ def check(args, report):
               f"{per_cluster:9.1f} nW")
     print()
     report.item(not leakage_faults, "leakage",
-                f"{len(states)} cells at {' and '.join(CORNERS)}: "
+                f"{len(states)} {'free spare and tie ' if taken else ''}cells at {' and '.join(CORNERS)}: "
                 + ", ".join(f"{corner} {sum(sums.values()):.3f} uW" for corner, sums in totals.items())
                 + (f"; {len(leakage_faults)} without a known state: {'; '.join(leakage_faults[:3])}"
                    if leakage_faults else ""))
-    return len(clusters), spare_cells, spare_area, worst
+    return len(clusters), spare_cells, spare_area, worst, len(taken)
 
 
 def main():
@@ -697,19 +770,24 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the layout")
     parser.add_argument("--plan", default="flow/spare_plan.tcl", help="spare mix and grid")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings")
+    parser.add_argument("--taken", help="change list of a metal-only change, whose spares are in use")
     args = parser.parse_args()
 
     report = Report()
     try:
-        clusters, cells, area, worst = check(args, report)
+        clusters, cells, area, worst, taken = check(args, report)
     except CheckError as error:
         print(f"FAIL spare check: {error}")
         return 1
     if report.failures:
         print(f"FAIL spare check: {report.failures} of the items above failed")
         return 1
-    print(f"PASS spare check: {clusters} clusters, {cells} cells, {area:.1f} um2, worst register "
-          f"{worst[0]:.2f} um from its nearest cluster")
+    if args.taken:
+        print(f"PASS spare check: {clusters} clusters, {cells} cells, {area:.1f} um2, {taken} spares taken, "
+              f"farthest register {worst[0]:.2f} um from a complete cluster")
+    else:
+        print(f"PASS spare check: {clusters} clusters, {cells} cells, {area:.1f} um2, worst register "
+              f"{worst[0]:.2f} um from its nearest cluster")
     return 0
 
 
