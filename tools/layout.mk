@@ -106,7 +106,7 @@ ifneq ($(LAYOUT_METAL_START),)
 # given by LAYOUT_METAL_PLAN.
 LAYOUT_METAL_ENV = $(LAYOUT_ENV) ROP_METAL_START=$(LAYOUT_METAL_START) ROP_METAL_PLAN=$(LAYOUT_METAL_PLAN) \
   ROP_METAL_CUTS=$(LAYOUT_DIR)/metal/cut_points.tcl
-LAYOUT_METAL_INPUTS = flow/metal_alpha_order.tcl flow/spare_plan.tcl flow/read_corners.tcl $(LAYOUT_COMMON) \
+LAYOUT_METAL_INPUTS = flow/metal_alpha_order.tcl flow/stage_procs.tcl flow/spare_plan.tcl flow/read_corners.tcl $(LAYOUT_COMMON) \
   scripts/metal_cut_points.py scripts/compare_layers.py rtl/rop_pkg.sv model/rop_model.py $(CELL_LIBS) \
   $(addprefix $(LAYOUT_METAL_START)/final/,rop.odb rop.def rop.v rop.spef scan_chains.txt) $(LAYOUT_METAL_PLAN)
 
@@ -129,7 +129,7 @@ else ifneq ($(LAYOUT_SPARE_START),)
 # puts the spare clusters into the final database of the build named by LAYOUT_SPARE_START.
 LAYOUT_SPARE_ENV = $(LAYOUT_ENV) ROP_SPARE_START=$(LAYOUT_SPARE_START) ROP_SPARE_PLAN=$(LAYOUT_SPARE_PLAN)
 LAYOUT_SPARE_PLAN ?= flow/spare_plan.tcl
-LAYOUT_SPARE_INPUTS = flow/spare_cells.tcl $(LAYOUT_SPARE_PLAN) flow/read_corners.tcl $(LAYOUT_COMMON) \
+LAYOUT_SPARE_INPUTS = flow/spare_cells.tcl flow/stage_procs.tcl $(LAYOUT_SPARE_PLAN) flow/read_corners.tcl $(LAYOUT_COMMON) \
   $(addprefix $(LAYOUT_SPARE_START)/final/,rop.odb rop.spef scan_chains.txt)
 
 $(LAYOUT_STAMPS)/spare_cells.inputs: FORCE
@@ -154,7 +154,7 @@ else
 # database of the build named by LAYOUT_ECO_START, which must already stand. Revision B's ECO reads the base
 # ECO's choice of chain places from LAYOUT_ECO_STITCH.
 LAYOUT_ECO_ENV = $(LAYOUT_ENV) ROP_ECO_START=$(LAYOUT_ECO_START) ROP_ECO_STITCH=$(LAYOUT_ECO_STITCH)
-LAYOUT_ECO_INPUTS = flow/eco_sample_disable.tcl flow/read_corners.tcl $(LAYOUT_COMMON) \
+LAYOUT_ECO_INPUTS = flow/eco_sample_disable.tcl flow/stage_procs.tcl flow/read_corners.tcl $(LAYOUT_COMMON) \
   $(addprefix $(LAYOUT_ECO_START)/final/,rop.odb rop.spef scan_chains.txt) $(LAYOUT_ECO_STITCH)
 
 $(LAYOUT_STAMPS)/eco_sample_disable.inputs: FORCE
