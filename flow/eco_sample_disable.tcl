@@ -2,6 +2,8 @@ source flow/settings.tcl
 require_tool_options
 set_thread_count $thread_count
 source flow/read_corners.tcl
+source flow/stage_procs.tcl
+set stage_tag eco
 
 # The start is release 1.1's final database of the same outline. Revision B takes the base's choice of
 # scan chain places, so that both outlines keep one chain order.
@@ -24,57 +26,7 @@ set final_dir $build_dir/final
 file mkdir $eco_dir $final_dir
 
 # OBJECTS BY RTL NAME
-# Registers keep their RTL names with a suffix of synthesis after the last '$'.
-set registers [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    set rtl_name [string map {\\ {}} [regsub {\$[^$]*$} [$inst getName] {}]]
-    if {[dict exists $registers $rtl_name]} {
-      error "eco: two registers are named $rtl_name"
-    }
-    dict set registers $rtl_name $inst
-  }
-}
-
-proc register {rtl_name} {
-  if {![dict exists $::registers $rtl_name]} {
-    error "eco: no register $rtl_name in the start database"
-  }
-  return [dict get $::registers $rtl_name]
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "eco: [$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "eco: net [$net getName] has no driving cell"
-}
-
-proc is_buffer {inst} {
-  set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
-}
-
-# The net at a register's output, followed through buffers, is compared with a gate's input net.
-proc source_net {net} {
-  while 1 {
-    set inst [[net_driver $net] getInst]
-    if {![is_buffer $inst]} {
-      return $net
-    }
-    set net [pin_net $inst A]
-  }
-}
+read_registers
 
 set state_flop [register u_coverage.alpha_to_coverage]
 set state_clock_net [pin_net $state_flop CLK]
@@ -142,13 +94,6 @@ foreach kind {slew capacitance fanout} {
 }
 close $before
 
-proc endpoint_slacks {} {
-  set slacks [dict create]
-  foreach pin [sta::endpoints] {
-    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
-  }
-  return $slacks
-}
 set slacks_before [endpoint_slacks]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $eco_dir/setup_paths_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $eco_dir/hold_paths_before.rpt
@@ -202,11 +147,6 @@ proc connect {inst pin net} {
   if {[$net getName] ni $::changed_nets} {
     lappend ::changed_nets [$net getName]
   }
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 set samples 4
@@ -459,50 +399,7 @@ foreach inst [$block getInsts] {
 # CHAIN FILE
 # The chain file is traced from the patched database, through the buffers on the scan paths, and must
 # give the planned order.
-# Repair put buffers and inverter pairs on some scan paths, so both are followed, a few levels deep.
-proc is_inverter {inst} {
-  set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$lib_cell ne "" && [get_property $lib_cell is_inverter]}]
-}
-
-proc scan_loads {net {depth 0}} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || ([string match scan_out_buffer_* [$inst getName]] && $pin eq "A")} {
-      lappend loads $inst
-    } elseif {$depth < 4 && [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst])} {
-      lappend loads {*}[scan_loads [pin_net $inst Y] [expr {$depth + 1}]]
-    }
-  }
-  return $loads
-}
-
-set chain_out [open $eco_dir/scan_chains.txt w]
-foreach chain [lsort -integer [dict keys $chains]] {
-  set traced {}
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  while 1 {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      error "eco: chain $chain has [llength $loads] scan loads after [lindex $traced end]"
-    }
-    set inst [lindex $loads 0]
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend traced [$inst getName]
-    set net [pin_net $inst QN]
-  }
-  if {[$inst getName] ne "scan_out_buffer_$chain" || $traced ne [dict get $chains $chain]} {
-    error "eco: chain $chain as traced differs from the planned order"
-  }
-  foreach name $traced {
-    puts $chain_out "$chain $name"
-  }
-}
-close $chain_out
+trace_chains $chains $eco_dir/scan_chains.txt
 
 # CHANGE LIST
 set changes [open $eco_dir/change_list.txt w]
@@ -527,8 +424,10 @@ write_sdc $final_dir/rop.sdc
 file copy -force $eco_dir/scan_chains.txt $final_dir/scan_chains.txt
 
 # TIMING AFTER
+# The timer keeps the start's parasitics after an extraction, so the new ones are read back.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final_dir/rop.spef
+read_spef $final_dir/rop.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $final_dir/setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $final_dir/hold_paths.rpt
 report_clock_skew > $final_dir/clock_skew.rpt
@@ -560,36 +459,8 @@ foreach {kind slack} [list setup [sta::worst_slack_cmd max] hold [sta::worst_sla
 close $after
 
 # Every other end whose setup or hold slack moved by over 5 ps is listed, for the record to explain.
-set changes [open $eco_dir/slack_changes.txt w]
 set patch_ends [lmap end [patch_pins] {string map {\\ {}} "[[lindex $end 0] getName]/[lindex $end 1]"}]
-set moved 0
-dict for {end slacks} [endpoint_slacks] {
-  if {![dict exists $slacks_before $end]} {
-    puts $changes "$end new end"
-    continue
-  }
-  lassign [dict get $slacks_before $end] setup_before hold_before
-  lassign $slacks setup hold
-  foreach {kind before value} [list setup $setup_before $setup hold $hold_before $hold] {
-    # Ends without a check of this kind read as infinite.
-    if {![string is double -strict $value] || ![string is double -strict $before]
-        || abs($value) > 1e20 || abs($before) > 1e20} {
-      if {$value ne $before} {
-        puts $changes "$end $kind $before to $value"
-      }
-      continue
-    }
-    if {abs($value - $before) > 5.0} {
-      set text [format "%s %s %.1f to %.1f ps" $end $kind $before $value]
-      if {$end ni $patch_ends} {
-        incr moved
-        set text "$text (outside the patch)"
-      }
-      puts $changes $text
-    }
-  }
-}
-close $changes
+set moved [list_moved_ends $eco_dir/slack_changes.txt $slacks_before $patch_ends patch]
 puts "eco: $moved ends outside the patch moved by over 5 ps ($eco_dir/slack_changes.txt)"
 puts [exec cat $eco_dir/timing_before.txt $eco_dir/timing_after.txt]
 if {[llength $missed] > 0} {

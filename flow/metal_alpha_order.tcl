@@ -3,6 +3,8 @@ require_tool_options
 set_thread_count $thread_count
 source flow/read_corners.tcl
 source flow/spare_plan.tcl
+source flow/stage_procs.tcl
+set stage_tag metal
 
 # The start is release 1.3's final database of the same outline. Revision B takes the base's spares and
 # chain place by name, so that both outlines keep one netlist and one chain order.
@@ -27,65 +29,7 @@ set final_dir $build_dir/final
 file mkdir $metal_dir $final_dir
 
 # OBJECTS BY RTL NAME
-set registers [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    set rtl_name [string map {\\ {}} [regsub {\$[^$]*$} [$inst getName] {}]]
-    if {[dict exists $registers $rtl_name]} {
-      error "metal: two registers are named $rtl_name"
-    }
-    dict set registers $rtl_name $inst
-  }
-}
-
-proc register {rtl_name} {
-  if {![dict exists $::registers $rtl_name]} {
-    error "metal: no register $rtl_name in the start database"
-  }
-  return [dict get $::registers $rtl_name]
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "metal: [$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "metal: net [$net getName] has no driving cell"
-}
-
-proc is_buffer {inst} {
-  set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
-}
-
-proc is_inverter {inst} {
-  set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$lib_cell ne "" && [get_property $lib_cell is_inverter]}]
-}
-
-proc source_net {net} {
-  while 1 {
-    set inst [[net_driver $net] getInst]
-    if {![is_buffer $inst]} {
-      return $net
-    }
-    set net [pin_net $inst A]
-  }
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
+read_registers
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -163,18 +107,6 @@ while {[gets $file line] >= 0} {
 close $file
 
 # TIMING BEFORE
-proc worst_slack_ps {min_max} {
-  return [format %.1f [expr {[sta::worst_slack_cmd $min_max] * 1e12}]]
-}
-
-proc endpoint_slacks {} {
-  set slacks [dict create]
-  foreach pin [sta::endpoints] {
-    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
-  }
-  return $slacks
-}
-
 proc pin_slack {inst pin min_max} {
   return [get_property [get_pins "[$inst getName]/$pin"] [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
 }
@@ -656,45 +588,7 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN FILE
-
-proc scan_loads {net {depth 0}} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || ([string match scan_out_buffer_* [$inst getName]] && $pin eq "A")} {
-      lappend loads $inst
-    } elseif {$depth < 4 && [$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst])} {
-      lappend loads {*}[scan_loads [pin_net $inst Y] [expr {$depth + 1}]]
-    }
-  }
-  return $loads
-}
-
-set chain_out [open $metal_dir/scan_chains.txt w]
-foreach chain [lsort -integer [dict keys $chains]] {
-  set traced {}
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  while 1 {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      error "metal: chain $chain has [llength $loads] scan loads after [lindex $traced end]"
-    }
-    set inst [lindex $loads 0]
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend traced [$inst getName]
-    set net [pin_net $inst QN]
-  }
-  if {[$inst getName] ne "scan_out_buffer_$chain" || $traced ne [dict get $chains $chain]} {
-    error "metal: chain $chain as traced differs from the planned order"
-  }
-  foreach name $traced {
-    puts $chain_out "$chain $name"
-  }
-}
-close $chain_out
+trace_chains $chains $metal_dir/scan_chains.txt
 
 # PLAN AND CHANGE LIST
 set plan_out [open $metal_dir/plan.txt w]
@@ -795,33 +689,8 @@ foreach {kind slack} [list setup [sta::worst_slack_cmd max] hold [sta::worst_sla
 close $after
 
 # Every other end whose setup or hold slack moved by over 5 ps is listed, for the record to explain.
-set slack_out [open $metal_dir/slack_changes.txt w]
 set end_names [lmap end $new_ends {string map {\\ {}} "[[lindex $end 0] getName]/[lindex $end 1]"}]
-set moved 0
-dict for {end slacks} [endpoint_slacks] {
-  if {![dict exists $slacks_before $end]} {
-    puts $slack_out "$end new end"
-    continue
-  }
-  foreach kind {setup hold} before [dict get $slacks_before $end] value $slacks {
-    if {![string is double -strict $value] || ![string is double -strict $before]
-        || abs($value) > 1e20 || abs($before) > 1e20} {
-      if {$value ne $before} {
-        puts $slack_out "$end $kind $before to $value"
-      }
-      continue
-    }
-    if {abs($value - $before) > 5.0} {
-      set text [format "%s %s %.1f to %.1f ps" $end $kind $before $value]
-      if {$end ni $end_names} {
-        incr moved
-        set text "$text (outside the change)"
-      }
-      puts $slack_out $text
-    }
-  }
-}
-close $slack_out
+set moved [list_moved_ends $metal_dir/slack_changes.txt $slacks_before $end_names change]
 puts "metal: $moved ends outside the change moved by over 5 ps ($metal_dir/slack_changes.txt)"
 puts "metal: [dict size $taken] spares taken, [llength $pin_moves] pins moved, [llength $changed_nets] nets changed"
 puts [exec cat $metal_dir/timing_before.txt $metal_dir/timing_after.txt]

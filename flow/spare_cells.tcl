@@ -2,6 +2,8 @@ source flow/settings.tcl
 require_tool_options
 set_thread_count $thread_count
 source flow/read_corners.tcl
+source flow/stage_procs.tcl
+set stage_tag spare
 source [setting_from_env ROP_SPARE_PLAN flow/spare_plan.tcl]
 
 # The start is release 1.2's final database of the same outline.
@@ -35,18 +37,6 @@ if {[info exists ::env(ROP_FAULT_MAX_FANOUT)]} {
 }
 
 # TIMING BEFORE
-proc worst_slack_ps {min_max} {
-  return [format %.1f [expr {[sta::worst_slack_cmd $min_max] * 1e12}]]
-}
-
-proc endpoint_slacks {} {
-  set slacks [dict create]
-  foreach pin [sta::endpoints] {
-    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
-  }
-  return $slacks
-}
-
 set before [open $spare_dir/timing_before.txt w]
 puts $before "setup_worst_slack_ps [worst_slack_ps max]"
 puts $before "hold_worst_slack_ps [worst_slack_ps min]"
@@ -283,11 +273,6 @@ foreach inst [$block getInsts] {
 }
 
 # SPARE LIST
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
 set spread 0.0
 set list_file [open $spare_dir/spare_list.txt w]
 puts $list_file "# spare cells of rop, written by flow/spare_cells.tcl"
@@ -334,8 +319,10 @@ write_sdc $final_dir/rop.sdc
 file copy -force $start_dir/final/scan_chains.txt $final_dir/scan_chains.txt
 
 # TIMING AFTER
+# The timer keeps the start's parasitics after an extraction, so the new ones are read back.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final_dir/rop.spef
+read_spef $final_dir/rop.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $final_dir/setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $final_dir/hold_paths.rpt
 report_clock_skew > $final_dir/clock_skew.rpt
