@@ -43,9 +43,13 @@ and ``build/rop_revb_metal``. For the top:
   register stands ahead of ``g_lane[5].u_lane.d1_word[7]``, so the bits
   ahead of it reach ``scan_out[7]`` one shift later and inverted. The 1.4
   chain order file (``final/scan_chains.txt``) replaces 1.3's.
-- Timing, power and IR drop are 1.3's within the figures of run r19: worst
-  setup and hold unchanged, 5 uW more standard-cell power at TT, leakage
-  unchanged, the same IR drop.
+- The state clock gate's seventh register moves the latest register
+  arrival at SS from 217.0 to 220.4 ps in the base (207.2 to 210.7 ps in
+  revision B) and the register skew from 22.6 to 25.9 ps (19.2 to 22.8 ps);
+  the mean arrival and the port registers' arrivals stay within 0.1 ps
+  (the clock reports of 1.3 and 1.4).
+- Worst setup and hold are 1.3's, standard-cell power at TT rises by 5 uW,
+  leakage and the IR drop are unchanged (run r19).
 
 Release 1.3
 -----------

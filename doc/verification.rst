@@ -776,6 +776,50 @@ Not run on the patched copy here: gate-level simulation, synthesis,
 equivalence and the layout checks, which belong to the metal-only change's
 own sign-off run on its netlist and layout.
 
+Release 1.4 layouts
+-------------------
+
+The metal-only configurations run the patched bench on the final netlists
+(``gatesim``), prove the base metal-only netlist against the synthesis of
+the RTL with both patches (``equiv``) and the patched RTL (``rtl``), and
+revision B's against the base metal-only netlist (``equiv``). ``make
+metal-own-checks`` runs on both metal-only layouts:
+
+- scan shift through all 16 chains with 1.4's chain file (revision B
+  against the base's file). The new register, ``spare_03_flop_0``, shifts
+  in chain 7. A spare flop counts with the functional flops once it is in
+  the chain file or its clock has left the tie; the 41 spare flops still on
+  their ties are left out, and one clocked spare flop missing from the chain
+  file fails the check (``metal-scan-shift-fault``, which also plants a tied
+  spare flop into chain 8);
+- the four-state reset check, utilization by region, SLVT share, the clock
+  report (the new register has the clock arrival of ``alpha_to_coverage``)
+  and hold buffer count;
+- revision B's chain, clock and pin comparisons against the base, and the
+  pins of each outline against release 1.3 in DEF, LEF and pin order file;
+- the spare check with the taken spares counted apart (``--taken``): every
+  taken spare must be a spare of the listed cell with no input on a tie and
+  a driven output, the free spares are checked as in 1.3, and the distance
+  from the farthest register or clock gate to a complete cluster is given
+  without a limit. ``metal-spare-check-fault`` plants a taken spare still on
+  its tie, a chained spare not listed, a short line and a missing list;
+- ``metal-layers-fault``: a metal-only DEF with one M6 segment moved, which
+  the layer comparison must fail;
+- the stage's planted faults (``metal-moved-fault``,
+  ``metal-floating-fault``, ``metal-end-setup-fault``,
+  ``metal-setup-fault``, ``metal-hold-fault``, ``metal-hold-bound-fault``,
+  ``metal-electrical-fault``, ``metal-wiring-fault`` and
+  ``metal-cut-points-fault``), each of which must stop the stage with its
+  own message. The test case notes list the planted starts and hooks.
+
+All passed on both outlines (``make metal-own-checks``, 710 s on 4 threads,
+before the release run). The spare check gives 20 taken spares in clusters
+02, 03 and 24 of both outlines, 39 complete clusters left, and the farthest
+register 21.20 um from a complete cluster in the base
+(``u_input.in_data[136]``) and 20.98 um in revision B, so 1.3's reach of
+15 um no longer holds for a next fix near the coverage unit and the input
+registers.
+
 What is not checked
 -------------------
 
