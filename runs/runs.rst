@@ -219,3 +219,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r17: 20 spares taken, no cell added or moved, 45 nets routed again, M1 to M5 only
      - r19_metal.rst
+   * - r20
+     - 5433287
+     - fresh clone: 1.1's outlines, 1.2's ECO, 1.3's spares and 1.4's metal-only change of both to GDS and views, ``signoff run --release`` on the eight configurations four at a time: SIGNOFF PASS for each, every own check passed, 110 minutes
+     - 0 (worst +38.4 base, +41.9 revision B)
+     - 0
+     - +8.0 base, +5.7 revision B
+     - none
+     - 0
+     - as r19, the same DEFs
+     - r20_release.rst
