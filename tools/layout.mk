@@ -10,9 +10,13 @@ LAYOUT_SIZING_NETLIST ?= $(LAYOUT_NETLIST)
 LAYOUT_SDC ?= constraints/rop_func.sdc
 LAYOUT_MODULE_AREAS ?= build/rop/synth/cells_by_module.txt
 LAYOUT_REVISION ?= base
+LAYOUT_FLOW_SDC ?= constraints/rop_flow.sdc
+LAYOUT_SHIFT_SDC ?= constraints/rop_shift.sdc
+LAYOUT_GRADE ?= standard
 
 LAYOUT_ENV = ROP_BUILD_DIR=$(LAYOUT_DIR) ROP_NETLIST=$(LAYOUT_NETLIST) ROP_SIZING_NETLIST=$(LAYOUT_SIZING_NETLIST) \
-  ROP_SDC=$(LAYOUT_SDC) ROP_MODULE_AREAS=$(LAYOUT_MODULE_AREAS) \
+  ROP_SDC=$(LAYOUT_SDC) ROP_FLOW_SDC=$(LAYOUT_FLOW_SDC) ROP_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) ROP_GRADE=$(LAYOUT_GRADE) \
+  ROP_MODULE_AREAS=$(LAYOUT_MODULE_AREAS) \
   ROP_REVISION=$(LAYOUT_REVISION) NUM_THREADS=$(NUM_THREADS) ROP_TOOL_OPTIONS=tools/layout_options.tcl
 
 # Runs one stage script and keeps its log; on failure the end of the log is shown.
