@@ -31,7 +31,8 @@ endif
 # CONSTRAINTS
 FUNC_SDC := constraints/rop_func.sdc
 SHIFT_SDC := constraints/rop_shift.sdc
-SDC_SOURCES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+# The speed grade's constraints are read only by its own builds (mk/fast.mk).
+SDC_SOURCES := $(filter-out constraints/rop_fast_%,$(sort $(wildcard constraints/*.sdc constraints/*.tcl)))
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 # STAGE RESULTS

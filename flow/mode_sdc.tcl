@@ -8,7 +8,7 @@ source flow/read_corners.tcl
 set mode [setting_from_env ROP_VIEW_MODE func]
 read_db $build_dir/final/rop.odb
 set ::clock_tree_built 1
-read_sdc constraints/rop_$mode.sdc
+read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
 
 set view_dir $build_dir/views
 file mkdir $view_dir

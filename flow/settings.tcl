@@ -12,6 +12,8 @@ set build_dir [setting_from_env ROP_BUILD_DIR build/rop]
 set netlist_file [setting_from_env ROP_NETLIST build/rop/synth/rop.v]
 set sizing_netlist [setting_from_env ROP_SIZING_NETLIST $netlist_file]   ;# synthesized netlist that sets the outline
 set sdc_file [setting_from_env ROP_SDC constraints/rop_func.sdc]
+set shift_sdc_file [setting_from_env ROP_SHIFT_SDC constraints/rop_shift.sdc]
+set grade [setting_from_env ROP_GRADE standard]       ;# standard (1.06 GHz) or fast (1.2 GHz)
 set module_area_file [setting_from_env ROP_MODULE_AREAS build/rop/synth/cells_by_module.txt]
 set thread_count [setting_from_env NUM_THREADS 8]
 if {$thread_count > 8} {
@@ -124,7 +126,7 @@ set scan_enable_max_fanout 64        ;# scan_en loads per driver after repair
 # CLOCK TREE
 # The tree is built from the flow's constraints, in which scan_en is free, so
 # that hold repair sees the shift paths as well as the functional ones.
-set flow_sdc_file constraints/rop_flow.sdc
+set flow_sdc_file [setting_from_env ROP_FLOW_SDC constraints/rop_flow.sdc]
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5

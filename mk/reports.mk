@@ -4,6 +4,7 @@
 REPORT_DEF ?= $(BUILD)/final/$(TOP).def
 REPORT_NETLIST ?= $(SYNTH_NETLIST)
 REPORT_REVISION ?= base
+REPORT_SDC ?= $(FUNC_SDC)
 REPORT_DIR ?= $(BUILD)/reports
 REPORT_THREADS ?= $(or $(THREADS),4)
 REPORT_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
@@ -20,7 +21,7 @@ reports:
 	ROP_REVISION=$(REPORT_REVISION) $(REPORT_PYTHON) scripts/utilization.py $(REPORT_DEF) --netlist $(REPORT_NETLIST) \
 	  2>&1 | tee $(REPORT_DIR)/utilization.txt || status=1; echo; \
 	$(REPORT_PYTHON) scripts/vt_share.py $(REPORT_DEF) 2>&1 | tee $(REPORT_DIR)/vt_share.txt || status=1; echo; \
-	$(REPORT_PYTHON) scripts/clock_report.py $(REPORT_DEF) --out $(REPORT_DIR)/clock --threads $(REPORT_THREADS) \
+	$(REPORT_PYTHON) scripts/clock_report.py $(REPORT_DEF) --sdc $(REPORT_SDC) --out $(REPORT_DIR)/clock --threads $(REPORT_THREADS) \
 	  2>&1 | tee $(REPORT_DIR)/clock.txt || status=1; echo; \
 	$(REPORT_PYTHON) scripts/hold_buffers.py $(REPORT_DEF) --max $(REPORT_HOLD_BUFFER_LIMIT) \
 	  2>&1 | tee $(REPORT_DIR)/hold_buffers.txt || status=1; \
