@@ -1,7 +1,8 @@
 # OWN CHECKS ON THE METAL-ONLY LAYOUTS
 # These read the layouts as they stand and never build them, so a missing layout fails.
 METAL_STAGE_FAULTS := metal-moved-fault metal-floating-fault metal-end-setup-fault metal-setup-fault \
-  metal-hold-fault metal-hold-bound-fault metal-electrical-fault metal-wiring-fault metal-cut-points-fault
+  metal-hold-fault metal-hold-bound-fault metal-electrical-fault metal-wiring-fault metal-cut-points-fault \
+  metal-high-net-fault metal-drc-fault
 
 METAL_OWN_CHECKS := metal-scan-shift metal-scan-shift-fault metal-reset-x metal-reports revb-metal-scan-shift \
   revb-metal-reset-x revb-metal-reports metal-chain-compare metal-clock-compare metal-pin-compare metal-pins-unchanged \
@@ -179,6 +180,20 @@ metal-wiring-fault: METAL_FAULT_MESSAGE = metal: wiring outside M1,M2,M3,M4 chan
 metal-cut-points-fault: METAL_FAULT_NETLIST = metal_netlist_fault.py
 metal-cut-points-fault: METAL_FAULT_LOG = metal_cut_points
 metal-cut-points-fault: METAL_FAULT_MESSAGE = metal_cut_points: the coverage input of s1_covered\[1\] differs from the RTL.s raster, shader and mask
+
+# The QN net of the register behind the reset inverter climbs to M6 in the start, as the reset net itself
+# does in the base. The new register's reset copy must join that net, which the router would route again
+# whole above M5, so the stage must stop before routing.
+metal-high-net-fault: METAL_FAULT_CASE = metal_wire_fault.tcl
+metal-high-net-fault: METAL_FAULT_SETTINGS = ROP_FAULT_REGISTER='u_reset.reset[1]' ROP_FAULT_PIN=QN ROP_FAULT_WIRE=stack
+metal-high-net-fault: METAL_FAULT_MESSAGE = metal: 1 nets change pins and have wiring above M5: [^ ]+$$
+
+# The QN net of u_reset.reset[2], next to the reset copy's spare, gains a copy of the nearest M6 segment of
+# another net, so that the two short on M6. Neither net changes pins, and both are held while the router
+# works up to M5, so only the check with every net given back can see the short.
+metal-drc-fault: METAL_FAULT_CASE = metal_wire_fault.tcl
+metal-drc-fault: METAL_FAULT_SETTINGS = ROP_FAULT_REGISTER='u_reset.reset[2]' ROP_FAULT_PIN=QN ROP_FAULT_WIRE=short
+metal-drc-fault: METAL_FAULT_MESSAGE = metal: [0-9]+ routing violations with every net given back \(.*/check_drc\.rpt\)$$
 
 METAL_FAULT_LOG ?= metal_alpha_order
 METAL_FAULT_START = $(if $(METAL_FAULT_CASE)$(METAL_FAULT_NETLIST),$(METAL_FAULT_BUILD)/$@/start,$(SPARE_BUILD))
