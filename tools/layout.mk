@@ -200,6 +200,21 @@ $(VIEW_DIR)/rop_func.sdc $(VIEW_DIR)/rop_shift.sdc: $(VIEW_DIR)/rop_%.sdc: $(LAY
 views: $(VIEW_DIR)/rop_ss.lib $(VIEW_DIR)/rop_tt.lib $(VIEW_DIR)/rop_ff.lib $(VIEW_DIR)/rop.lef $(VIEW_DIR)/rop_pins.txt \
   $(VIEW_DIR)/rop_func.sdc $(VIEW_DIR)/rop_shift.sdc
 
+# SETUP DIAGNOSIS
+# The ends under 50 ps by path class and the worst paths (flow/setup_diagnosis.tcl), on the placed database
+# with ideal clocks and on the final one with its extraction. Like the hold diagnosis it builds nothing.
+.PHONY: setup-diagnosis
+setup-diagnosis:
+	@for file in $(LAYOUT_DIR)/place/rop_placed.odb $(LAYOUT_DIR)/final/rop.odb $(LAYOUT_DIR)/final/rop.spef; do \
+	  test -s $$file || { echo "setup-diagnosis: $$file is missing"; exit 1; }; done
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) ROP_DIAGNOSIS_DIR=$(LAYOUT_DIR)/setup_diagnosis/place $(LAYOUT_TOOL) -exit flow/setup_diagnosis.tcl \
+	  > $(LAYOUT_DIR)/logs/setup_diagnosis_place.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/setup_diagnosis_place.log; exit 1; }
+	$(LAYOUT_ENV) ROP_DIAGNOSIS_DIR=$(LAYOUT_DIR)/setup_diagnosis/final ROP_DIAGNOSIS_DB=$(LAYOUT_DIR)/final/rop.odb \
+	  ROP_DIAGNOSIS_SPEF=$(LAYOUT_DIR)/final/rop.spef ROP_DIAGNOSIS_CLOCK=propagated $(LAYOUT_TOOL) -exit flow/setup_diagnosis.tcl \
+	  > $(LAYOUT_DIR)/logs/setup_diagnosis_final.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/setup_diagnosis_final.log; exit 1; }
+	@cat $(LAYOUT_DIR)/setup_diagnosis/place/classes.txt $(LAYOUT_DIR)/setup_diagnosis/final/classes.txt
+
 # HOLD DIAGNOSIS
 # What each hold buffer of the final layout protects, and the hold paths with those buffers taken out
 # (flow/hold_diagnosis.tcl). It reads the final database and never builds it, so that a diagnosis of an
