@@ -83,33 +83,48 @@ proc net_driver_location {net block clock_port} {
 }
 
 # Of the nets that drive buffers alone and whose driver stands within reach_dbu of the point, the latest
-# whose arrival is not after the target; failing that, the earliest.
-proc choose_tap {tree_nets block clock_port point target reach_dbu} {
+# whose arrival is not after the target. Where none is, the search widens by reach_dbu at a time up to
+# limit_dbu; failing that, the earliest within reach_dbu.
+proc choose_tap {tree_nets block clock_port point target reach_dbu {limit_dbu 0}} {
   lassign $point x y
-  set best {}
-  set best_arrival {}
+  set candidates {}
   set earliest {}
   set earliest_arrival {}
   foreach net $tree_nets {
-    if {![drives_buffers_alone $net]} {
+    # The clock port's own net stays the root's alone.
+    if {![drives_buffers_alone $net] || [llength [$net getBTerms]] > 0} {
       continue
     }
     lassign [net_driver_location $net $block $clock_port] dx dy
-    if {abs($dx - $x) + abs($dy - $y) > $reach_dbu} {
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > max($reach_dbu, $limit_dbu)} {
       continue
     }
     set arrival [net_arrival $net $clock_port]
-    if {$earliest eq {} || $arrival < $earliest_arrival} {
+    lappend candidates [list $net $distance $arrival]
+    if {$distance <= $reach_dbu && ($earliest eq {} || $arrival < $earliest_arrival)} {
       set earliest $net
       set earliest_arrival $arrival
     }
-    if {$arrival <= $target && ($best eq {} || $arrival > $best_arrival)} {
-      set best $net
-      set best_arrival $arrival
-    }
   }
-  if {$best ne {}} {
-    return $best
+  set radius $reach_dbu
+  while 1 {
+    set best {}
+    set best_arrival {}
+    foreach candidate $candidates {
+      lassign $candidate net distance arrival
+      if {$distance <= $radius && $arrival <= $target && ($best eq {} || $arrival > $best_arrival)} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne {}} {
+      return $best
+    }
+    if {$radius >= $limit_dbu} {
+      break
+    }
+    set radius [expr {min($radius + $reach_dbu, $limit_dbu)}]
   }
   if {$earliest eq {}} {
     error "clock offsets: no ungated tree net within reach of ($x, $y)"

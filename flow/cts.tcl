@@ -44,6 +44,7 @@ foreach pin $flop_pins {
   dict set arrival_before [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
 set reach [expr {$clock_tap_reach * [$block getDbUnitsPerMicron]}]
+set reach_limit [expr {$clock_tap_reach_limit * [$block getDbUnitsPerMicron]}]
 
 # Macros: each gets a BUFx12f at its two clock pins, fed by a small buffer that stands at the driver of an
 # ungated tree net. The small buffer keeps the long wire to the macro off that net. The flops below it
@@ -70,7 +71,7 @@ foreach iterm $macro_clock_iterms {
     [$tap_buffer findITerm Y] connect $feed_net
     [$buffer findITerm A] connect $feed_net
     set target [expr {$mean_arrival + $macro_clock_offset - $macro_clock_buffer_delay}]
-    set tap [choose_tap $tree_nets $block clk [list [$pin_box xMin] [$pin_box yMin]] $target $reach]
+    set tap [choose_tap $tree_nets $block clk [list [$pin_box xMin] [$pin_box yMin]] $target $reach $reach_limit]
     puts "cts: [$macro getName] from [$tap getName]\
       ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps)"
     [$tap_buffer findITerm A] connect $tap
@@ -103,7 +104,7 @@ foreach pass {1 2} {
     }
     set delay [expr {[slow_arrival [iterm_name $pin]] - [net_arrival [$input getNet] clk]}]
     set target [expr {$mean_arrival + $macro_clock_offset - $delay}]
-    set tap [choose_tap $tree_nets $block clk [$macro_buffer getLocation] $target $reach]
+    set tap [choose_tap $tree_nets $block clk [$macro_buffer getLocation] $target $reach $reach_limit]
     if {$tap ne [$input getNet]} {
       puts "cts: [$tap_buffer getName] from [[$input getNet] getName] to [$tap getName]\
         ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps, [format %.1f $delay] ps behind)"
@@ -150,6 +151,15 @@ foreach iterm $macro_clock_iterms {
 }
 close $offsets
 puts [exec cat $cts_dir/clock_offsets.txt]
+set late_pins {}
+foreach iterm $macro_clock_iterms {
+  if {[get_property [get_pins [iterm_name $iterm]] arrival_max_rise] >= $mean_slow} {
+    lappend late_pins [iterm_name $iterm]
+  }
+}
+if {[llength $late_pins] > 0} {
+  error "clock offsets: [llength $late_pins] macro clock pins arrive after the mean flop arrival at SS: [lrange $late_pins 0 3]"
+}
 if {$largest_move > $flop_move_limit} {
   error "clock offsets: a flop moved by [format %.1f $largest_move] ps, over $flop_move_limit ps"
 }

@@ -140,6 +140,7 @@ set macro_clock_offset -50
 set macro_clock_buffer_delay 70      ;# ps at SS, first guess for the two buffers and their wires
 set macro_tap_buffer BUFx4_ASAP7_75t_L
 set clock_tap_reach 40               ;# um from a macro clock buffer to the driver of its net
+set clock_tap_reach_limit 0          ;# um to which the search widens when no net in reach is early enough
 set flop_move_limit 5                ;# ps at SS that a flop may move when the macros join the tree,
                                      ;# well inside the 10 ps that revision B may stand from the base
 
@@ -182,3 +183,15 @@ foreach flavor {L R SL} {
   }
 }
 set route_layer_adjustment 0.25
+
+# SPEED GRADE
+# Near three macros the fast tree had no net early enough within 40 um, and the earliest in reach brought
+# their clock pins 50 to 55 ps after the flops (run r21), so the fast grade widens the search. Its hold
+# slack after routing was 5.8 ps at sign-off, against 8.0 ps in the standard grade, so repair on global
+# routes keeps more in hand.
+if {$grade eq "fast"} {
+  set clock_tap_reach_limit 80
+  set route_hold_margin 14
+} elseif {$grade ne "standard"} {
+  error "unknown speed grade $grade"
+}

@@ -1,7 +1,7 @@
 # Setup diagnosis of a layout at the slow corner: every end under 50 ps by path class, and the worst paths
 # with their logic levels, cell and wire delay and Vt mix.
 #
-# Classes, the first that fits: port (starts or ends at a port), macro_read (starts at a register file read
+# Classes, the first that fits: clock_gate (ends at a clock gate's enable), port (starts or ends at a port), macro_read (starts at a register file read
 # register or macro), depth_add (ends at the plane's sample depth), plane_offset (ends at the plane's
 # offsets), forward (ends in the forwarding unit), tag (ends in the tag unit), then the unit of the end.
 source flow/settings.tcl
@@ -30,6 +30,9 @@ if {$diagnosis_spef eq "none"} {
 }
 
 proc path_class {start end} {
+  if {[string match */ENA $end]} {
+    return clock_gate
+  }
   set start_port [expr {[string first / $start] < 0}]
   set end_port [expr {[string first / $end] < 0}]
   if {$start_port || $end_port} {
