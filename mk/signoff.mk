@@ -13,21 +13,39 @@ REVB_OWN_CHECKS := revb-check-floorplan revb-scan-shift revb-reset-x-gate revb-r
 layout-all: layout-final gds views pictures-final
 
 # Release 1.1's outlines are built first, release 1.2's ECO applied to both, release 1.3's spares put into
-# those and release 1.4's metal-only change made on them. The eight configurations are then signed off four
-# at a time with pinned threads, and the project's own checks run on every layout.
-SIGNOFF_THREADS ?= 4
-SIGNOFF_GROUPS = "rop $(SIGNOFF_DIR) rop_revb $(REVB_SIGNOFF_DIR) rop_eco $(ECO_SIGNOFF_DIR) rop_revb_eco $(REVB_ECO_SIGNOFF_DIR)" \
-  "rop_spare $(SPARE_SIGNOFF_DIR) rop_revb_spare $(REVB_SPARE_SIGNOFF_DIR) rop_metal $(METAL_SIGNOFF_DIR) rop_revb_metal $(REVB_METAL_SIGNOFF_DIR)"
+# those and release 1.4's metal-only change made on them; the speed grade's four layouts come last. The ten
+# configurations are then signed off from a pool of four runs with pinned threads, while the project's own
+# checks run beside them on every layout. Each run and check goes on after a failure, and the target fails
+# if any failed.
+SIGNOFF_THREADS ?= 3
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_RUNS = rop:$(SIGNOFF_DIR) rop_revb:$(REVB_SIGNOFF_DIR) rop_eco:$(ECO_SIGNOFF_DIR) rop_revb_eco:$(REVB_ECO_SIGNOFF_DIR) \
+  rop_spare:$(SPARE_SIGNOFF_DIR) rop_revb_spare:$(REVB_SPARE_SIGNOFF_DIR) rop_metal:$(METAL_SIGNOFF_DIR) \
+  rop_revb_metal:$(REVB_METAL_SIGNOFF_DIR) rop_fast:$(FAST_SIGNOFF_DIR) rop_revb_fast:$(REVB_FAST_SIGNOFF_DIR)
+ALL_OWN_CHECKS = $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS) $(FAST_OWN_CHECKS)
+OWN_CHECK_LOG := build/signoff/own_checks.log
 
-signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all
+.PHONY: own-checks
+own-checks:
 	@status=0; \
-	run() { mkdir -p $$(dirname $$2); $(SIGNOFF) run signoff/$$1.toml --out $$2 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$2.log 2>&1; }; \
-	for group in $(SIGNOFF_GROUPS); do \
-	  set -- $$group; start=$$(date +%s); pids=""; logs=""; \
-	  while [ $$# -ge 2 ]; do run $$1 $$2 & pids="$$pids $$!"; logs="$$logs $$2.log"; shift 2; done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  tail -n 1 $$logs; echo "signoff: group of four took $$(( $$(date +%s) - start )) s"; \
+	for check in $(ALL_OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "own-checks: $$result $$check ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	for check in $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; done; \
+	exit $$status
+
+signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all fast-layout-all
+	@mkdir -p build/signoff
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_CHECK_LOG) 2>&1 & checks=$$!; \
+	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c 'config=$${1%%:*}; out=$${1#*:}; \
+	  begin=$$(date +%s); mkdir -p $$(dirname $$out); \
+	  $(SIGNOFF) run signoff/$$config.toml --out $$out -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$out.log 2>&1; result=$$?; \
+	  echo "signoff: $$config: $$(tail -n 1 $$out.log) ($$(( $$(date +%s) - begin )) s)"; exit $$result' sh RUN \
+	  || status=1; \
+	echo "signoff: the ten runs took $$(( $$(date +%s) - start )) s"; \
+	wait $$checks || status=1; \
+	grep -E '^own-checks: ' $(OWN_CHECK_LOG); \
+	echo "signoff: runs and own checks took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
