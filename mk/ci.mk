@@ -1,9 +1,9 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
 CI_STEPS ?= ci-flow signoff-function ci-bench signoff-lanes4 cases-check check-floorplan check-floorplan-fault equivalence signoff-early \
-  ci-gate reports-fault ci-revb eco-function metal-function
+  ci-gate reports-fault ci-revb eco-function metal-function ci-fast
 
-.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb
+.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb ci-fast
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -35,3 +35,11 @@ ci-revb: ci-flow
 	$(MAKE) --no-print-directory revb-check-floorplan
 	$(MAKE) --no-print-directory chain-compare chain-compare-fault
 	$(MAKE) --no-print-directory pin-compare-def PIN_BASE_DEF=$(PLACE_DEF) PIN_REVB_DEF=build/$(TOP)_revb/place/$(TOP)_placed.def
+
+# The speed grade's base through placement: its floorplan check, the equivalence of its placed netlist with
+# release 1.4's RTL, and the early sign-off of its placed DEF, which runs the lock too.
+ci-fast:
+	$(MAKE) --no-print-directory fast-place
+	$(MAKE) --no-print-directory fast-check-floorplan
+	$(MAKE) --no-print-directory fast-equivalence
+	$(SIGNOFF) run signoff/rop_fast.toml --early $(FAST_BUILD)/place/$(TOP)_placed.def --out build/signoff/fast_early
