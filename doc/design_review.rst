@@ -44,6 +44,18 @@ both outlines' patched final netlists against the rule in every vector that
 matters, measured distances, chain places and wiring layers on 1.3's final
 layouts in its own scripts, and read the stage files and sign-off reports of
 the first metal build of both outlines, which has no run record yet.
+DR64 to DR72 come from a review of release 1.5's speed grade plan (the
+floorplan notes, section Speed grade at 1.2 GHz, as first written), by a
+reader who had no part in it and was given the requirements, the
+specification, the fast limits, the constraints and the plan. It recomputed
+the budgets from the kit's Liberty, read the reports of run r21's fast
+layouts and timed the base's final netlist in its own session. The cases it
+worked that held: the period budget (about 685 ps left for logic), the depth
+add, plane offset and macro read figures, the SLVT share (5.3% synthesized,
+1.1% placed), every port other than ``e_pix_ready`` (128 ps or more), scan
+shift at 10 ns, the spares' reach (9.3 um from a complete cluster, 2.6% of
+the area), revision B at 54% (+37.7 ps, +10.0 ps, all macro clocks early)
+and the macro power limit of 3.4 mW.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +381,48 @@ the first metal build of both outlines, which has no run record yet.
      - low
      - The ECO notes have a section Sign-off, and run r19 says why holding the nets above M5 works where r17's hold of every net failed.
      - the stage's ``layers.txt`` and ``route_drc.rpt`` of both outlines; sign-off ``frozen``, ``goals``, ``routing`` and ``drc`` of the first metal build (45 nets routed again, at most 100)
+   * - DR64
+     - Macro clocks late. In r21's fast base three macros (``u_color_b1_h1``, ``u_zs_b0_h0``, ``u_zs_b0_h1``) came 50.4 to 55.2 ps after the mean flop arrival at SS and 25.7 to 29.2 ps at FF, where the plan has them about 50 ps before it. No tree net early enough lay within 40 um, so the tree stage took the earliest in reach (about 178 ps, aimed at 93 ps), and nothing stopped it. Their inputs then needed about 87 ps of data delay at FF.
+     - high
+     - The fast grade widens the tap search in 40 um steps up to 80 um and never taps the clock port's net (a first try up to 120 um tapped it in revision B and moved flops by 9.3 ps). The tree stage stops when a macro clock pin comes after the mean flop arrival at SS. Run r22: all 16 pins 54.7 to 77.8 ps early in the base, 30.2 to 67.5 ps in revision B.
+     - ``cts/clock_offsets.txt`` and the tree stage's stop in both fast outlines, run r22; sign-off hold at FF of both
+   * - DR65
+     - The plan said the forwarding class had no end under 50 ps. The lanes' ends behind ``u_forward.lane_select`` (``g_lane[7].u_lane.t_pass``, ``g_lane[5].u_lane.u_word[31]``) had +41.4 to +42.4 ps in r21, and the register takes 138 ps from clock to QN through its fan-out, against 75 ps in the budget.
+     - medium
+     - The plan lists the class with its figures and the register's delay. The RTL is locked and the slack is positive, so no change.
+     - the setup diagnosis of both fast outlines (``make fast-setup-diagnosis``), run r22; sign-off slack
+   * - DR66
+     - The plan named a north output as the tightest port (+44.7 ps). It is the east pixel input ``e_pix_ready`` into ``u_resolve.pix_data`` (+41.4 ps, 319 ps of pop logic against 425 ps); the north outputs have +174.5 ps.
+     - medium
+     - The plan gives each side's budget at 833 ps and names ``e_pix_ready``.
+     - sign-off port budgets (``slack``) of both fast outlines, run r22
+   * - DR67
+     - Clock-gate enables are in no budget. ``u_input.u_gate_in``'s clock arrives 68.2 ps after the root against 210.8 ps for its registers, so the west valid input has about 240 ps instead of 385 ps. It was the worst end during the tree's repair (+23.9 ps) and has +62.6 ps routed.
+     - medium
+     - The plan has a clock gate paragraph, and the setup diagnosis counts gate enables as a class of their own.
+     - the setup diagnosis, class ``clock_gate``, run r22
+   * - DR68
+     - The plan said faster logic shortens no hold path and left the margin as in 1.4. At the tree, r21 had 755 hold ends against 599 in 1.4 and 802 hold buffers against 637, and 151 cones rebuilt by repair against 40. The flow's final hold was +7.4 ps and sign-off +6.0 ps, which leaves a top little.
+     - medium
+     - The hold diagnosis shows where the rise came from: 798 ends under the margin before repair against 603, all of the rise in the macro group (DR64), with the shift, west and register groups equal or lower. The plan now says so, and the fast grade repairs hold to 14 ps on global routes (12 ps in 1.4). Run r22: flow hold +10.6 ps base, +11.2 ps revision B.
+     - the hold diagnosis (``make fast-hold-diagnosis``) and sign-off hold at FF in both modes of both fast outlines, run r22
+   * - DR69
+     - The plan's IR drop of 0.9% was 1.4's figure scaled by the clock, not a measurement.
+     - low
+     - Measured: 0.90% on VDD in r21's sign-off of both fast outlines.
+     - sign-off ``ir`` of both fast outlines, runs r21 and r22
+   * - DR70
+     - The budget's 10 ps for OCV on the uncommon tree leaves out the nominal skew. On the worst depth add path the uncommon tree costs 16.4 ps after CRPR (9.2 ps of OCV and 7.2 ps of skew).
+     - low
+     - The table has one row for skew and OCV, about 16 ps. The logic figure stays about 690 ps.
+     - the worst path of the setup diagnosis, run r22
+   * - DR71
+     - The plan's "tag and single-colour expansion" ends are ``u_resolve.filter_valid`` to ``u_tag.read_tag[1]`` and ``[2]``, the resolve sweep's tag read.
+     - low
+     - Renamed in the plan.
+     - the setup diagnosis, run r22
+   * - DR72
+     - The notes give a tree level as 45 to 50 ps at SS against the 41.7 ps port register bar. The fast tree's levels are 30 to 36 ps, and the plan did not measure the port registers' spread.
+     - low
+     - The plan quotes the fast tree's level delay. Sign-off measured the port registers within 3.7 ps of the mean at SS (r21).
+     - sign-off ``clocks`` (port skew) and the clock reports of both fast outlines, run r22

@@ -415,6 +415,127 @@ repairs only if setup or hold fails; from r05 to r12 it had nothing to do.
      - 26.2 ps
      - 78.8, 85.6, 89.8 ps
 
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.5 lays out release 1.4's function again at 833 ps, in both
+outlines, with the specification's fast limits. The outlines, macro places,
+pins, chains, clock gates and the clock are the standard grade's. The fast
+build takes its outline, seams and region weights from the standard grade's
+synthesized netlist, so the floorplan is the same by construction, and only
+synthesis, placement, the tree, repair and routing are new.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register-to-register path at SS has this budget. Delays carry the 5% late
+derate and the capture clock the 5% early one. The common part of the tree
+is credited back (CRPR).
+
+=======================================  ===========  ===========
+item                                     1.06 GHz     1.2 GHz
+=======================================  ===========  ===========
+period                                   943 ps       833 ps
+setup uncertainty                        28 ps        28 ps
+clock to QN, SDFHx1 LVT at SS            75 ps        75 ps
+setup time                               19 to 25 ps  19 to 25 ps
+skew and OCV of the uncommon tree        about 16 ps  about 16 ps
+left for logic and wire, with derate     about 800    about 690
+=======================================  ===========  ===========
+
+Every class therefore loses 110 ps, and a class fits if its logic ran under
+about 690 ps at 943 ps. A register with a large fan-out starts later: the
+lanes' ``u_forward.lane_select`` takes 138 ps from clock to QN.
+
+Ports and clock gates have their own budgets. The neighbours keep their
+picoseconds, so the time inside the block falls by the full 110 ps:
+
+- An east pixel input (380 ps) leaves 833 - 380 - 28 = 425 ps from the mean
+  clock arrival for the input buffer, logic and setup. ``e_pix_ready`` into
+  the resolve queue's pop logic is the tightest port.
+- A north output (510 ps) leaves 295 ps for clock to QN, logic and wire from
+  the mean arrival. The north outputs start at registers next to their pins.
+- A clock gate's enable is due when the gate's own clock arrives, which is
+  one or two tree levels (30 to 36 ps a level at SS) before its registers, so
+  its paths lose that time again. The clock of ``u_input.u_gate_in`` comes
+  about 145 ps before the mean arrival, so the west valid input has about
+  240 ps (833 - 420 - 28 - 145) to reach its enable, against 385 ps for a
+  west register input.
+
+Classes
+~~~~~~~
+
+The diagnosis (run r21) synthesized release 1.4's RTL at 833 ps with the
+standard grade's settings and laid it out. No end failed at placement (worst
++5.3 ps with ideal clocks), and 39 ends were under 50 ps. Routed, the flow
+read +32.1 ps, sign-off +35.7 ps.
+
+- **Plane depth add** (24-bit depth plus a 26-bit offset, then the clamp):
+  at 943 ps synthesis built it as a ripple of 17 full adders (run r05). With
+  833 ps it builds a wider carry network (the 27-bit sums grow from 8.6 to
+  11.1 um2 each in synthesis, their outputs 28 ps earlier by its estimate),
+  with SLVT on about half of the worst path. Routed, the class has the worst
+  end of the design: 22 levels and 660 ps of cells. The fix at the cause is
+  the period given to synthesis, and the RTL stays as it is.
+- **Plane offsets** (slope times sample position, radix-4 digits): 18 levels,
+  +33.6 ps routed. Same fix.
+- **Macro read to the resolve adders**: the worst class at placement
+  (+5.3 ps with ideal clocks). The macros' clock pins come about 50 ps before
+  the flops (Clock tree and routing), which the read registers' paths gain
+  once the tree is built, so none is under 50 ps after routing.
+- **Forwarding and the lanes**: the forwarding unit's own ends are over
+  50 ps. The lanes' ends behind ``lane_select`` have +41.4 ps (run r21),
+  with the register's 138 ps from clock to QN counted. The RTL is locked and
+  repair sizes the register's fan-out, so this figure is accepted.
+- **Tag read of the resolve sweep** (``u_resolve.filter_valid`` to
+  ``u_tag.read_tag``): two ends at +43.3 ps.
+- **Ports and clock gates**: ``e_pix_ready`` at +41.4 ps, the west gate
+  enable at +62.6 ps, the north outputs over +170 ps (run r21).
+
+Fixes weighed
+~~~~~~~~~~~~~
+
+- **Adders and compares**: synthesis shapes them by the period. A prefix form
+  written into the RTL is not allowed (the RTL is locked) and is not needed.
+- **Vt**: synthesis mixes LVT, RVT and SLVT, LVT first. Layout repair keeps
+  SLVT barred, so every SLVT cell is one that synthesis put on a late path.
+  The share is 5.3% of the synthesized cells and about 1.2% of the placed
+  ones, against the 32% limit. Each SLVT cell leaks several times its LVT
+  twin.
+- **Sizing**: repair after the tree and on global routes, with a 10 ps setup
+  margin, as in the standard grade.
+- **Placement of the plane unit and the read registers**: wire is under 10 ps
+  on every worst path, so moving them gains little, and the regions must
+  stay the standard grade's.
+- **Useful skew**: not used. It would move port registers, whose bar at
+  833 ps is 41.7 ps (5%) from the mean arrival, and revision B's arrivals
+  must stay within 10 ps of the base's.
+- **Macro clocks**: in r21 three macros found no tree net early enough
+  within 40 um and took the earliest in reach, which brought them 50 to 55 ps
+  after the flops. Their inputs then needed hold buffers (326 macro ends
+  under the hold margin before repair, against 57 in 1.4). The fast grade
+  widens the search in 40 um steps up to 80 um, never taps the clock port's
+  own net, and the tree stage stops when a macro clock pin comes after the
+  mean flop arrival at SS.
+- **Hold**: the shortest paths are the same scan and register links as in
+  1.4, and faster cells did not shorten them (r21: 603 ends under the margin
+  before repair in 1.4, 798 in the fast base, all of the rise in the macro
+  group). The block's own hold slack was +6.0 ps at sign-off in r21, and a
+  top loses a few ps in flat timing, so the fast grade repairs to 14 ps on
+  global routes (12 ps in the standard grade).
+- **Cost**: dynamic power grows with the clock (90.9 mW against 80.4 mW on
+  the workload in r21, most of it in the macros), and the IR drop with it,
+  from 0.80% to 0.90% of the 3% limit (measured in r21). The macros' limit
+  is 3.4 mW each at this clock.
+
+What stays
+~~~~~~~~~~
+
+Scan shift keeps 10 ns. The spare clusters of release 1.3 go into each routed
+fast layout by the spare stage, on the same grid, 12 um apart. Revision B
+starts from the fast base's stitched netlist at 54% starting utilization,
+as the standard grade's does.
+
 Checks in the flow
 ------------------
 
