@@ -8,6 +8,44 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.5 speed grade
+-----------------------
+
+Release 1.5 adds a faster grade of the same block: release 1.4's function,
+ports and outlines, closed at 833 ps (1.2 GHz) at SS in both outlines
+(runs r21 and r22). The top takes either grade in the same slot. Its views
+are built under ``build/rop_fast_spare`` (base) and
+``build/rop_revb_fast_spare`` (revision B), with ``make fast-layout-all``.
+
+What stays as in 1.4:
+
+- The die, the macro places, every pin's shape, layer and place, and the
+  pin order: 0 differences in DEF, LEF and pin order file against 1.4 of the
+  same outline.
+- The ports and their function, the STATE fields of 1.2 and 1.4, the
+  latencies (mask latency 8 cycles) and the throughput (2 cycles a quad).
+- The port budgets in picoseconds (west 420, east masks 470, east pixels
+  380, north 510), counted from the block's mean clock arrival.
+- The single clock ``clk``, the clock gates, the scan ports and the 16
+  chains of 292 and 291 flops, and the scan shift at 10 ns.
+- The spare list by names and kinds (42 clusters), every spare free.
+
+What the top changes to take the fast grade:
+
+- The clock period is 833 ps, with the same uncertainty and derates.
+- The timing views: Liberty at SS, TT and FF and the SDC of each mode come
+  from the fast build of the same outline, which has its own netlist and
+  placement. The mean register arrival at SS is 190.3 ps in the base and
+  186.3 ps in revision B (1.4: 199.4 and 195.1 ps), with skew of 13.1 and
+  12.0 ps, so the top's clock balance moves by about 9 ps.
+- The chain order file (``final/scan_chains.txt``): the chains are stitched
+  by the fast placement, so the order of flops differs from 1.4's and the
+  test patterns are made again.
+- Power on the workload at TT rises from 80.4 to 90.9 mW (base), of which
+  the standard cells 9.6 to 10.8 mW and the macros 70.8 to 80.1 mW;
+  leakage stays 1.05 mW. The static IR drop rises from 0.80% to 0.90%.
+  Both rest on the macros' typical-only model.
+
 Release 1.4 senders
 -------------------
 
@@ -463,7 +501,10 @@ edge. Each chain inverts from one flop to the next (``SDFHx*`` has only
 Hand-off views
 --------------
 
-``make signoff`` writes the views of both outlines, release 1.3's under
+``make signoff`` writes the views of both outlines and both grades. The
+speed grade's are under ``build/rop_fast_spare`` and
+``build/rop_revb_fast_spare``, with the spare list. Release 1.4's are under
+``build/rop_metal`` and ``build/rop_revb_metal``, release 1.3's under
 ``build/rop_spare`` for the base and ``build/rop_revb_spare`` for revision
 B, release 1.2's, the spares' start, under ``build/rop_eco`` and
 ``build/rop_revb_eco``, and release 1.1's, the ECO's start, under

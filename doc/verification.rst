@@ -820,6 +820,32 @@ register 21.20 um from a complete cluster in the base
 15 um no longer holds for a next fix near the coverage unit and the input
 registers.
 
+Release 1.5 layouts
+-------------------
+
+The speed grade has release 1.4's function, so its configurations run 1.4's
+patched bench (``designs/rop_fast.json``, the same twelve runs with the
+clock at 833 ps) on the RTL and on the fast final netlists (``gatesim``),
+with 1.4's coverage and mutant draw. The base's final netlist is proved
+against the synthesis of the RTL with both patches at 833 ps (``equiv``),
+and revision B's against the fast base's final netlist, spares included.
+``make fast-own-checks`` runs on both fast layouts:
+
+- the floorplan check of the placed fast base and revision B;
+- scan shift through all 16 chains (revision B with the fast base's chain
+  file) and the four-state reset check of the final netlists;
+- utilization by region, SLVT share, the clock report with port register
+  skew at 5% of 833 ps, and the hold buffer count;
+- revision B's chain, clock and pin comparisons against the fast base;
+- the pins and size of each outline against release 1.4 in DEF, LEF and pin
+  order file;
+- the spare check of both outlines (every register and clock gate within
+  15 um of a complete cluster, the mix, ties, tie nets and chains).
+
+The checks' own planted faults run once, on the standard grade's layouts.
+The fast grade's chain order is its own, so no comparison with 1.4's chain
+file is made.
+
 What is not checked
 -------------------
 

@@ -229,3 +229,24 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r19, the same DEFs
      - r20_release.rst
+   * - r21
+     - 919058a
+     - release 1.5 diagnosis: release 1.4's RTL synthesized at 833 ps and laid out in both outlines with the standard grade's settings; placed with ideal clocks, routed, sign-off not recorded: every check but ``record`` passed; three macro clocks late
+     - 0 (placed +5.3; sign-off +35.7 base, +45.1 revision B)
+     - 0
+     - +6.0 base, +8.9 revision B
+     - none
+     - 0
+     - 17,173 cells synthesized; 1,184 and 1,114 hold buffers
+     - r21_fast_diagnosis.rst
+   * - r22
+     - 87cc75a
+     - the four fast layouts with early macro clocks and a 14 ps hold margin on global routes, ``signoff run --record`` on ``rop_fast`` and ``rop_revb_fast``: SIGNOFF PASS expected after the record, every own check passed
+     - 0 (worst +39.0 base, +35.1 revision B at 833 ps)
+     - 0
+     - +8.0 base, +9.5 revision B
+     - none
+     - 0
+     - 3,308 and 3,313 um2 of standard cells, 1,080 and 1,281 hold buffers, SLVT 1.2% and 1.1%
+     - r22_fast_layouts.rst
+
