@@ -44,7 +44,13 @@ Both configurations passed every check of ``signoff run`` but ``record``
 (no row yet), and the project's own checks all passed on both outlines
 (``make fast-own-checks``). A second run of the same DEFs with ``--record``
 wrote their rows (sha256 of ``final/rop.def`` d05df6ec... base, 04d186db...
-revision B).
+revision B)::
+
+    SIGNOFF PASS rop_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rop_revb_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The standard grade's eight DEFs, rebuilt with the changed tree stage and
+settings, are byte-identical to r20's.
 
 ==============================  =================  =================
 figure                          base r21 -> r22    revision B r21 -> r22

@@ -241,7 +241,7 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - r21_fast_diagnosis.rst
    * - r22
      - 87cc75a
-     - the four fast layouts with early macro clocks and a 14 ps hold margin on global routes, ``signoff run --record`` on ``rop_fast`` and ``rop_revb_fast``: SIGNOFF PASS expected after the record, every own check passed
+     - the four fast layouts with early macro clocks and a 14 ps hold margin on global routes, sign-off of ``rop_fast`` and ``rop_revb_fast``: every check but ``record`` passed, then ``signoff run --record`` on the same DEFs: SIGNOFF PASS for both; every own check passed
      - 0 (worst +39.0 base, +35.1 revision B at 833 ps)
      - 0
      - +8.0 base, +9.5 revision B

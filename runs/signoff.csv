@@ -29,6 +29,21 @@ rop_eco,setup_slack_ns,0.038364
 rop_eco,synth_cells,16873
 rop_eco,timed_endpoints,21452
 rop_eco,wire_length_um,166099
+rop_fast,bench_cycles_per_quad,2
+rop_fast,bench_mask_latency,8
+rop_fast,bench_resolve_cycles,128
+rop_fast,cell_area_um2,3308
+rop_fast,core_area_um2,8251.93
+rop_fast,die_area_um2,9079.37
+rop_fast,excepted_endpoints,0
+rop_fast,exceptions,1
+rop_fast,hold_slack_ns,0.007971
+rop_fast,period_ns,0.833
+rop_fast,power_mw,90.8948
+rop_fast,setup_slack_ns,0.039021
+rop_fast,synth_cells,17165
+rop_fast,timed_endpoints,21456
+rop_fast,wire_length_um,169710
 rop_metal,bench_cycles_per_quad,2
 rop_metal,bench_mask_latency,8
 rop_metal,bench_resolve_cycles,128
@@ -74,6 +89,21 @@ rop_revb_eco,setup_slack_ns,0.041943
 rop_revb_eco,synth_cells,19937
 rop_revb_eco,timed_endpoints,21452
 rop_revb_eco,wire_length_um,162086
+rop_revb_fast,bench_cycles_per_quad,2
+rop_revb_fast,bench_mask_latency,8
+rop_revb_fast,bench_resolve_cycles,128
+rop_revb_fast,cell_area_um2,3313.09
+rop_revb_fast,core_area_um2,7781.29
+rop_revb_fast,die_area_um2,8591.24
+rop_revb_fast,excepted_endpoints,0
+rop_revb_fast,exceptions,1
+rop_revb_fast,hold_slack_ns,0.009484
+rop_revb_fast,period_ns,0.833
+rop_revb_fast,power_mw,90.9749
+rop_revb_fast,setup_slack_ns,0.035093
+rop_revb_fast,synth_cells,20727
+rop_revb_fast,timed_endpoints,21456
+rop_revb_fast,wire_length_um,166536
 rop_revb_metal,bench_cycles_per_quad,2
 rop_revb_metal,bench_mask_latency,8
 rop_revb_metal,bench_resolve_cycles,128
