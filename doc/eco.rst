@@ -626,4 +626,11 @@ stop it on the new M5 wires. Eight hold buffers ahead of the lane 0
 register's clock pin also exceed the three hold buffers that an end may
 take. The cut-point search stops on a netlist in which lane 1's coverage
 gate has two inputs exchanged, and the layer comparison fails on a final
-DEF with one M6 segment moved (``make metal-own-checks``).
+DEF with one M6 segment moved (``make metal-own-checks``). A start in which
+the reset register's QN net, which the new register's reset copy joins,
+carries a via stack to a short M6 segment stops the stage on a changed net
+with wiring above M5. A start in which the QN net of ``u_reset.reset[2]``
+holds a copy of a clock net's M6 segment leaves a short between two held
+nets, which the check with every net given back stops on. That short is in
+the start, not one that the router leaves, and the router's own report
+after the held routing is not read.
