@@ -249,4 +249,14 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 3,308 and 3,313 um2 of standard cells, 1,080 and 1,281 hold buffers, SLVT 1.2% and 1.1%
      - r22_fast_layouts.rst
+   * - r23
+     - 74ab27e
+     - fresh clone: 1.1's outlines, 1.2's ECO, 1.3's spares, 1.4's metal-only change and 1.5's speed grade of both to GDS and views, ``signoff run --release`` on the ten configurations from a pool of four: SIGNOFF PASS for each, all 91 own checks passed beside them, 104 minutes
+     - 0 (fast: worst +39.0 base, +35.1 revision B at 833 ps)
+     - 0
+     - fast: +8.0 base, +9.5 revision B
+     - none
+     - 0
+     - as r13 to r22, the same DEFs
+     - r23_release.rst
 
