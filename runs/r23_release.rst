@@ -65,4 +65,5 @@ and ended 33 minutes before it. The release asked for a run near two hours.
 
 ``make ci`` on a clean clone of bf76d92 passed its 15 steps in 21 minutes 15
 seconds while the two record runs of r22 and this run's builds used most of
-the cores (``ci-fast`` 157 s of it).
+the cores (``ci-fast`` 157 s of it), and a clean clone of 9139856 on the idle
+machine after this run passed them in 13 minutes 51 seconds.
