@@ -578,8 +578,9 @@ detailed router does not keep to the guides' layers, and a top layer of M5
 makes it route again every net with wire above M5 (2,328 nets). The stage
 therefore holds every net with wiring above M5 (2,460 in the base) as
 special wiring while the changed nets are routed with a top layer of M5,
-gives them back, and counts the violations with every net in place (0 are
-allowed). Nets that stay on M1 to M5 are not held, so the router could
+then gives them back. The router's own report of the violations left after
+this held routing must be empty, and so must a check with every net in
+place. Nets that stay on M1 to M5 are not held, so the router could
 still move one out of the way; none was moved (run r19 gives the attempts).
 A net with wiring above M5 can therefore neither gain nor lose a pin, and
 the stage stops if the plan asks for that. After routing,
@@ -609,8 +610,9 @@ The stage stops on a start cell added, removed, moved or resized (fill and
 decap included); on a spare input left floating; on a new path end with
 negative setup or hold slack after extraction; on a negative worst setup
 or hold slack of the design; on more slew, capacitance or fanout violations
-than 1.3 had; and on a changed wire above M5. Each stop is seen to fail on
-a planted input (``make metal-stage-faults``).
+than 1.3 had; on a violation in the router's report of the held routing
+or in the check with every net given back; and on a changed wire above M5.
+Each stop is seen to fail on a planted input (``make metal-stage-faults``).
 
 The stage places no cell, so no start can make it move one, and a hook
 (``ROP_FAULT_MOVE``) moves a decap by one site after the start is recorded.
@@ -629,8 +631,25 @@ gate has two inputs exchanged, and the layer comparison fails on a final
 DEF with one M6 segment moved (``make metal-own-checks``). A start in which
 the reset register's QN net, which the new register's reset copy joins,
 carries a via stack to a short M6 segment stops the stage on a changed net
-with wiring above M5. A start in which the QN net of ``u_reset.reset[2]``
-holds a copy of a clock net's M6 segment leaves a short between two held
-nets, which the check with every net given back stops on. That short is in
-the start, not one that the router leaves, and the router's own report
-after the held routing is not read.
+with wiring above M5.
+
+Two plants reach the router's report. A start in which the QN net of
+``u_reset.reset[2]`` holds a copy of a clock net's M6 segment leaves a
+short between two held nets, and the router reports it (five violations)
+although it routes neither net. A hook (``ROP_FAULT_BLOCK``) puts
+obstructions on M1 and M2 over the bounding box of the B input of group 0's
+spare OAI21 before the held routing. The box also covers the A1 and A2
+inputs, and all three join new nets there, so the router must wire through
+the obstructions. It leaves one short on M2 for each of the three nets, so
+this fault is made by the router and is not in the start.
+
+The check with every net given back is reached through a hook alone
+(``ROP_FAULT_BLOCK_AFTER``), which puts the same obstructions in after the
+router's report is read and stops the stage on six violations. Both plants
+above also stop the check when the router's report is not read: the
+start's short did so in release 1.4, and a trial run of the obstruction
+hook without the new stop gave the same three shorts in the check. We know
+of no fault that the check finds and the router's report misses, so the
+two stops overlap. A missing report, or one with text but no readable
+violation, also stops the stage, and these two stops have no planted
+input.

@@ -568,7 +568,43 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-detailed_route -output_drc $metal_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 -top_routing_layer M5
+
+# Planted faults: obstructions on M1 and M2 over the bounding box of a pin that the change wires, given as
+# instance/pin. ROP_FAULT_BLOCK puts them in before the router, which must reach the pin through them, and
+# ROP_FAULT_BLOCK_AFTER after its report is read, over wires that the router can no longer move.
+proc block_pin {inst_pin} {
+  lassign [split $inst_pin /] name pin
+  set box [[[find_inst $name] findITerm $pin] getBBox]
+  foreach layer {M1 M2} {
+    odb::dbObstruction_create $::block [[$::db getTech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax]
+  }
+}
+
+if {[info exists ::env(ROP_FAULT_BLOCK)]} {
+  block_pin $::env(ROP_FAULT_BLOCK)
+}
+
+# The router's own report of what it left must be empty as well as the check after it.
+set route_report $metal_dir/route_drc.rpt
+file delete $route_report
+detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1 -top_routing_layer M5
+if {![file exists $route_report]} {
+  error "metal: the router wrote no report ($route_report)"
+}
+set file [open $route_report]
+set report [read $file]
+close $file
+set left [regexp -all -line {^\s*violation type:} $report]
+if {$left == 0 && [string trim $report] ne ""} {
+  error "metal: no violation could be read from the router's report ($route_report)"
+}
+if {$left > 0} {
+  error "metal: $left routing violations in the router's report with the nets above M5 held ($route_report)"
+}
+if {[info exists ::env(ROP_FAULT_BLOCK_AFTER)]} {
+  block_pin $::env(ROP_FAULT_BLOCK_AFTER)
+}
 foreach net $held_nets {
   $net clearSpecial
 }

@@ -2,7 +2,7 @@
 # These read the layouts as they stand and never build them, so a missing layout fails.
 METAL_STAGE_FAULTS := metal-moved-fault metal-floating-fault metal-end-setup-fault metal-setup-fault \
   metal-hold-fault metal-hold-bound-fault metal-electrical-fault metal-wiring-fault metal-cut-points-fault \
-  metal-high-net-fault metal-drc-fault
+  metal-high-net-fault metal-drc-fault metal-route-fault metal-check-fault
 
 METAL_OWN_CHECKS := metal-scan-shift metal-scan-shift-fault metal-reset-x metal-reports revb-metal-scan-shift \
   revb-metal-reset-x revb-metal-reports metal-chain-compare metal-clock-compare metal-pin-compare metal-pins-unchanged \
@@ -189,11 +189,20 @@ metal-high-net-fault: METAL_FAULT_SETTINGS = ROP_FAULT_REGISTER='u_reset.reset[1
 metal-high-net-fault: METAL_FAULT_MESSAGE = metal: 1 nets change pins and have wiring above M5: [^ ]+$$
 
 # The QN net of u_reset.reset[2], next to the reset copy's spare, gains a copy of the nearest M6 segment of
-# another net, so that the two short on M6. Neither net changes pins, and both are held while the router
-# works up to M5, so only the check with every net given back can see the short.
+# another net, so that the two short on M6. Neither net changes pins and both are held, and the router
+# reports the short of the two held nets all the same.
 metal-drc-fault: METAL_FAULT_CASE = metal_wire_fault.tcl
 metal-drc-fault: METAL_FAULT_SETTINGS = ROP_FAULT_REGISTER='u_reset.reset[2]' ROP_FAULT_PIN=QN ROP_FAULT_WIRE=short
-metal-drc-fault: METAL_FAULT_MESSAGE = metal: [0-9]+ routing violations with every net given back \(.*/check_drc\.rpt\)$$
+metal-drc-fault: METAL_FAULT_MESSAGE = metal: [0-9]+ routing violations in the router.s report with the nets above M5 held \(.*/route_drc\.rpt\)$$
+
+# Obstructions on M1 and M2 over the bounding box of the B input of group 0's spare OAI21, which also covers
+# its A1 and A2 inputs. All three join new nets there, so the router must wire them through the obstructions.
+metal-route-fault: METAL_FAULT_HOOKS = ROP_FAULT_BLOCK=spare_03_oai21_0/B
+metal-route-fault: METAL_FAULT_MESSAGE = metal: [0-9]+ routing violations in the router.s report with the nets above M5 held \(.*/route_drc\.rpt\)$$
+
+# The same obstructions put in after the router's report is read, over the wires that it left at those pins
+metal-check-fault: METAL_FAULT_HOOKS = ROP_FAULT_BLOCK_AFTER=spare_03_oai21_0/B
+metal-check-fault: METAL_FAULT_MESSAGE = metal: [0-9]+ routing violations with every net given back \(.*/check_drc\.rpt\)$$
 
 METAL_FAULT_LOG ?= metal_alpha_order
 METAL_FAULT_START = $(if $(METAL_FAULT_CASE)$(METAL_FAULT_NETLIST),$(METAL_FAULT_BUILD)/$@/start,$(SPARE_BUILD))
