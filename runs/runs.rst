@@ -259,4 +259,14 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r13 to r22, the same DEFs
      - r23_release.rst
+   * - r24
+     - b967388
+     - release 1.6 diagnosis: release 1.4's sign-off power of both layouts (r23's folders) by group and by unit, and the macro accesses of the workload on 1.4's RTL; no layout or sign-off run: 45.64 mW of 80.42 (base) and 80.00 mW (revision B) on the macro clock pins, 24.0 mW fixed macro charge
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as r19, the same DEFs: 9.59 and 9.18 mW in the standard cells
+     - r24_power_diagnosis.rst
 
