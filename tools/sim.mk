@@ -145,3 +145,20 @@ bench-simulators-fault:
 	@for message in $(BENCH_FAULT_MESSAGES); do \
 	  grep -qF -- "$$message" $(BENCH_FAULT_DIR)/check.txt || { echo "bench-simulators-fault: not reported: $$message"; exit 1; }; done
 	@echo "bench-simulators-fault: both edited runs reported"
+
+# MACRO ACCESSES OF THE WORKLOAD
+# The locked bench runs unchanged. The monitors are bound into the design from outside the bench and print
+# their counts when the run ends.
+POWER_ACCESS_DIR ?= build/power/access
+POWER_MONITORS := scripts/rop_macro_monitor.sv scripts/rop_operand_monitor.sv
+POWER_WORKLOAD ?= +test=workload
+
+.PHONY: power-access-sim
+
+power-access-sim:
+	rm -rf $(POWER_ACCESS_DIR)
+	mkdir -p $(POWER_ACCESS_DIR)
+	$(POPPY_RUN) $(METAL_RTL_FILES) $(RTL_MODELS) $(METAL_SOURCE)/tb/rop_tb_pkg.sv $(METAL_SOURCE)/tb/rop_tb.sv \
+	  $(POWER_MONITORS) --top rop_tb $(POWER_WORKLOAD) $(call poppy_log,$(POWER_ACCESS_DIR)/sim.log)
+	@grep -E '^(rop_tb: [0-9]+ cycles|BENCH)' $(POWER_ACCESS_DIR)/sim.log
+	@grep -qx 'BENCH PASS' $(POWER_ACCESS_DIR)/sim.log
