@@ -846,6 +846,161 @@ The checks' own planted faults run once, on the standard grade's layouts.
 The fast grade's chain order is its own, so no comparison with 1.4's chain
 file is made.
 
+Release 1.6 bench
+-----------------
+
+Release 1.6 puts a clock gate on each clock pin of every macro, so that
+``rclk`` takes an edge only in a cycle with a read and ``wclk`` only in one
+with a write. The change is a third patch set in ``eco/1.6/``, which ``make
+lp-source`` applies on top of 1.2's and 1.4's patches to a copy in
+``build/lp/src``. The model and the case files are 1.4's. The
+configurations ``signoff/rop_lp.toml`` and ``signoff/rop_lp_lanes4.toml``
+(with ``designs/rop_lp.json`` and ``designs/rop_lp_lanes4.json``) run the
+patched bench on the patched RTL at eight and four lanes.
+
+The gates change nothing at the ports, so the patched bench keeps every run
+and check of 1.4's and adds a check of the macro clock pins. It is in the
+macro's simulation model, which the bench lists among its own files, so the
+same check runs on the RTL and on the synthesized and final netlists, where
+the macro stays an instance of ``fakeregfile_128x64``. A ``bind`` would do
+the same, but the sign-off command's design check does not accept one in
+the bench's files. The model instantiates ``rop_macro_clock_check``, which
+takes the testbench clock and ``scan_en`` by their names in ``rop_tb``. It
+samples ``ren_in``, ``wen_in`` and ``scan_en`` at each rising edge of the
+testbench clock, counts the rising edges at ``rclk`` and ``wclk``, and
+judges the cycle at the falling edge:
+
+- with ``scan_en`` low, the cycle must have exactly one ``rclk`` edge if
+  ``ren_in`` was high and none if it was low, and the same for ``wclk`` and
+  ``wen_in``;
+- with ``scan_en`` high, it must have one edge at each pin;
+- an unknown enable or ``scan_en`` is an error.
+
+An error is reported with ``$error``, which stops Verilator at once. The
+other simulator goes on, so the check also counts its errors, and the bench
+fails the run on them. The check starts once the power-on reset has acted,
+and covers every later reset. At the end of each run the bench prints one
+line per macro with its read and write edges, its idle cycles of each port
+and its scan shift cycles, for example::
+
+    macro clocks rop_tb.dut.u_zs_b0_h0.u_macro: 1290 read and 1081 write edges, 7430 and 7639 idle cycles, 64 shift cycles, 0 errors
+
+The run fails unless eight macros were checked, each with at least one read
+and one write edge, so a build in which the check is missing, or a run in
+which it saw nothing, cannot pass.
+
+One test is new. It rides in the reset run, so the run count stays at
+twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it does
+   * - ``scan_shift``
+     - ``+test=reset_clear,reset,mask_reset,order_reset,scan_shift``
+     - two rounds of a tile, then 32 cycles with ``scan_en`` high and
+       random ``scan_in``, first with ``rst_n`` high and a reset behind the
+       shift, then within a reset that goes on for 10 cycles after
+       ``scan_en`` falls; outputs are not judged from the shift to the end
+       of the reset. A quad goes in at edge H+4 and must find a cleared
+       tile, and a tile of random quads and its resolve follow
+
+``make lp-mutants`` plants the 19 mutants of ``tests/cases/lp_mutants.txt``
+in the patched lines with the runner of 1.2 and 1.4: each gate held open,
+held shut, enabled by the other port or, for the read gate, by the read
+data register's enable one cycle late; each gate's reset input on the
+wrapper's reset; its test enable tied to 0 or 1; the read gate clocked by
+the read data register's clock and the write gate by the read gate's
+output; each macro pin back on the ungated clock or on the other port's
+gate. The gates' outputs have no mutant of their own, since an output
+port takes no expression, and the pin lines stand for them. A gate held
+open, a gate opened by reset, a test enable tied to 1 and a pin on the
+ungated clock change only power, so only the clock pin check catches them.
+The reset and scan mutants need the reset run, where the block is reset
+after the check has started and ``scan_en`` rises.
+
+``make lp-function`` runs the patched copy's lock, design, bench, coverage
+and mutant checks (``signoff/rop_lp.toml``), the four-lane design and bench
+checks (``signoff/rop_lp_lanes4.toml``) and ``lp-mutants``. The model has
+no patch in this set and its tests run in ``metal-function``. CI runs it.
+
+Results of ``make lp-function THREADS=4`` on 2026-12-21 (sign-off runs
+``build/signoff/lp_function`` and ``build/signoff/lp_lanes4``), against
+1.4's from the section above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 patch
+     - release 1.6 patch
+   * - lines covered
+     - 100% (353)
+     - 100% (353)
+   * - branches covered
+     - 100% (120)
+     - 100% (120)
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - targeted mutants (``metal-mutants``, ``lp-mutants``)
+     - 27 of 27
+     - 19 of 19
+   * - ``cycles_per_quad``, ``mask_latency``, eight lanes
+     - 2.00, 8
+     - 2.00, 8
+   * - ``cycles_per_quad``, ``mask_latency``, four lanes
+     - 4.00, 10
+     - 4.00, 10
+   * - simulation of all twelve runs, eight and four lanes
+     - 1.2 s, 1.1 s
+     - 1.6 s, 1.6 s
+
+- Every run but the reset run prints the same summary line (cycles,
+  transfers, checks) as 1.4's at both lane counts, so the stimulus,
+  including the workload's, is unchanged. The reset run has 801 more cycles
+  for ``scan_shift`` at eight lanes and 901 at four.
+- The draw of the sign-off command is 1.4's, with the same three survivors
+  (see Mutants above). It has no mutant in the new lines. The two survivors
+  in ``write_all`` stay equivalent, since the gates change neither the
+  slots that a write covers nor its data, so a single pixel still holds its
+  color in all four slots. Planted by hand in the patched copy, both pass
+  all twelve runs. The clock pin check passes them too, because each extra
+  write of the same words comes with its enable and gets its edge (with
+  ``write_all`` stuck at 1, ``depth_only,color_only`` gives 1,029 writes at
+  ``u_color_b0_h0`` in place of 766).
+- ``lp-mutants`` caught 19 of 19 in 43 s, 15 of them in ``expand``. The gate
+  held open on the read port (``read_gate_open``) fails in the first cycle
+  that the check judges::
+
+      %Error: rop_macro_clock_check.sv:54: Assertion failed in rop_tb.dut.u_zs_b0_h0.u_macro.u_clock_check.report: macro clocks: 1 rclk edges in a cycle with ren_in 0
+
+- On the RTL, all twelve runs give the same summary line and the same
+  counts of every macro in the other simulator. Built with the frozen macro
+  model, in which no check runs, ``expand`` fails there with ``0 macros had
+  their clock pins checked, not 8``.
+- The patched bench also passes on a trial placed and scan-stitched netlist
+  of the patched RTL, under the sign-off command's gate-level check (all
+  twelve runs from three random starts and from all ones, with the final
+  netlist not given) and in the other simulator (``expand``, ``workload``
+  and the reset run). ``expand`` and ``workload`` give the counts of the RTL
+  runs. The reset run gives up to two more writes a macro, made by write
+  enables that the shift left set before the reset clears them. The same
+  netlist with the enable of one read gate tied high fails all three runs
+  in the other simulator, ``expand`` with 927 errors at that macro alone.
+- ``make lp-function`` took 5 minutes 21 seconds and 6 minutes 2 seconds
+  with the copy already made, with other layout and sign-off runs beside
+  it.
+
+Not run on the patched copy here: the bench on the netlists of the release
+(``gatesim``), synthesis, equivalence and the layout checks, which belong to
+the release's own sign-off runs.
+
 What is not checked
 -------------------
 
@@ -859,5 +1014,7 @@ What is not checked
 * Wrap of the 32-bit occlusion counter, which no run reaches.
 * Scan shift and ``scan_out``, and unknown values after reset, in the bench.
   It holds ``scan_en`` and ``scan_in`` at 0 and runs in two states. The gate
-  level simulations above cover both on the netlists.
+  level simulations above cover both on the netlists. Release 1.6's test
+  ``scan_shift`` raises ``scan_en`` but judges only the macro clock pins
+  while it is high.
 * The outputs in the first cycle of the power-on reset, which are undefined.

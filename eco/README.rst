@@ -116,3 +116,65 @@ from the project's root view, with paths ``a/rtl/...`` and ``b/rtl/...``, one
 patch per folder. Keep the names ``alpha_order``, ``u_gate_state``,
 ``alpha_mask`` and ``s1_covered``, which the metal-only change and the ECO
 notes use.
+
+Release 1.6 functional patch
+============================
+
+Release 1.6 gates the two clock pins of every macro. In each ``rop_sram``
+two new clock gates, ``u_gate_rclk`` and ``u_gate_wclk``, drive the nets
+``clock_macro_read`` and ``clock_macro_write`` to the macro's ``rclk`` and
+``wclk``, enabled by the port's own ``read_enable`` and ``write_enable``,
+with the test enable on ``scan_en``. Their reset input is tied low, so the
+macro takes no edge in reset and, in the functional mode, one only in a
+cycle with an access on that port. In scan shift both pins are clocked as
+before. The patches stand in ``eco/1.6/`` and apply on top of release 1.2's
+and 1.4's, which stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - files
+     - change
+   * - ``macro_gate_rtl.patch``
+     - ``rtl/rop_sram.sv``
+     - the two gates and the macro's clock pins on their outputs; every
+       other line is 1.4's
+   * - ``macro_gate_tb.patch``
+     - ``tb/rop_tb.sv``, ``tb/models/fakeregfile_128x64.sv``,
+       ``tb/rop_macro_clock_check.sv`` (new)
+     - the clock pin check in the macro's model, the counts that the bench
+       prints and judges at the end of every run, and the test
+       ``scan_shift``
+
+The gates change neither what the read-modify-write pipeline reads or writes
+nor the cycle in which it does, so the model in ``model/`` has no patch in
+this set. The copy's model and case files are release 1.4's.
+
+How make applies it
+-------------------
+
+``make lp-source`` (``mk/lp_function.mk``) copies ``rtl/``, ``tb/``,
+``model/`` and ``tests/cases/`` to ``build/lp/src``, applies 1.2's patches,
+lets the model of 1.2 write ``tests/cases_1_3``, applies 1.4's patches, lets
+the model of 1.4 write the copy's ``tests/cases``, and then applies 1.6's
+patches, each set in name order with ``patch -p1 --fuzz=0``. The copy is
+made again whenever a patch of any of the three sets or one of the copied
+files changes in content. ``LP_RTL_FILES`` lists the copy's RTL in the order
+of ``design.json``.
+
+``designs/rop_lp.json`` and ``designs/rop_lp_lanes4.json`` name the copy's
+RTL, bench and model. Their bench files include the copy's macro model, so
+that the check runs wherever the bench does, on the RTL and on netlists.
+``make lp-function`` runs the patched copy's checks (the verification
+notes, section Release 1.6 bench, give the list), and CI runs it. ``make
+lp-mutants`` plants the mutants of ``tests/cases/lp_mutants.txt`` with
+``mutants.py``. A line that several instances share (``.scan_en``,
+``.reset`` and ``.clock`` of the gates) is named in that list with the key
+``within`` and the instance whose port list holds it.
+
+To change the patch, apply 1.2's and 1.4's patches to a copy of the frozen
+files and copy that again. Edit the second copy and write the diffs against
+the first as for 1.4. Keep the instance names ``u_gate_rclk`` and
+``u_gate_wclk`` and the nets ``clock_macro_read`` and
+``clock_macro_write``, which the layout flow and the documents use.

@@ -42,7 +42,8 @@ def split_line(text):
 
 
 def read_mutants(path):
-    # blocks of "mutant NAME", "run PLUSARGS" (one or more, tried in order), "file", "line" and "into"
+    # blocks of "mutant NAME", "run PLUSARGS" (one or more, tried in order), "file", "line", "into" and, for a
+    # line that several instances share, "within INSTANCE"
     mutants = []
     with open(path) as stream:
         for number, raw in enumerate(stream, 1):
@@ -57,7 +58,7 @@ def read_mutants(path):
                 raise MutantError(f"{path}:{number}: '{key}' ahead of the first 'mutant' line")
             elif key == "run":
                 mutants[-1]["runs"].append(value)
-            elif key in ("file", "line", "into") and key not in mutants[-1]:
+            elif key in ("file", "line", "into", "within") and key not in mutants[-1]:
                 mutants[-1][key] = value
             else:
                 raise MutantError(f"{path}:{number}: unexpected '{key}'")
@@ -70,6 +71,25 @@ def read_mutants(path):
         mutant["original"] = mutant.pop("line")
         mutant["mutated"] = mutant.pop("into")
     return mutants
+
+
+def locate(lines, mutant, path):
+    # The line's index in the file, or in the port list of the instance that "within" names.
+    first, last = 0, len(lines)
+    instance = mutant.get("within")
+    if instance:
+        heads = [index for index, text in enumerate(lines) if re.match(rf"^\s*\w+\s+{re.escape(instance)}\s*\($", text)]
+        if len(heads) != 1:
+            raise MutantError(f"{mutant['where']}: instance {instance} occurs {len(heads)} times in {path}, not once")
+        first = heads[0]
+        last = next((index for index in range(first, len(lines)) if lines[index].strip() == ");"), None)
+        if last is None:
+            raise MutantError(f"{mutant['where']}: no line ');' closes instance {instance} in {path}")
+    found = [index for index in range(first, last) if lines[index].strip() == mutant["original"]]
+    if len(found) != 1:
+        place = f"instance {instance} of {path}" if instance else path
+        raise MutantError(f"{mutant['where']}: the line occurs {len(found)} times in {place}, not once")
+    return found[0]
 
 
 def check_mutants(mutants, design, source):
@@ -90,10 +110,8 @@ def check_mutants(mutants, design, source):
             if run not in design["bench"]["plusargs"]:
                 raise MutantError(f"{where}: run '{run}' is not in the design's plusargs")
         with open(path) as stream:
-            found = [text for text in stream.read().split("\n") if text.strip() == mutant["original"]]
-        if len(found) != 1:
-            raise MutantError(f"{where}: the line occurs {len(found)} times in {path}, not once")
-        form, head, _, tail = split_line(found[0])
+            lines = stream.read().split("\n")
+        form, head, _, tail = split_line(lines[locate(lines, mutant, path)])
         mutated_form, mutated_head, _, mutated_tail = split_line(mutant["mutated"])
         if (form, head.strip(), tail) != (mutated_form, mutated_head.strip(), mutated_tail):
             raise MutantError(f"{where}: the mutated line changes the form or the left-hand side")
@@ -109,8 +127,9 @@ def write_selected_copy(mutants, design, source, folder):
             lines = stream.read().split("\n")
         chosen = [(number, mutant) for number, mutant in enumerate(mutants, 1) if mutant["file"] == relative]
         if chosen:
+            places = [locate(lines, mutant, path) for _, mutant in chosen]
             for index, text in enumerate(lines):
-                variants = [(number, mutant) for number, mutant in chosen if text.strip() == mutant["original"]]
+                variants = [(number, mutant) for (number, mutant), place in zip(chosen, places) if place == index]
                 if not variants:
                     continue
                 _, head, expression, tail = split_line(text)
@@ -129,14 +148,25 @@ def write_selected_copy(mutants, design, source, folder):
     return files
 
 
+def modules_in(paths):
+    names = set()
+    for path in paths:
+        with open(path) as stream:
+            names |= set(re.findall(r"^\s*module\s+(\w+)", stream.read(), re.M))
+    return names
+
+
 def build(design, rtl_files, folder, jobs):
     objects = os.path.join(folder, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     bench = design["bench"]
+    # A model that the bench brings in its own files stands in for the frozen one.
+    brought = modules_in(bench["files"])
+    models = [path for path in BENCH_MODELS if not modules_in([path]) & brought]
     command = (["verilator"] + BUILD_FLAGS + ["--Mdir", objects, "--top-module", bench["top"], "-o", "bench",
                                               "-j", str(jobs), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
                + [f"+define+{item}" for item in design.get("defines", [])]
-               + BENCH_MODELS + rtl_files + bench["files"])
+               + models + rtl_files + bench["files"])
     with open(os.path.join(folder, "build.log"), "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()

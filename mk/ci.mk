@@ -1,7 +1,7 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
 CI_STEPS ?= ci-flow signoff-function ci-bench signoff-lanes4 cases-check check-floorplan check-floorplan-fault equivalence signoff-early \
-  ci-gate reports-fault ci-revb eco-function metal-function ci-fast
+  ci-gate reports-fault ci-revb eco-function metal-function lp-function ci-fast
 
 .PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb ci-fast
 
