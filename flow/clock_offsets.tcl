@@ -84,8 +84,11 @@ proc net_driver_location {net block clock_port} {
 
 # Of the nets that drive buffers alone and whose driver stands within reach_dbu of the point, the latest
 # whose arrival is not after the target. Where none is, the search widens by reach_dbu at a time up to
-# limit_dbu; failing that, the earliest within reach_dbu.
-proc choose_tap {tree_nets block clock_port point target reach_dbu {limit_dbu 0}} {
+# limit_dbu; failing that, the earliest within fallback_dbu (reach_dbu unless given).
+proc choose_tap {tree_nets block clock_port point target reach_dbu {limit_dbu 0} {fallback_dbu {}}} {
+  if {$fallback_dbu eq {}} {
+    set fallback_dbu $reach_dbu
+  }
   lassign $point x y
   set candidates {}
   set earliest {}
@@ -102,7 +105,7 @@ proc choose_tap {tree_nets block clock_port point target reach_dbu {limit_dbu 0}
     }
     set arrival [net_arrival $net $clock_port]
     lappend candidates [list $net $distance $arrival]
-    if {$distance <= $reach_dbu && ($earliest eq {} || $arrival < $earliest_arrival)} {
+    if {$distance <= $fallback_dbu && ($earliest eq {} || $arrival < $earliest_arrival)} {
       set earliest $net
       set earliest_arrival $arrival
     }
@@ -159,4 +162,40 @@ proc mean_slow_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# The clock gate that drives a macro clock pin alone, or {} where the pin hangs on the tree itself.
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set driver [net_driver $net]
+  if {$driver eq {} || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [$driver getInst]
+}
+
+# Of the macro clock pins behind a buffer, through their gates, the one that the clock reaches last at the slow
+# corner.
+proc latest_macro_pin {buffer} {
+  set latest {}
+  set latest_arrival {}
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    foreach pin [[[[$load getInst] findITerm GCLK] getNet] getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set arrival [slow_arrival [iterm_name $pin]]
+      if {$latest eq {} || $arrival > $latest_arrival} {
+        set latest $pin
+        set latest_arrival $arrival
+      }
+    }
+  }
+  return $latest
 }

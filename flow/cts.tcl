@@ -15,18 +15,31 @@ set cts_dir $build_dir/cts
 file mkdir $cts_dir
 
 # MACRO CLOCK PINS
-# The tree is built for the registers and clock gates alone; the macro clock pins join it afterwards.
+# The tree is built for the registers and clock gates alone; the macro clock pins join it afterwards. Where a
+# clock gate of its own drives a macro clock pin (release 1.6), the gate's clock pin joins in the macro pin's
+# place, and the offsets are still measured at the macro pins.
 set macro_clock_iterms {}
+set macro_join_iterms {}
+set macro_gates {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock == 1"] {
   set iterm [$block findITerm [get_full_name $pin]]
   lappend macro_clock_iterms $iterm
-  $iterm disconnect
+  set gate [macro_clock_gate $iterm]
+  if {$gate eq {}} {
+    lappend macro_join_iterms $iterm
+    $iterm disconnect
+  } else {
+    lappend macro_gates $gate
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    lappend macro_join_iterms [$gate findITerm CLK]
+    [$gate findITerm CLK] disconnect
+  }
 }
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's average.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -52,9 +65,35 @@ set reach_limit [expr {$clock_tap_reach_limit * [$block getDbUnitsPerMicron]}]
 set macro_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set tap_buffer_master [[ord::get_db] findMaster $macro_tap_buffer]
 set tap_buffers {}
-foreach iterm $macro_clock_iterms {
+foreach iterm $macro_clock_iterms join $macro_join_iterms {
   set macro [$iterm getInst]
   set plain [string map {. _ [ _ ] _} [$macro getName]]
+
+  # A macro's two gates stand at its clock pins and take the small buffer's wire directly, since the gate
+  # already drives the pin.
+  if {$join ne $iterm} {
+    set pin_box [$iterm getBBox]
+    set tap_buffer [$block findInst "clkbuf_macro_${plain}_tap"]
+    if {$tap_buffer eq "NULL"} {
+      set tap_buffer [odb::dbInst_create $block $tap_buffer_master "clkbuf_macro_${plain}_tap"]
+      set feed_net [odb::dbNet_create $block "clk_macro_$plain"]
+      $feed_net setSigType CLOCK
+      [$tap_buffer findITerm Y] connect $feed_net
+      set target [expr {$mean_arrival + $macro_clock_offset - $macro_gate_delay}]
+      set tap [choose_tap $tree_nets $block clk [list [$pin_box xMin] [$pin_box yMin]] $target $reach $reach_limit \
+        $reach_limit]
+      puts "cts: [$macro getName] from [$tap getName]\
+        ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps)"
+      [$tap_buffer findITerm A] connect $tap
+      $tap_buffer setLocation {*}[net_driver_location $tap $block clk]
+      $tap_buffer setPlacementStatus PLACED
+      lappend tap_buffers $tap_buffer
+    }
+    [$join getInst] setLocation [$pin_box xMin] [$pin_box yMin]
+    $join connect [[$tap_buffer findITerm Y] getNet]
+    continue
+  }
+
   set buffer [$block findInst "clkbuf_macro_$plain"]
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$plain"]
@@ -96,15 +135,23 @@ foreach pass {1 2} {
         set macro_buffer [$load getInst]
       }
     }
-    set pin {}
-    foreach load [[[$macro_buffer findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        set pin $load
+    if {[llength $macro_gates] > 0} {
+      set pin [latest_macro_pin $tap_buffer]
+    } else {
+      set pin {}
+      foreach load [[[$macro_buffer findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set pin $load
+        }
       }
     }
     set delay [expr {[slow_arrival [iterm_name $pin]] - [net_arrival [$input getNet] clk]}]
     set target [expr {$mean_arrival + $macro_clock_offset - $delay}]
-    set tap [choose_tap $tree_nets $block clk [$macro_buffer getLocation] $target $reach $reach_limit]
+    if {[llength $macro_gates] > 0} {
+      set tap [choose_tap $tree_nets $block clk [$macro_buffer getLocation] $target $reach $reach_limit $reach_limit]
+    } else {
+      set tap [choose_tap $tree_nets $block clk [$macro_buffer getLocation] $target $reach $reach_limit]
+    }
     if {$tap ne [$input getNet]} {
       puts "cts: [$tap_buffer getName] from [[$input getNet] getName] to [$tap getName]\
         ([format %.1f [net_arrival $tap clk]] ps, aimed at [format %.1f $target] ps, [format %.1f $delay] ps behind)"
@@ -124,6 +171,9 @@ foreach tap_buffer $tap_buffers {
       [$load getInst] setDoNotTouch 1
     }
   }
+}
+foreach gate $macro_gates {
+  $gate setDoNotTouch 1
 }
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.

@@ -150,6 +150,33 @@ if {$kind eq "placed"} {
   foreach option {Nets/Signal Nets/Power Nets/Ground Nets/Clock Instances/Physical/Welltap {Instances/Physical/Fill cell}} {
     lappend options -display_option [list $option false]
   }
+} elseif {$kind eq "gates"} {
+  # The placed block after the tree, with the macro clock gates and the buffers that feed them highlighted.
+  # The other standard cells are taken out in this session, since at this scale they would hide the gates.
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *u_gate_?clk* $name] || [string match clkbuf_macro_* $name]} {
+      gui::highlight_inst $name 0
+      incr count
+    } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {$count == 0} {
+    error "the layout has no macro clock gate"
+  }
+  foreach option {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $option false]
+  }
+  foreach layer {M1 M2 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lappend options -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 } else {
   error "unknown picture kind $kind"
 }

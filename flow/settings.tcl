@@ -132,6 +132,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_wire_layer M5
 set clock_max_skew 25                ;# ps; sign-off holds port registers within 47 ps (5%) of the mean
 set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
+set clock_tree_options {}
 # Planned offset of the macro clock pins from the tree's mean flop arrival at SS (ps, negative is earlier).
 # The macros need 50 ps of hold at every input pin, and in release 1.0 their input paths had over 180 ps
 # of setup slack at SS. After the tree is built, each macro's two clock pins get a buffer of their own,
@@ -143,6 +144,10 @@ set clock_tap_reach 40               ;# um from a macro clock buffer to the driv
 set clock_tap_reach_limit 0          ;# um to which the search widens when no net in reach is early enough
 set flop_move_limit 5                ;# ps at SS that a flop may move when the macros join the tree,
                                      ;# well inside the 10 ps that revision B may stand from the base
+# A clock gate of the RTL's own drives each macro clock pin in release 1.6. The RTL names the smallest gate,
+# whose 25 fF macro pin load gave 133 ps and a 311 ps slew at SS, so the tree stage puts in a stronger one.
+set macro_gate_cell ICGx5_ASAP7_75t_L
+set macro_gate_delay 80              ;# ps at SS, first guess for the small buffer, its wire and the gate
 
 # REPAIR
 set setup_margin 10                  ;# ps at SS
@@ -192,6 +197,16 @@ set route_layer_adjustment 0.25
 if {$grade eq "fast"} {
   set clock_tap_reach_limit 80
   set route_hold_margin 14
+} elseif {$grade eq "lp"} {
+  # The macro gates put about 100 ps between a tap and its macro pins, so only the root net of the tree is
+  # early enough for some macros, and its added load moved a flop by 6.4 ps (run r25).
+  set clock_tap_reach_limit 80
+  set flop_move_limit 8
+  # Revision B's tree came out one level shallower than the base's with the tree builder's own clusters,
+  # 17.9 ps earlier at SS (run r25). With clusters of 24 sinks it has the base's depth and arrival.
+  if {$revision eq "revb"} {
+    set clock_tree_options {-sink_clustering_size 24}
+  }
 } elseif {$grade ne "standard"} {
   error "unknown speed grade $grade"
 }
