@@ -56,6 +56,24 @@ add, plane offset and macro read figures, the SLVT share (5.3% synthesized,
 shift at 10 ns, the spares' reach (9.3 um from a complete cluster, 2.6% of
 the area), revision B at 54% (+37.7 ps, +10.0 ps, all macro clocks early)
 and the macro power limit of 3.4 mW.
+DR73 to DR82 come from a review of release 1.6's power recovery plan (the
+floorplan notes, section Power recovery at 1.06 GHz, and the release 1.6
+paragraph of the specification, section Clocking, reset tree and test), by a
+reader who had no part in it and was given the requirements, the
+specification, the plan, run r24's diagnosis, the 1.6 patch set and the tree
+stage's scripts. It worked the cases DR73 to DR78 through cycle by cycle from
+the RTL and its 1.6 patch, recomputed the savings from r24's access counts,
+read the tree log, clock offsets and sign-off excerpt of run r25's trial
+layout, and timed that layout's final database with the sign-off's extracted
+parasitics at SS and FF in both modes in its own session. It also ran the
+spare check on the base's first spare layout of the release and read the
+bench logs of the patched copy's sign-off run, and ran no simulation,
+mutant or layout. The figures that held: the saving of each fix (22.02 mW
+for a gate on each pin, 11.90, 9.79, 1.59 and 1.32 mW for the others), the
+expected power of about 58.4 mW in the base (58.32 mW in r25) and 58.0 mW in
+revision B, every enable with +256.2 ps or more at SS, the workload's edge
+counts equal to r24's access counts at every macro, and the spares' reach
+(4,770 registers and clock gates, the farthest 13.31 um from a cluster).
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +444,53 @@ and the macro power limit of 3.4 mW.
      - low
      - The plan quotes the fast tree's level delay. Sign-off measured the port registers within 3.7 ps of the mean at SS (r21).
      - sign-off ``clocks`` (port skew) and the clock reports of both fast outlines, run r22
+   * - DR73
+     - A read and a write to one macro right after reset. The enables follow the traffic in flight up to cycle R+2, because ``in_valid``, ``sweep_active`` and the registered write enables are cleared from the reset copies at edge R+3. A packet taken at edge R+1 (ready is still high in cycle R) reads at R+2 and R+3, and a beat at T in cycle R+1 writes at R+3. From cycle R+3 to H+3 every enable is 0, so the latches hold 0 and no edge reaches a macro at edges R+4 to H+4. A packet transferred at H+4 raises ``beat_read`` in cycle H+4, so ``rclk`` rises at H+5 and the read data register takes the word at H+6. Its first write enable is high in cycle H+8, so ``wclk`` rises at H+9, where the quad taken at H+8 reads. Every access gets its edge at the edge of 1.4. The floorplan notes say that no edge comes between R+2 and the first access, which leaves out the edges in flight at R+3.
+     - low
+     - The floorplan notes now say that accesses in flight get their edges up to R+3, that none comes from R+4 to H+4, and give the first read and write edges. The gates need no change.
+     - the reset run (``+test=reset_clear,reset,mask_reset,order_reset,scan_shift``) with the macro clock pin check on the RTL at eight and four lanes (``make lp-function``); the same run on the synthesized and final netlists of both outlines (sign-off ``gatesim`` of ``signoff/rop_lp.toml`` and ``signoff/rop_revb_lp.toml``, run r25)
+   * - DR74
+     - A STATE between two quads on one pixel, with the gates closed between them. Quad A is taken at edge 0, the STATE at 2 and quad B at 4. A reads at edges 1 and 2 and writes at 5 and 6. The STATE issues in cycles 2 and 3 with ``issue_quad`` low, so no read enable is high and no ``rclk`` edge comes at 3 or 4. The read data register in ``rop_sram`` keeps its own gate on ``read_pending`` as in 1.4, so it takes A's words at 2 and 3 and then holds, and the macro's ``rdata_out`` holds A's beat 1 word, as the model did under the free clock. Neither is used, because a lane or writer takes macro data only through a bank select of a quad beat, two edges after that beat's own read. B's beat 0 reads at 5, on the edge of A's beat 0 write to the same word. The model's collision term depends on ``wen_in`` and not on ``wclk``, so the read is undefined as in 1.4, and the hit against D2 selects the forward register. No access depends on an edge that the gates remove.
+     - none
+     - None needed.
+     - ``test=state`` (a STATE and a quad at the same place forty times over, and STATEs between random quads) and ``test=same_pixel`` with the macro clock pin check (``make lp-function``); the pipeline model, unchanged (``make model``)
+   * - DR75
+     - A partial hit on a single pixel whose color is in one slot. Release 1.6 keeps 1.4's format, in which every way into the single state writes the color to all four slots, and the RTL never relies on the other three. The writer reads the single color from slot 0 of half 0 (bits 31:0 of ``color_read_data``), the resolve takes ``sample[0]`` for a single pixel, and a partial hit writes all four slots, those outside the mask from ``t_single``. The plan's reason for leaving one slot out (the resolve and partial hits change) overstates it, since only the write slots of a single pixel and the sweep's half 1 read enable would change. The two surviving ``write_all`` mutants rest on the four equal slots. With ``|color_mask`` inverted, a partial hit writes only the masked slots and the others keep the same color, and an empty mask rewrites it. With ``(|color_mask) | was_cleared`` stuck at 1, a touched single pixel with an empty mask rewrites its color. Both stay equivalent at the ports in 1.6 and now change only the number of ``wclk`` edges, which is power (1,029 writes against 766 at ``u_color_b0_h0`` in ``depth_only,color_only``, as the verification notes give). The bench prints the counts and compares them with nothing.
+     - low
+     - The plan gives the narrower reason. The survivors stay open and listed: no test compares a run's edge counts with those of the unmutated RTL, which would catch both. If a later release stores one slot, the inverted mutant leaves old colors outside the mask of a partial hit, which ``test=expand`` must then catch.
+     - sign-off ``mutants`` of ``signoff/rop_lp.toml`` (28 of 30, the survivors of 1.4); ``test=expand`` on the RTL
+   * - DR76
+     - The resolve sweep right behind a quad. The quad is taken at edge 0 and reads at 1 and 2. The RESOLVE is taken at 2, waits six cycles, and raises ``sweep_start`` at 9 and ``sweep_active`` at 10, so the first sweep read of the four color macros comes at edge 11, after the quad's last color and tag writes at 6. The RESOLVE holds the input slot until ``sweep_done``, and the first beat read after the sweep comes four edges after its last read, so ``issue`` and ``beat_read`` are never high in one cycle or in adjacent cycles, and each color read enable has one source at a time. With ``e_pix_ready`` low, ``issue`` falls and the gates close, while the read data registers hold under their own gates and the filter takes ``color_data`` only with ``filter_valid``.
+     - none
+     - None needed.
+     - ``test=tile`` and ``test=workload`` (RESOLVE waits up to 138 cycles) with the macro clock pin check (``make lp-function``)
+   * - DR77
+     - Scan shift and the return to the functional mode. With ``scan_en`` high, the latch of each macro gate takes ``ENA | SE`` while the clock is low, so every edge passes and the macros are clocked as in 1.4. When ``scan_en`` falls in a low phase, the latch takes the enable while the gated clock is low, and when it falls in a high phase the latch holds 1 until the clock falls, so no pulse is cut short or added. The first functional edge is gated by the enables that the shift left in the flops, so the macro reads or writes at that edge exactly where 1.4's macro sampled the same ``ren_in`` and ``wen_in``, and the next reset clears them at R+3. In the shift mode the enables have 10 ns, and hold at the macro inputs at FF is +8.5 ps, on the same paths through the gates as in the functional mode. Case analysis holds ``scan_en`` in both modes, so its transition at the gates' ``SE`` pins is timed in neither, as for the other 90 gates and every scan flop.
+     - none
+     - None needed.
+     - ``test=scan_shift`` at both lane counts (the first quad at H+4 after a shift, and after a shift within a reset); the scan shift check through all 16 chains of both lp layouts (``lp-scan-shift``, ``revb-lp-scan-shift``); sign-off hold in the shift mode
+   * - DR78
+     - Revision B's outline. It starts from the base's scan-stitched netlist, in which the 16 macro gates are still ICGx1, because the tree stage makes the swap. Its own tree stage finds each gate as the driver of the macro pin's net and swaps it again. The ``frozen`` check of ``logic`` against the stitched netlist allows size changes, so ICGx5 and the new BUFx4 taps pass, and ``equiv`` compares with the base's final netlist, which has ICGx5 too. No revision B layout of release 1.6 exists, so its clock offsets, flop moves, hold at the macro inputs and power (about 58.0 mW expected) were not measured, and the tap choice of DR79 runs there as well.
+     - none
+     - None needed beyond DR79.
+     - the tree stage's stop and ``cts/clock_offsets.txt`` of revision B's lp layout; sign-off ``frozen``, ``equiv``, hold (+7.6 ps) and ``power_mw`` (58.06 mW) of ``signoff/rop_revb_lp.toml``, run r25
+   * - DR79
+     - Macro clock offsets in r25. Eight of the 16 macro pins come 31.3 to 49.3 ps before the mean flop arrival at SS at the tree stage (33.0 to 48.5 ps with extracted parasitics), against the specification's at least 50 ps, and ``u_color_b1_h0`` and ``u_color_b1_h1`` hang on ``clknet_2_3__f_clk`` (99.5 ps) instead of the root net. Behind a gate, a tap lies 98.3 to 129.9 ps before its macro pins, against the 80 ps of ``macro_gate_delay``, so the second pass aimed ``u_color_b1_h0`` at 58.9 ps and ``u_color_b1_h1`` at 49.0 ps, ahead of the root net's 60.1 to 60.4 ps. ``choose_tap`` then found no net at or before the target within 80 um and fell back to the earliest net within 40 um, about 40 ps later than the root. The second pass moved five of the eight taps again, four of them back to the nets of the first placement, so the last pass decides. The worst hold at the macro inputs at FF is +8.5 ps at ``u_color_b1_h0.u_macro/wdata_in[29]`` in both modes, where the plan gives +10.6 ps, against +9.9 ps in release 1.4's base. Release 1.4's tree also had eight pins 27.9 to 43.5 ps early, so the specification's figure was not met before either.
+     - medium
+     - For gated macros the fallback now takes the earliest net within the widened 80 um, which is the root net (run r25, third attempt). The pins then come 40.0 to 62.8 ps early in the base and 42.6 to 65.4 ps in revision B. Three macros of the base and one of revision B stay under 50 ps on the root net itself, so the aim stands in ``tb/pending`` (``lp_macro_clock_offset``). The passes still run twice. Sign-off hold at FF is +7.7 ps in the base and +7.6 ps in revision B.
+     - ``cts/clock_offsets.txt`` and the tree stage log of both lp layouts; sign-off hold at FF in both modes of ``signoff/rop_lp.toml`` and ``signoff/rop_revb_lp.toml``, run r25
+   * - DR80
+     - The budgets recomputed. From r24's counts, 14,248 cycles without a read and 26,541 without a write, at 2 x 1.345 pJ over 4,982.812 ns, give 7.69 and 14.33 mW, 22.02 mW in all, and the other rows of the plan's table reproduce. The base should then draw 80.43 - 22.02 = 58.41 mW, and r25 gives 58.32 mW, with 48.80 mW in the macros (48.82 mW expected) and 9.52 mW in the standard cells against 9.59 mW in 1.4. Revision B should draw about 57.98 mW. With extracted parasitics the gates' clock pins come 90.9 to 120.3 ps before the mean flop arrival at SS and ICGx5 takes 59 to 63 ps of setup, so an enable has 943 - 28 - 120.3 - 62.6 = 732 ps from the mean arrival. The worst enable has +256.2 ps at SS (``u_zs_b0_h0.u_gate_rclk``, from ``u_input.in_data[0]`` through the beat decode) and +81.4 ps of hold at FF (``u_color_b1_h0.u_gate_wclk``), and a gate takes 56.6 to 63.2 ps from its clock pin to the macro pin at SS. The plan gives 56 ps of setup, 50 to 62 ps through the gate and +83 ps of hold.
+     - low
+     - The plan quotes the extracted figures of this review and the flow's figures of r25's final layouts. No budget is short. Measured in r25: 58.31 mW in the base and 58.06 mW in revision B.
+     - this review's timing of r25's first base; sign-off ``slack`` and ``power`` of both lp configurations, run r25
+   * - DR81
+     - The specification's section Clocking, reset tree and test still says that every clock gate's enable includes its local reset and that each macro's clock pins hang on two buffers. From 1.6 the macro gates have no reset term, and one BUFx4 feeds the two gates of a macro. A reader who follows DR5's rule would put reset on the macro gates, which gives each macro pin an edge in every reset cycle.
+     - low
+     - Both sentences now name the macro gates as the exception.
+     - ``lp-mutants`` (each gate's reset input on the wrapper's reset, caught by the macro clock pin check in the reset run)
+   * - DR82
+     - The plan cites run r25 for the ICGx1 figures (133 ps and a 311 ps slew at SS), the flop move of 6.4 ps and the enable and macro input figures, but there is no record of r25, and the trial layout holds only the build with ICGx5. The ICGx1 figures could not be checked, and the macro input figure differs from the extracted one (DR79).
+     - low
+     - r25's record gives the ICGx1 try, the ICGx4 try, both passes of the tap choice and the final layouts.
+     - the run record of r25

@@ -536,6 +536,135 @@ fast layout by the spare stage, on the same grid, 12 um apart. Revision B
 starts from the fast base's stitched netlist at 54% starting utilization,
 as the standard grade's does.
 
+Power recovery at 1.06 GHz
+--------------------------
+
+Release 1.6 lowers the standard grade's power on the locked workload by at
+least 20% in both outlines (64.3 mW in the base and 64.0 mW in revision B,
+against 80.41 and 80.00 mW in release 1.4), with release 1.4's function,
+pins and outline. The speed grade stays as released in 1.5.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run r24 split release 1.4's sign-off power (base, TT, workload of 5,284
+cycles) by group. The macro's Liberty charges 1.345 pJ for every transition
+of ``rclk`` and ``wclk``, with no condition on the enables, and both pins
+ran on the ungated clock.
+
+====================================  ========  ====================================
+group                                 mW        what sets it
+====================================  ========  ====================================
+macro clock pins                      45.64     8 macros x 2 pins x 2 edges a cycle
+fixed macro charge of the limits      24.00     3.0 mW a macro, not recoverable
+clock tree, gates and macro taps      3.00      4,664 registers, 90 gates
+registers                             4.86      mostly gated by beat valid already
+logic, repair and hold buffers        1.70      hold buffers 0.08 mW
+macro data, address and enable pins   0.16
+leakage                               1.05      1.03 mW in the macros
+====================================  ========  ====================================
+
+The workload reads a depth/stencil macro in 75% of the cycles and writes it
+in 46%. A color macro of half 0 is read in 95% of the cycles (the quad's
+beat reads and the resolve sweep), one of half 1 in 19%, and each is written
+in 29% (r24).
+
+Fixes weighed
+~~~~~~~~~~~~~
+
+Savings are 2 x 1.345 pJ for each cycle without an edge on a pin, over the
+workload (r24), on top of the fixes above them in the table.
+
+=================================================  ========  ==============================================
+fix                                                saving    cost and decision
+=================================================  ========  ==============================================
+gate on each macro clock pin, enabled by           22.0 mW   16 gates, about 0.03 mW; the enables are the
+that port's access                                           macro's own; taken
+one gate a macro on both pins (read or write)      11.9 mW   half the saving of per-pin gates; not taken
+no read whose data the pipeline discards           9.8 mW    the read would need the tag, the coverage and
+(cleared pixel, nothing covered, forwarded)                  the forward hits at the edge that issues it,
+                                                             which are known one and two stages later; the
+                                                             pipeline and the model change; not taken
+no write that leaves the word as it was            1.6 mW    a 64-bit compare of old and new word per macro
+                                                             in the write stage, and the write enable gets
+                                                             later; not taken
+one slot for a single pixel's color                1.3 mW    the write slots of a single pixel and the
+                                                             sweep's half 1 read enable change, and two
+                                                             surviving mutants change meaning; not taken
+clock gating of the lanes, plane and resolve       0.3 mW    their registers are already gated by beat
+when idle                                                    valid; not taken
+clock tree and hold buffers                        --        2.85 and 0.08 mW, set by the register count
+                                                             and the hold margin; unchanged
+=================================================  ========  ==============================================
+
+The per-pin gates alone bring the base to about 58.4 mW, 6 mW under the
+goal, with the read-modify-write pipeline, its reads and writes and their
+timing unchanged, so the model stays release 1.4's. The other fixes would
+each change what the pipeline reads or writes for at most 9.8 mW, and are
+left for a release that needs them.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+``u_gate_rclk`` and ``u_gate_wclk`` in each ``rop_sram`` (the specification,
+section Clocking, reset tree and test) are the only RTL change. Their
+placement and timing:
+
+- **Cell.** The RTL names the smallest gate, ICGx1. Driving the 25 fF macro
+  pin it gave 133 ps and a 311 ps slew at SS (run r25). The tree stage puts
+  in ICGx5 (57 to 63 ps at SS with extracted wires) and moves each gate to
+  its macro pin.
+- **Tree.** The gates' clock pins join the tree in the macro pins' place,
+  fed by one BUFx4 a macro from an ungated tree net, as the macro buffers
+  were. The BUFx12f at the macro is left out, since the gate drives the pin.
+  98 to 130 ps now lie between the tap and the macro pins, against about
+  70 ps through two buffers, so only the root net (about 58 ps at SS) is
+  early enough. For gated macros the search widens to 80 um, and where no
+  net is early enough it takes the earliest net within those 80 um, which is
+  the root net, rather than the earliest within 40 um. The root net's extra
+  load moved a flop by 6.5 ps, so the lp settings allow 8 ps (5 ps in the
+  standard grade; revision B may stand 10 ps from the base).
+- **Offsets as built.** The tree stage stops if a macro pin comes after the
+  mean flop arrival at SS. The pins come 40.0 to 62.8 ps early in the base
+  and 42.6 to 65.4 ps in revision B (run r25). Six pins of the base and two
+  of revision B miss the 50 ps aim, even on the root net, against eight of
+  release 1.4's base (27.9 to 67.2 ps), so the aim stands in ``tb/pending``.
+- **Revision B's tree.** With the tree builder's own clusters revision B's
+  tree came out one level shallower than the base's and 17.9 ps earlier at
+  SS, beyond the 10 ps allowed. Revision B's lp tree is built with clusters
+  of 24 sinks, which gives the base's depth (7 levels) and arrival.
+- **Enable timing.** With extracted wires a gate's clock pin comes 91 to
+  120 ps (design review DR80) before the mean flop arrival at SS, and ICGx5 needs 59 to 63 ps of
+  setup, so an enable has at least 943 - 28 - 120 - 63 = 732 ps from the
+  mean arrival. The enables are the macro's own read and write enables,
+  which had over 160 ps of slack at the macro pins. In the flow's timing of
+  r25's layouts the worst enable has +171 ps at SS (revision B; +257 ps in
+  the base) and +113 ps of hold at FF.
+- **Macro inputs.** The macro pins are still taken ahead of the flops, so
+  the 50 ps hold time at their inputs keeps a margin. Sign-off gives the
+  worst hold in the design, macro inputs included, in the targets.
+- **Reset and the first access.** The enables come from reset registers,
+  which clear at R+3. Accesses in flight get their edges up to R+3, and no
+  edge reaches a macro from R+4 to H+4. The gate's latch follows the enable
+  while the clock is low, and the first read after reset gets its edge at
+  H+5 and the first write at H+9, as in 1.4.
+- **Scan.** ``scan_en`` opens every gate in shift, as for the other gates,
+  and the macros are clocked as in 1.4. Back in the functional mode the
+  latch takes the enable in the first low phase, and no pulse is cut short.
+- **Verification.** The patched bench checks at each macro that an edge
+  reaches ``rclk`` only with a read and ``wclk`` only with a write in the
+  functional mode, and that every access gets its edge, on RTL and netlists
+  (the verification notes, section Release 1.6 bench).
+
+What stays
+~~~~~~~~~~
+
+The outline, seams, macro places and pins come from release 1.4's
+synthesized netlist, as for the speed grade, and the chains keep 16 ports
+of the same lengths. Revision B starts from the base's stitched netlist. The
+spare list of release 1.3 goes into each routed layout. The power figure
+rests on the macros' typical-only view and is an estimate.
+
 Checks in the flow
 ------------------
 

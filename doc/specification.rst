@@ -552,7 +552,8 @@ held at 1.
 ``rst_n`` is registered at the north edge and spread by a pipelined tree of
 replicated flops. The output valids and ``w_quad_ready`` are cleared from the
 first reset register, and every clock gate's enable includes its local
-reset, so flops behind a gate see the reset.
+reset, so flops behind a gate see the reset. The macro clock gates of
+release 1.6 are the exception (see below).
 
 Clock gates are the kit's integrated clock gate cells behind the wrapper
 ``rop_clock_gate``, with the test enable tied to ``scan_en``. They gate the
@@ -560,13 +561,42 @@ wide stage registers by beat valid, the render state copies by STATE, the tag
 rows by write or clear, the delay registers, the resolve path and the
 occlusion counter. Scan is full: every flop is a scan flop, stitched into 16
 chains between ``scan_in[i]`` and ``scan_out[i]``. The macros' clock pins are
-on the register tree, through two buffers for each macro, taken at least
-50 ps before the mean flop arrival at SS for the 50 ps hold time at the
-macros' inputs (release 1.1; the floorplan document gives the clock tree).
+on the register tree, through two buffers for each macro (one buffer and the
+macro clock gates from release 1.6), taken at least 50 ps before the mean
+flop arrival at SS for the 50 ps hold time at the macros' inputs (release
+1.1; the floorplan document gives the clock tree).
 
 The macros are the kit's ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits,
 bit write mask) behind the wrapper ``rop_sram``. Both macro clocks are
 ``clk``.
+
+From release 1.6 each macro clock pin has a clock gate of its own in
+``rop_sram``, behind ``rop_clock_gate`` with the test enable on ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - drives
+     - enable
+   * - ``u_gate_rclk``
+     - ``rclk``
+     - the read enable (``ren_in``)
+   * - ``u_gate_wclk``
+     - ``wclk``
+     - the write enable (``wen_in``)
+
+The gates have no reset term, so in the functional mode a macro clock pin
+sees a rising edge in exactly the cycles in which its port is accessed,
+reset cycles included. Reset does not need one, since it does not clear the
+macros, and the enables come from reset registers. In scan shift the gates
+are open and the macros are clocked as before 1.6. The macro's Liberty
+charges its internal power on every edge of either clock pin, which was 57%
+of the block's power on the workload in release 1.4. Reads and writes, the
+pipeline and its latencies are unchanged. The gates stand at the macro clock
+pins, and the pins still join the tree ahead of the flops, aimed at 50 ps
+before the mean flop arrival at SS (the floorplan notes, section Power
+recovery at 1.06 GHz).
 
 Size
 ----

@@ -4,8 +4,8 @@ r24: where release 1.4's power goes on the workload
 This run is release 1.6's diagnosis. It reads the sign-off power of release
 1.4's two layouts as r23 signed them off at 74ab27e (the same DEFs as r19)
 and counts the macro accesses of the workload on release 1.4's RTL. No
-layout or sign-off was run. ``make power-diagnosis`` (commit b967388 with
-the scripts of this record, four threads, 7 s) ran:
+layout or sign-off was run. ``make power-diagnosis`` (commit a627ae8, four
+threads, 7 s) ran:
 
 - ``scripts/power_breakdown.py`` on both sign-off folders, from their
   ``power/instances.tsv``, ``activity/activity.tcl``, ``report.json`` and the

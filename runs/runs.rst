@@ -260,7 +260,7 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - as r13 to r22, the same DEFs
      - r23_release.rst
    * - r24
-     - b967388
+     - a627ae8
      - release 1.6 diagnosis: release 1.4's sign-off power of both layouts (r23's folders) by group and by unit, and the macro accesses of the workload on 1.4's RTL; no layout or sign-off run: 45.64 mW of 80.42 (base) and 80.00 mW (revision B) on the macro clock pins, 24.0 mW fixed macro charge
      - not timed
      - n/a
@@ -269,4 +269,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - n/a
      - as r19, the same DEFs: 9.59 and 9.18 mW in the standard cells
      - r24_power_diagnosis.rst
-
+   * - r25
+     - 18ea92a
+     - release 1.6: macro clock gates, both outlines with and without spares, sign-off with ``--record``; five tree stage attempts (ICGx1 and ICGx4 stopped, the root net fallback kept), revision B's tree with clusters of 24 sinks
+     - +35.5 (base), +29.8 (revision B)
+     - 0
+     - +7.7, +7.6
+     - 0
+     - 0
+     - 58.31 and 58.06 mW at TT (1.4: 80.42 and 80.00), 3,278.5 and 3,252.4 um2 of standard cells
+     - r25_lp_layouts.rst

@@ -44,6 +44,21 @@ rop_fast,setup_slack_ns,0.039021
 rop_fast,synth_cells,17165
 rop_fast,timed_endpoints,21456
 rop_fast,wire_length_um,169710
+rop_lp,bench_cycles_per_quad,2
+rop_lp,bench_mask_latency,8
+rop_lp,bench_resolve_cycles,128
+rop_lp,cell_area_um2,3278.49
+rop_lp,core_area_um2,8251.93
+rop_lp,die_area_um2,9079.37
+rop_lp,excepted_endpoints,0
+rop_lp,exceptions,1
+rop_lp,hold_slack_ns,0.007688
+rop_lp,period_ns,0.943
+rop_lp,power_mw,58.308
+rop_lp,setup_slack_ns,0.03547
+rop_lp,synth_cells,16788
+rop_lp,timed_endpoints,21488
+rop_lp,wire_length_um,166475
 rop_metal,bench_cycles_per_quad,2
 rop_metal,bench_mask_latency,8
 rop_metal,bench_resolve_cycles,128
@@ -104,6 +119,21 @@ rop_revb_fast,setup_slack_ns,0.035093
 rop_revb_fast,synth_cells,20727
 rop_revb_fast,timed_endpoints,21456
 rop_revb_fast,wire_length_um,166536
+rop_revb_lp,bench_cycles_per_quad,2
+rop_revb_lp,bench_mask_latency,8
+rop_revb_lp,bench_resolve_cycles,128
+rop_revb_lp,cell_area_um2,3252.4
+rop_revb_lp,core_area_um2,7781.29
+rop_revb_lp,die_area_um2,8591.24
+rop_revb_lp,excepted_endpoints,0
+rop_revb_lp,exceptions,1
+rop_revb_lp,hold_slack_ns,0.007637
+rop_revb_lp,period_ns,0.943
+rop_revb_lp,power_mw,58.0568
+rop_revb_lp,setup_slack_ns,0.029771
+rop_revb_lp,synth_cells,20519
+rop_revb_lp,timed_endpoints,21488
+rop_revb_lp,wire_length_um,163964
 rop_revb_metal,bench_cycles_per_quad,2
 rop_revb_metal,bench_mask_latency,8
 rop_revb_metal,bench_resolve_cycles,128
