@@ -1,9 +1,9 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
 CI_STEPS ?= ci-flow signoff-function ci-bench signoff-lanes4 cases-check check-floorplan check-floorplan-fault equivalence signoff-early \
-  ci-gate reports-fault ci-revb eco-function metal-function lp-function ci-fast
+  ci-gate reports-fault ci-revb release-functions ci-fast
 
-.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb ci-fast
+.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb ci-fast release-functions
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -43,3 +43,8 @@ ci-fast:
 	$(MAKE) --no-print-directory fast-check-floorplan
 	$(MAKE) --no-print-directory fast-equivalence
 	$(SIGNOFF) run signoff/rop_fast.toml --early $(FAST_BUILD)/place/$(TOP)_placed.def --out build/signoff/fast_early
+
+# The function runs of releases 1.2, 1.4 and 1.6 work on their own copies and sign-off folders, so they run side
+# by side, four threads each, to keep CI under 20 minutes.
+release-functions:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target eco-function metal-function lp-function

@@ -38,8 +38,9 @@ eco-mutants: $(ECO_SOURCE_DONE)
 	  --out $(ECO_MUTANT_DIR) --jobs $(THREADS)
 
 eco-function: $(ECO_SOURCE_DONE)
-	$(SIGNOFF) run signoff/rop_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
-	$(SIGNOFF) run signoff/rop_eco_lanes4.toml --only design,bench --out build/signoff/eco_lanes4
+	$(SIGNOFF) run signoff/rop_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/eco_function
+	$(SIGNOFF) run signoff/rop_eco_lanes4.toml --only design,bench -j $(THREADS) --out build/signoff/eco_lanes4
 	cd $(ECO_SOURCE)/model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest
 	cd $(ECO_SOURCE)/model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) gen_cases.py --check
 	$(MAKE) --no-print-directory eco-mutants
