@@ -279,3 +279,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 58.31 and 58.06 mW at TT (1.4: 80.42 and 80.00), 3,278.5 and 3,252.4 um2 of standard cells
      - r25_lp_layouts.rst
+   * - r26
+     - b529057
+     - release 1.6: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone, twelve configurations SIGNOFF PASS, 106 own checks passed
+     - as r13 to r25
+     - 0
+     - as r13 to r25
+     - 0
+     - 0
+     - as r13 to r25, the same DEFs
+     - r26_release.rst
