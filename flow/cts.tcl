@@ -41,6 +41,31 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# ROOT BUFFER
+# The root buffer moves straight toward the clock port until it stands within the reach of it.
+if {$clock_root_port_reach > 0} {
+  set port_loads [[[$block findBTerm clk] getNet] getITerms]
+  if {[llength $port_loads] != 1} {
+    error "cts: the clock port drives [llength $port_loads] pins, not the root buffer alone"
+  }
+  set root_buffer [[lindex $port_loads 0] getInst]
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [$port_box xCenter]
+  set port_y [$port_box yCenter]
+  lassign [$root_buffer getLocation] root_x root_y
+  set distance [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+  set root_reach [expr {$clock_root_port_reach * [$block getDbUnitsPerMicron]}]
+  if {$distance > $root_reach} {
+    set scale [expr {double($root_reach) / $distance}]
+    set new_x [expr {round($port_x + ($root_x - $port_x) * $scale)}]
+    set new_y [expr {round($port_y + ($root_y - $port_y) * $scale)}]
+    puts "cts: [$root_buffer getName] moved from ($root_x, $root_y) to ($new_x, $new_y), [format %.1f [expr {$distance /\
+      double([$block getDbUnitsPerMicron])}]] um from the clock port before"
+    $root_buffer setLocation $new_x $new_y
+    $root_buffer setPlacementStatus PLACED
+  }
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 set ::clock_tree_built 1

@@ -13,7 +13,7 @@ set netlist_file [setting_from_env ROP_NETLIST build/rop/synth/rop.v]
 set sizing_netlist [setting_from_env ROP_SIZING_NETLIST $netlist_file]   ;# synthesized netlist that sets the outline
 set sdc_file [setting_from_env ROP_SDC constraints/rop_func.sdc]
 set shift_sdc_file [setting_from_env ROP_SHIFT_SDC constraints/rop_shift.sdc]
-set grade [setting_from_env ROP_GRADE standard]       ;# standard (1.06 GHz) or fast (1.2 GHz)
+set grade [setting_from_env ROP_GRADE standard]       ;# standard or lp (1.06 GHz), fast or fast_lp (1.2 GHz)
 set module_area_file [setting_from_env ROP_MODULE_AREAS build/rop/synth/cells_by_module.txt]
 set thread_count [setting_from_env NUM_THREADS 8]
 if {$thread_count > 8} {
@@ -133,6 +133,7 @@ set clock_wire_layer M5
 set clock_max_skew 25                ;# ps; sign-off holds port registers within 47 ps (5%) of the mean
 set clock_max_slew 55                ;# ps at SS; the limit is 60 ps at TT
 set clock_tree_options {}
+set clock_root_port_reach 0          ;# um from the clock port, 0 leaves the root buffer where the tree builder put it
 # Planned offset of the macro clock pins from the tree's mean flop arrival at SS (ps, negative is earlier).
 # The macros need 50 ps of hold at every input pin, and in release 1.0 their input paths had over 180 ps
 # of setup slack at SS. After the tree is built, each macro's two clock pins get a buffer of their own,
@@ -206,6 +207,22 @@ if {$grade eq "fast"} {
   # 17.9 ps earlier at SS (run r25). With clusters of 24 sinks it has the base's depth and arrival.
   if {$revision eq "revb"} {
     set clock_tree_options {-sink_clustering_size 24}
+  }
+} elseif {$grade eq "fast_lp"} {
+  # Release 1.6's gated macro clocks at the speed grade's period (release 1.7): the fast grade's hold margin on
+  # global routes, and release 1.6's flop move and revision B tree clusters, for the same causes as in those
+  # grades. The root buffer stood 80.0 um from the east gate of u_color_b1_h1, so at 80 um its second pass fell
+  # back to a level-2 net 36 ps later (run r27), and the search reaches 90 um.
+  set clock_tap_reach_limit 90
+  set route_hold_margin 14
+  set flop_move_limit 8
+  # The tree builder put revision B's root buffer 38.0 um from the clock port, against 20.6 um in the base,
+  # and the port's weak driver took 8.1 ps more to reach it, so revision B's latest port register came
+  # 10.3 ps after the base's (run r27). The root buffer now moves to the base's distance. With 1.6's clusters
+  # of 24 sinks the tree then kept 20 ps of skew against the base's 11, and the earliest port register came
+  # 10.3 ps before the base's, so revision B keeps the tree builder's own clusters, as in release 1.5.
+  if {$revision eq "revb"} {
+    set clock_root_port_reach 21
   }
 } elseif {$grade ne "standard"} {
   error "unknown speed grade $grade"

@@ -1,12 +1,13 @@
-# OWN CHECKS ON A LAYOUT FAMILY BUILT AFRESH FROM RELEASE 1.4'S FUNCTION
-# The speed grade (release 1.5) and release 1.6 have the same checks, on their own four builds. They read the
-# spare layouts as they stand and never build them, so a missing layout fails. The fault targets of the
-# scripts run once, on the standard grade's layouts.
-# $(call family_own_checks,TARGET PREFIX,VARIABLE PREFIX)
+# OWN CHECKS ON A LAYOUT FAMILY BUILT AFRESH
+# The speed grade (release 1.5), release 1.6 and release 1.7 have the same checks, on their own four builds. They
+# read the spare layouts as they stand and never build them, so a missing layout fails. The fault targets of the
+# scripts run once, on the standard grade's layouts. Each family's pins are held to an earlier release's spare
+# builds in both outlines.
+# $(call family_own_checks,TARGET PREFIX,VARIABLE PREFIX,EARLIER RELEASE,ITS VARIABLE PREFIX)
 define family_own_checks
 $(2)_OWN_CHECKS := $(1)-check-floorplan revb-$(1)-check-floorplan $(1)-scan-shift $(1)-reset-x $(1)-reports \
   revb-$(1)-scan-shift revb-$(1)-reset-x revb-$(1)-reports $(1)-chain-compare $(1)-clock-compare $(1)-pin-compare \
-  $(1)-pins-against-1-4 $(1)-spare-check
+  $(1)-pins-against-$(3) $(1)-spare-check
 
 .PHONY: $$($(2)_OWN_CHECKS) $(1)-own-checks
 
@@ -41,14 +42,14 @@ $(1)-pin-compare:
 	  PIN_BASE_LEF=$$($(2)_SPARE_BUILD)/views/rop.lef PIN_REVB_LEF=$$(REVB_$(2)_SPARE_BUILD)/views/rop.lef \
 	  PIN_BASE_PINS=$$($(2)_SPARE_BUILD)/views/rop_pins.txt PIN_REVB_PINS=$$(REVB_$(2)_SPARE_BUILD)/views/rop_pins.txt
 
-# Release 1.4 against the build in each outline: the same size and every pin at the same place, in DEF, LEF
-# and pin order file, so that the top takes either in one slot.
-$(1)-pins-against-1-4:
+# The earlier release against the build in each outline: the same size and every pin at the same place, in DEF,
+# LEF and pin order file, so that the top takes either in one slot.
+$(1)-pins-against-$(3):
 	@status=0; \
-	for pair in $$(METAL_BUILD):$$($(2)_SPARE_BUILD) $$(REVB_METAL_BUILD):$$(REVB_$(2)_SPARE_BUILD); do \
+	for pair in $$($(4)_BUILD):$$($(2)_SPARE_BUILD) $$(REVB_$(4)_BUILD):$$(REVB_$(2)_SPARE_BUILD); do \
 	  before=$$$${pair%%:*}; after=$$$${pair##*:}; mkdir -p $$$$after/reports; \
 	  for view in final/rop.def views/rop.lef views/rop_pins.txt; do \
-	    report=$$$$after/reports/pins_against_1_4_$$$$(basename $$$$view).txt; \
+	    report=$$$$after/reports/pins_against_$$(subst -,_,$(3))_$$$$(basename $$$$view).txt; \
 	    echo "$$$$before/$$$$view against $$$$after/$$$$view"; \
 	    $$(PIN_PYTHON) scripts/compare_pins.py $$$$before/$$$$view $$$$after/$$$$view > $$$$report 2>&1; \
 	    result=$$$$?; tail -n 1 $$$$report; \
@@ -74,5 +75,6 @@ $(1)-own-checks:
 	exit $$$$status
 endef
 
-$(eval $(call family_own_checks,fast,FAST))
-$(eval $(call family_own_checks,lp,LP))
+$(eval $(call family_own_checks,fast,FAST,1-4,METAL))
+$(eval $(call family_own_checks,lp,LP,1-4,METAL))
+$(eval $(call family_own_checks,fast-lp,FAST_LP,1-5,FAST_SPARE))
