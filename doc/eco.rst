@@ -653,3 +653,48 @@ of no fault that the check finds and the router's report misses, so the
 two stops overlap. A missing report, or one with text but no readable
 violation, also stops the stage, and these two stops have no planted
 input.
+
+Release 1.7 bench patch
+=======================
+
+Release 1.7 lays out release 1.6's function in the speed grade of both
+outlines, so it has no RTL change and no physical ECO. Its one patch set,
+in ``eco/1.7/``, gives the bench a count of the macro writes, which the
+specification now fixes (section Macro writes). It applies on top of
+1.2's, 1.4's and 1.6's, which stay as they are, so that make still builds
+1.6 from them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``macro_write_tb.patch``
+     - ``tb/rop_tb.sv`` only: each pixel's tag in the scoreboard, the
+       writes expected at each macro half, and their comparison with the
+       ``wclk`` edges of 1.6's macro clock check over spans with no quad in
+       flight
+   * - ``mutants.txt``
+     - the two ``write_all`` mutants that survived 1.4 and 1.6, and three
+       more in the write enables and depth/stencil slots of ``rop_writer``,
+       each of which changes only the number of writes
+
+``make fast-lp-source`` (``mk/fast_lp_function.mk``) copies
+``build/lp/src``, the result of ``make lp-source``, to ``build/fast_lp/src``
+and applies every ``eco/1.7/*.patch`` in name order with ``patch -p1
+--fuzz=0``. It stops if there is no patch, and if the copy's ``rtl/`` then
+differs from ``build/lp/src/rtl`` in any file, because the layouts of 1.7
+read the RTL of ``build/lp/src``. The copy is made again whenever a patch
+of this set or ``build/lp/src`` changes.
+
+``designs/rop_fast_lp.json`` and ``designs/rop_fast_lp_lanes4.json`` name
+the RTL of ``build/lp/src`` and the bench, model and cases of the copy.
+``make fast-lp-function`` runs the lock, design, bench, coverage and mutant
+checks of ``signoff/rop_fast_lp.toml``, the design and bench checks of
+``signoff/rop_fast_lp_lanes4.toml`` and ``make fast-lp-mutants``, which
+plants the list above with ``eco/mutants.py``. The verification notes,
+section Release 1.7 bench, give the results (run r27).
+
+To change the patch, copy ``build/lp/src/tb`` twice, edit the second copy
+and write the diff against the first from the project's root view, with
+paths ``a/tb/...`` and ``b/tb/...``.

@@ -280,14 +280,51 @@ and c the quad's color for that pixel.
      - expanded: samples in m take c, the others unchanged
 
 A cleared pixel that leaves the cleared state stores all four depth/stencil
-words, the untouched ones with the clear values. A cleared pixel whose
-depth or stencil is written while its color mask is 0000 becomes single with
-the clear color. None of this is visible at the ports, so the tag that such a
-pixel holds is free. What is visible is the color of each sample: the clear
-color for a cleared pixel, the one color for a single pixel and the sample's
-own color for an expanded one.
+words, the untouched ones with the clear values. A cleared pixel that is
+covered while its color mask is 0000 becomes single with the clear color.
+None of this is visible at the data ports, but the tags decide which macro
+words a quad writes (section Macro writes), so from release 1.7 they must
+follow this table. What is visible at the ports is the color of each sample:
+the clear color for a cleared pixel, the one color for a single pixel and the
+sample's own color for an expanded one.
 
 A pixel with nothing covered is unchanged.
+
+Macro writes
+------------
+
+From release 1.7 the specification also fixes which macro words a quad
+writes, because each write is an edge at the macro's ``wclk`` (section
+Clocking, reset tree and test), on which the macro draws power. For each
+pixel of a quad, with m its color mask, the quad writes the halves of the
+pixel's bank b as follows, where half h holds samples 2h and 2h+1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag before the quad
+     - ZS[b][h] written
+     - C[b][h] written
+   * - cleared
+     - always
+     - always
+   * - single
+     - if a sample of half h is covered
+     - if m is not 0000
+   * - expanded
+     - if a sample of half h is covered
+     - if a sample of half h is in m
+
+A pixel with nothing covered writes nothing. Each write is one word at the
+pixel's address and one ``wclk`` edge of that macro. A pixel that becomes
+single therefore holds its color in all four color slots, and a single or
+expanded pixel with m = 0000 writes no color. CLEAR, RESOLVE, STATE and the
+query packets write no macro.
+
+The rule holds in the functional mode for every quad whose masks leave the
+block. The quads that a reset drops can write up to edge H+3 (section
+Reset). After a scan shift the writes are not defined until a reset has
+ended.
 
 Quads in primitive order
 ------------------------
@@ -476,8 +513,9 @@ stalls, which keeps the mask latency fixed.
 With eight lanes a quad takes two beats. Beat k (0 or 1) handles column
 2qx+k: pixel (2qx+k, 2qy) in bank 0 on lanes 0 to 3 and pixel (2qx+k, 2qy+1)
 in bank 1 on lanes 4 to 7, both at address qy*16 + 2qx + k. Every beat reads
-and writes all eight macros at one address, and lane l serves sample l mod 4
-of the pixel in bank l div 4. With four lanes the beats take the pixels
+all eight macros at one address and writes there the halves that section
+Macro writes names, and lane l serves sample l mod 4 of the pixel in bank
+l div 4. With four lanes the beats take the pixels
 (2qx, 2qy), (2qx, 2qy+1), (2qx+1, 2qy) and (2qx+1, 2qy+1) in that order, one
 pixel each. Beats 0 and 1 then share an address in the two banks.
 

@@ -198,6 +198,15 @@ The three survivors change nothing that the ports can show:
   read data register's clock gate for one more cycle after reset, and that
   register is not used before the first read.
 
+From release 1.6 the two ``write_all`` mutants change the number of
+``wclk`` edges at the color macros, and the specification now states which
+macro words a quad writes (section Macro writes). Release 1.7's bench counts
+the writes and catches both (section Release 1.7 bench), so the draw of
+``signoff/rop_fast_lp.toml`` caught 30 of 30 over all modules and 19 of 20
+in control logic (run r27). The one survivor left is ``read_pending``, which
+no macro pin shows either. The configurations up to release 1.6 keep their
+own bench and the three survivors above.
+
 Running the bench
 -----------------
 
@@ -1001,12 +1010,169 @@ Not run on the patched copy here: the bench on the netlists of the release
 (``gatesim``), synthesis, equivalence and the layout checks, which belong to
 the release's own sign-off runs.
 
+Release 1.7 bench
+-----------------
+
+Release 1.7 lays out release 1.6's function at 833 ps, so its RTL is that
+of ``build/lp/src`` and only the bench changes. Its patch set,
+``eco/1.7/macro_write_tb.patch``, changes ``tb/rop_tb.sv`` alone. ``make
+fast-lp-source`` copies ``build/lp/src`` to ``build/fast_lp/src``, applies
+the patch and stops if the copy's ``rtl/`` then differs from
+``build/lp/src/rtl``. ``signoff/rop_fast_lp.toml``,
+``signoff/rop_revb_fast_lp.toml`` and ``signoff/rop_fast_lp_lanes4.toml``
+run this bench. The configurations of release 1.6 keep theirs.
+
+The specification's section Macro writes now gives, by tag and color mask,
+which halves of ZS[b] and C[b] a quad writes for each pixel. The rule uses
+only what the specification already defines (the word format of each macro,
+the tags, the masks, and an edge at a macro clock pin in each cycle of an
+access), so it is stated at the level of the block. It fixes one point that
+was free before: a cleared pixel that is covered with an empty color mask
+becomes single, which decides how later quads write that pixel.
+
+The bench keeps every check of 1.6's, the macro clock pin check included,
+and adds a count of the writes of each macro half:
+
+- The scoreboard keeps each pixel's tag, cleared by reset and CLEAR. For
+  each accepted quad it adds the writes that the rule gives, from the
+  covered and color masks that it already computes and the tag, and then
+  moves the tag on.
+- The edges come from the macro clock check, which counts a ``wclk`` edge as
+  a write only in a functional cycle with ``wen_in`` high. Each macro is
+  found by ``u_zs_bB_hH`` or ``u_color_bB_hH`` in its instance path, which
+  the netlists keep in their escaped names.
+- The counts are compared over spans. A span ends at each falling edge with
+  no quad whose masks are still due, outside reset and the reset window up
+  to H+3, once every process of that edge has run. A quad has written before
+  its masks leave, so a span holds all the writes of its own quads.
+- A span in which a reset drops a quad, a packet is transferred in the
+  reset window or ``scan_en`` is high is left free, since the specification
+  leaves those writes open. A span with no write expected or seen is not
+  counted.
+- A difference fails the run with the macro, the first edge of the span and
+  both counts. A run also fails if a macro's name matches no instance or
+  several, or if a macro has no write judged. At the end the bench prints
+  the spans judged and left free, and for each macro the writes expected
+  and seen in the judged spans, for example::
+
+      macro writes: 40 spans judged, 0 left free
+      macro writes rop_tb.dut.u_color_b0_h0.u_macro: 766 expected, 766 seen
+
+Over the twelve runs the judged spans hold 93,219 of the 99,372 writes at
+eight lanes (93.8%) and 92,114 of 97,274 at four (94.7%). Every run but
+two is judged whole. The random runs leave one to three spans free, and the
+reset run leaves 30 and 31 free, so 35% and 38% of its writes are judged.
+
+``make fast-lp-mutants`` plants the five mutants of ``eco/1.7/mutants.txt``
+with the runner of the earlier releases, on the RTL of ``build/lp/src`` and
+the bench of the copy. Each changes the number of macro writes and nothing
+at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in ``rop_writer``
+     - release 1.6 bench
+     - release 1.7 bench
+   * - ``write_all_mask_inverted``
+     - ``|color_mask`` inverted in ``write_all``
+     - survives
+     - caught by ``expand``
+   * - ``write_all_stuck``
+     - ``(|color_mask) | was_cleared`` stuck at 1
+     - survives
+     - caught by ``expand``
+   * - ``color_write_every_beat``
+     - a color write enable in every beat of its bank, with an empty mask
+     - survives
+     - caught by ``expand``
+   * - ``zs_write_every_beat``
+     - the same for the depth/stencil write enables
+     - survives
+     - caught by ``expand``
+   * - ``zs_slot_all``
+     - all four depth/stencil words of a covered pixel written, the
+       uncovered ones with their own value
+     - survives
+     - caught by ``expand``
+
+The first mismatch of ``write_all_stuck`` comes at the end of the first
+tile of ``expand``::
+
+    ERROR cycle 127: write count 49 at rop_tb.dut.u_color_b0_h0.u_macro from edge 20, expected 36
+
+In ``depth_only,color_only`` the same mutant gives 1,029 writes at
+``u_color_b0_h0`` against the 766 expected, the figure of DR75, and the
+inverted one 1,020. The sign-off draw planted the inverted mutant in the
+writer of bank 1, where a partial hit on a single pixel now writes one half
+too few::
+
+    ERROR cycle 127: write count 34 at rop_tb.dut.u_color_b1_h1.u_macro from edge 20, expected 35
+
+Results of ``make fast-lp-function THREADS=4`` (run r27, sign-off runs
+``build/signoff/fast_lp_function`` and ``build/signoff/fast_lp_lanes4``),
+against release 1.6's from the section above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 patch
+     - release 1.7 patch
+   * - lines covered
+     - 100% (353)
+     - 100% (353)
+   * - branches covered
+     - 100% (120)
+     - 100% (120)
+   * - mutants caught, all modules
+     - 28 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - targeted mutants
+     - 19 of 19 (``lp-mutants``)
+     - 5 of 5 (``fast-lp-mutants``)
+   * - ``cycles_per_quad``, ``resolve_cycles``, ``mask_latency``, eight lanes
+     - 2.00, 128, 8
+     - 2.00, 128, 8
+   * - ``cycles_per_quad``, ``resolve_cycles``, ``mask_latency``, four lanes
+     - 4.00, 128, 10
+     - 4.00, 128, 10
+   * - simulation of all twelve runs, eight and four lanes
+     - 1.6 s, 1.6 s
+     - 1.4 s, 1.4 s
+
+- Every run gives the cycles and transfers of 1.6's bench, so the stimulus
+  is unchanged. The checks rise by eight for each judged span.
+- The macro clock pin check of 1.6 runs and passes at every macro in every
+  run at both lane counts.
+- In the other simulator, on the RTL, all twelve runs at both lane counts
+  give the same summary line, spans and write counts as the sign-off runs.
+- ``make fast-lp-function`` took 5 minutes 19 seconds from an empty
+  ``build/fast_lp`` with ``build/lp/src`` already made: 2 s for the copy,
+  209 s for the eight-lane checks, whose mutant check is the longest, 67 s
+  for the four-lane design and bench checks and 37 s for
+  ``fast-lp-mutants``.
+- ``make fast-lp-source`` was seen to stop on a patch set that also changes
+  a comment line of ``rtl/rop_writer.sv``, and on an empty patch set.
+
+Not run here: the bench on the netlists of the release (``gatesim``), which
+belongs to the release's own sign-off runs. The name lookup was tried by
+hand on a trial final netlist of the speed grade and found all eight
+macros.
+
 What is not checked
 -------------------
 
 * Macro contents, tag values and the internal forward registers, which are
   not visible at the ports. A wrong tag shows up only through the colors and
-  masks it produces.
+  masks it produces, and in release 1.7's bench through the macro writes.
+* Macro reads. The bench counts the read edges but compares them with
+  nothing, since the specification does not fix which words a quad or the
+  sweep reads.
 * The exact number of cycles that CLEAR and RESOLVE keep ``w_quad_ready`` low,
   which the specification leaves free. Only the bounds above are checked.
 * The exact cycle at which a pair is first offered, beyond order, content,

@@ -44,7 +44,7 @@ ci-fast:
 	$(MAKE) --no-print-directory fast-equivalence
 	$(SIGNOFF) run signoff/rop_fast.toml --early $(FAST_BUILD)/place/$(TOP)_placed.def --out build/signoff/fast_early
 
-# The function runs of releases 1.2, 1.4 and 1.6 work on their own copies and sign-off folders, so they run side
-# by side, four threads each, to keep CI under 20 minutes.
+# The function runs of releases 1.2, 1.4, 1.6 and 1.7 work on their own copies and sign-off folders, so they run
+# side by side to keep CI under 20 minutes.
 release-functions:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target eco-function metal-function lp-function
+	$(MAKE) --no-print-directory -j 4 --output-sync=target eco-function metal-function lp-function fast-lp-function

@@ -1,0 +1,12 @@
+include = "signoff/rop_fast.limits.toml"
+name = "rop-fast-lp-lanes4"
+design = "designs/rop_fast_lp_lanes4.json"
+
+[files]
+synth = "build/rop_fast_lp/synth/rop.v"
+def = "build/rop_fast_lp_spare/final/rop.def"
+gds = "build/rop_fast_lp_spare/final/rop.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
