@@ -74,6 +74,28 @@ expected power of about 58.4 mW in the base (58.32 mW in r25) and 58.0 mW in
 revision B, every enable with +256.2 ps or more at SS, the workload's edge
 counts equal to r24's access counts at every macro, and the spares' reach
 (4,770 registers and clock gates, the farthest 13.31 um from a cluster).
+DR83 to DR86 come from a review of release 1.7's plan (the floorplan notes,
+section Speed grade at 1.2 GHz, subsection Macro clock gates at 833 ps), by a
+reader who had no part in it and was given the requirements, the
+specification, both sets of limits, runs r22, r24 and r25, the flow settings
+and the tree stage's scripts. It read the tree logs, clock offsets and timing
+reports of run r27's layouts (the base and revision B with the 90 um reach,
+then revision B again with its root buffer moved toward the clock port),
+timed their final spare layouts with extracted parasitics and the functional
+constraints at SS, TT and FF (and in the shift mode at FF) in its own
+session, and ran the project's clock report and clock comparison on them and
+on release 1.5's fast layouts, with all output kept outside the build
+folders. It ran no layout, sign-off, simulation or power analysis. The
+figures that held: the expected power of 65.87 mW in the base and 66.14 mW
+in revision B (26.74 mW in the gated macro clock pins from 28,024 reads and
+15,731 writes over 4,401.572 ns, against 51.67 mW ungated), which r27 has not
+measured yet; the tree with all eight taps on the root net (largest flop move
+3.5 ps in the base and 3.7 ps in revision B, the mean flop arrival 3.2 and
+3.1 ps later once the macros joined, the base's mean register arrival
+189.3 ps at SS with 13.9 ps of skew against 190.3 and 13.1 ps in release 1.5,
+and at most 52.7 ps of slew at a gate's clock pin at TT); ``u_color_b1_h1``
+on the root net 25.7 ps early at SS, as the plan expects; and 1,264 and 1,302
+hold buffers against 1,350 and 1,455.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +480,7 @@ counts equal to r24's access counts at every macro, and the spares' reach
      - A partial hit on a single pixel whose color is in one slot. Release 1.6 keeps 1.4's format, in which every way into the single state writes the color to all four slots, and the RTL never relies on the other three. The writer reads the single color from slot 0 of half 0 (bits 31:0 of ``color_read_data``), the resolve takes ``sample[0]`` for a single pixel, and a partial hit writes all four slots, those outside the mask from ``t_single``. The plan's reason for leaving one slot out (the resolve and partial hits change) overstates it, since only the write slots of a single pixel and the sweep's half 1 read enable would change. The two surviving ``write_all`` mutants rest on the four equal slots. With ``|color_mask`` inverted, a partial hit writes only the masked slots and the others keep the same color, and an empty mask rewrites it. With ``(|color_mask) | was_cleared`` stuck at 1, a touched single pixel with an empty mask rewrites its color. Both stay equivalent at the ports in 1.6 and now change only the number of ``wclk`` edges, which is power (1,029 writes against 766 at ``u_color_b0_h0`` in ``depth_only,color_only``, as the verification notes give). The bench prints the counts and compares them with nothing.
      - low
      - The plan gives the narrower reason. The survivors stay open and listed: no test compares a run's edge counts with those of the unmutated RTL, which would catch both. If a later release stores one slot, the inverted mutant leaves old colors outside the mask of a partial hit, which ``test=expand`` must then catch.
-     - sign-off ``mutants`` of ``signoff/rop_lp.toml`` (28 of 30, the survivors of 1.4); ``test=expand`` on the RTL
+     - sign-off ``mutants`` of ``signoff/rop_lp.toml`` (28 of 30, the survivors of 1.4); ``test=expand`` on the RTL; from release 1.7 the bench counts each macro half's expected writes by the specification's section Macro writes and catches both (``make fast-lp-mutants`` and sign-off ``mutants`` of ``signoff/rop_fast_lp.toml``, 30 of 30, run r27)
    * - DR76
      - The resolve sweep right behind a quad. The quad is taken at edge 0 and reads at 1 and 2. The RESOLVE is taken at 2, waits six cycles, and raises ``sweep_start`` at 9 and ``sweep_active`` at 10, so the first sweep read of the four color macros comes at edge 11, after the quad's last color and tag writes at 6. The RESOLVE holds the input slot until ``sweep_done``, and the first beat read after the sweep comes four edges after its last read, so ``issue`` and ``beat_read`` are never high in one cycle or in adjacent cycles, and each color read enable has one source at a time. With ``e_pix_ready`` low, ``issue`` falls and the gates close, while the read data registers hold under their own gates and the filter takes ``color_data`` only with ``filter_valid``.
      - none
@@ -494,3 +516,23 @@ counts equal to r24's access counts at every macro, and the spares' reach
      - low
      - r25's record gives the ICGx1 try, the ICGx4 try, both passes of the tap choice and the final layouts.
      - the run record of r25
+   * - DR83
+     - Revision B's tree against the base's. The plan keeps 1.6's clusters of 24 sinks and weighs only the mean register arrival, but the clock comparison also bounds the earliest and latest port registers (DR16), and with these clusters revision B's port registers spread further than the base's. Both revision B layouts of run r27 fail it at SS. In the first, the tree builder put the root buffer about 38 um from the clock port (20.6 um in the base), the port's driver took 8.4 ps longer to reach it, the registers came 8.7 ps later on average and the latest port register 10.3 ps later (202.6 against 192.3 ps). In the second, with the root buffer moved within 21 um of the port, the mean is 0.9 ps early, but the earliest port register is 10.3 ps early (173.5 against 183.8 ps). In both, revision B's tree has 6 levels against the base's 7, 20.9 and 24.3 ps of skew at SS against 13.9 ps, and its east port registers (``u_mask_out.mask_valid`` and the resolve queue's counters) 13.0 and 14.9 ps ahead of its mean, against 5.5 ps at most in the base. That leaves revision B's mean a window of about 11 ps (-0.6 to +10.4 ps from the base's in the second layout). Release 1.5's fast revision B, with the tree builder's own clusters, has 12.0 ps of skew, port registers -3.7 to +1.9 ps from its mean, and stands within 4.4 ps of its base on every figure of the same report.
+     - high
+     - Revision B takes the tree builder's own clusters, as 1.5's fast revision B does, with the root buffer held near the clock port as in the second layout. The plan names the port register figures of the comparison beside the mean and gives both outlines' spread of port registers. If the comparison still fails, the cluster size is chosen by trials of the tree stage alone against all nine figures, as in r25.
+     - ``make fast-lp-clock-compare`` on each revision B layout (in this review's runs it failed at +10.3 ps on the first layout of run r27 and at -10.3 ps on the second). With the tree builder's own clusters and the root buffer within 21 um of the port, the third layout of r27 passes (mean +3.7 ps, earliest port register +6.6 ps, latest +8.4 ps at SS), and run r28 repeats it
+   * - DR84
+     - Hold at the macro inputs at FF. The plan's table takes the pin's lead from the tree stage's offsets, in which both arrivals are early, and leaves out the late derate on the macro's clock path that a hold check uses. With r27's extracted arrivals the latest pin, ``u_color_b1_h1``, comes 16.9 ps ahead of the mean flop's early arrival, but a hold check sees 99.1 ps at the pin against 102.9 ps at the flop, 7.5 ps with the 3.7 ps of CRPR, so a launching path needs 50.5 ps and not 44 ps. The seven other macros need 37.9 to 46.8 ps, not 32 to 40 ps. The flow's final hold report shows it at the worst end, ``u_color_b1_h0.u_macro/wdata_in[57]`` (+10.4 ps): the path takes 55.2 ps from the clock pin of ``g_writer[1].u_writer.u_slot_data[57]`` against 44.8 ps required, where the table's method gives 38.3 ps.
+     - low
+     - The table takes the late derate on the macro's clock path and the CRPR credit, about 6 ps more on every row, with r27's figures. Hold repair covers the difference (worst macro input at FF +10.4 ps in the base and +9.3 ps in revision B's second layout in this review's timing, where ``u_color_b1_h1`` needs 50.6 ps), so no setting changes.
+     - the flow's final hold report of run r27; sign-off hold at FF in both modes of ``signoff/rop_fast_lp.toml`` and ``signoff/rop_revb_fast_lp.toml``, run r28
+   * - DR85
+     - The plan says that the flow's timing has no OCV and expects the worst enable some 11 ps lower at sign-off. The flow reads the same derates as sign-off and credits CRPR. In r27's final setup report the root buffer takes 36.1 ps on the launch path and 30.7 ps on the capture path of the worst end, with 19.8 ps of CRPR. The flow's final hold report and this review's timing of the spare layout give the same worst hold end (+10.39 and +10.42 ps), and the worst setup is +21.8 ps in the flow and +23.0 ps in this review's timing. The first attempt's figures therefore need no OCV correction, and the enable estimate counts OCV twice.
+     - low
+     - The plan drops the words about OCV and the 11 ps, expects the enables at sign-off as in the flow, and gives r27's figures (DR86: +217.6 ps in the base and +192.7 ps in revision B).
+     - sign-off ``slack`` (setup and clock gating checks) of both fast_lp configurations, run r28
+   * - DR86
+     - The latest gate enable at SS, recomputed at the gate's own early clock pin with r27's extracted arrivals. The earliest gate clock pins are those of ``u_color_b0_h1`` (86.3 ps early at SS, 102.4 ps late), the mean flop arrival is 212.3 ps late, the root net gives 8.0 ps of CRPR and ICGx5 takes up to 63.5 ps of setup, so an enable has 833 - 28 + 86.3 + 8.0 - 212.3 - 63.5 = 623.6 ps from the mean flop arrival, against the plan's 619 ps. The worst enable has +217.6 ps in the base (``u_color_b0_h0.u_gate_rclk`` from ``u_resolve.pix_valid``) and +192.7 ps in revision B's second layout (the same gate from ``u_resolve.fifo_count[0]``), and +90.1 and +86.6 ps of hold at FF.
+     - none
+     - None needed.
+     - this review's timing of r27's final spare layouts; sign-off ``slack`` of both fast_lp configurations, run r28

@@ -536,6 +536,136 @@ fast layout by the spare stage, on the same grid, 12 um apart. Revision B
 starts from the fast base's stitched netlist at 54% starting utilization,
 as the standard grade's does.
 
+Macro clock gates at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 lays out release 1.6's function, with a clock gate on each macro
+clock pin, at 833 ps in both outlines and with the specification's fast
+limits, on release 1.5's floorplan. The ``fast_lp`` settings of the flow
+reuse what the two earlier releases proved:
+
+- From release 1.5, the tap search in 40 um steps that never takes the clock
+  port's own net, and hold repair to 14 ps on global routes.
+- From release 1.6, an ICGx5 at each macro clock pin in place of the RTL's
+  ICGx1, one BUFx4 tap a macro feeding both of its gates, offsets measured
+  at the macro pins with the later pin of a macro setting its tap, the
+  fallback to the earliest net within the widened reach and a flop move of
+  up to 8 ps (section Macro clock gates below).
+- The search now reaches 90 um, against 80 um in both earlier grades.
+- Revision B's root buffer stands within 21 um of the clock port, and its
+  tree keeps the tree builder's own clusters, as in release 1.5.
+
+The first attempt of run r27 (base only, reach 80 um) synthesized 17,109
+cells with 4,664 registers and 5.0% SLVT. In the flow's timing, which carries
+the 5% derates and the common path credit as sign-off does, setup at SS and hold at FF were +26.5 and +8.1 ps after the tree, +23.6
+and +14.0 ps routed, and +26.4 and +10.0 ps in the final database. The mean
+flop arrival was 214.1 ps at SS. The first choice put all eight taps on the
+root net ``clknet_0_clk`` (50 to 53 ps), as no later net in reach came at or
+before the aim of 81.1 ps. In the second pass ``u_color_b1_h1`` measured
+136 ps from its tap to its later pin, which put its aim ahead of the root
+net. The fallback found the root buffer 80.0 um from the macro's east gate,
+just out of reach, and took the level-2 net ``clknet_2_1__f_clk`` (88.5 ps).
+That macro's pins came 7.1 ps before the mean flop arrival at SS, the others
+33.3 to 48.4 ps (18 to 26 ps at FF), and no flop moved more than 3.8 ps. At
+90 um the root net is in reach again, and ``u_color_b1_h1`` should come about
+26 ps early (52 + 136 = 188 ps).
+
+The gate enables are the macro's own read and write enables, set up to the
+gate's clock pin, one gate delay ahead of the macro pin. With 56.6 to
+63.2 ps through ICGx5 at SS (design review DR80), the gates' clock pins stand
+90 to 112 ps before the mean flop arrival (64 to 70 ps at ``u_color_b1_h1``).
+We work the latest enable at SS from the mean flop arrival to the earliest
+gate clock pin (102.5 ps):
+
+===================================================  ===========  ===========
+item (ps)                                            1.6, r25     1.7, r27
+===================================================  ===========  ===========
+period                                               943          833
+setup uncertainty                                    28           28
+gate clock pin before the mean flop arrival          120          112
+ICGx5 setup at SS                                    63           63
+OCV, 5% of the clock paths below the root net        about 8      about 11
+left for clock to QN, logic and wire, with derate    about 724    about 619
+===================================================  ===========  ===========
+
+At 833 ps the OCV row is 5% of the 164 ps from the root net to the mean flop
+and of the 52 ps to the gate. A register input has about 765 ps on the same
+terms (Period budget above), 146 ps more. Before OCV the enables lose 102 ps
+against 1.6. In the flow's timing of r25 the worst enable had +256.9 ps in
+the base and +170.5 ps in revision B, so we expect about +155 and +68 ps, at
+sign-off as in the flow. Recomputed with r27's extracted arrivals and the
+common path credit, the budget is 623.6 ps, and the worst enables have
++217.6 ps in the base and +192.7 ps in revision B (design review DR85 and
+DR86).
+
+Every pin of the first attempt misses the specification's aim of 50 ps
+before the mean flop arrival at SS, for 1.6's cause. The root net comes at
+50 to 53 ps, and the tap, its wire and the gate add 113 to 136 ps. The
+``lp_macro_clock_offset`` row of ``tb/pending`` takes this grade's figures,
+and the tree stage's stop (no pin after the mean) holds. Release 1.5's base
+had no gate in the way, and its pins came 54.7 to 77.8 ps early (r22). At
+FF the launching flop's clock to QN and path must cover the macro's 50 ps
+hold time and the 8 ps hold uncertainty, less the pin's lead. The lead is
+the mean flop's early arrival less the pin's late arrival, plus the common
+path credit, about 6 ps less than the tree stage's offsets (DR84):
+
+=================================================  ==========  ==========  ===========
+macro pins against the mean flop arrival, r27      SS (ps)     FF (ps)     needed (ps)
+=================================================  ==========  ==========  ===========
+seven macros on ``clknet_0_clk``                   -33 to -48  -18 to -26  37.9 to 46.8
+``u_color_b1_h1`` on the root net                  -25.7       -13.5       50.5
+=================================================  ==========  ==========  ===========
+
+The worst end in the flow's final hold report, ``u_color_b1_h0.u_macro``
+input ``wdata_in[57]``, needs 44.8 ps and has +10.4 ps. Hold repair keeps
+14 ps more on global routes. We expect it to pad macro inputs, as in 1.6 and
+unlike 1.5, while their setup gains about 20 to 30 ps against 1.5.
+
+The taps load the root net with eight BUFx4 inputs, with their long wires
+behind them. Eight taps there moved a flop by 6.5 ps in 1.6, seven taps
+3.8 ps in r27's first attempt and all eight 3.5 ps in its second. The limit
+stays 8 ps, inside the 10 ps that revision B's arrivals may stand from the
+base's.
+
+The clock comparison holds revision B's mean register arrival and its
+earliest and latest port registers within 10 ps of the base's at SS, TT and
+FF. With 1.6's clusters of 24 sinks, revision B's tree builder put the root
+buffer 38.0 um from the clock port (20.6 um in the base), and the port's
+weak driver took 8 ps longer to reach it, so the latest port register came
+10.3 ps late. With the root buffer moved back to 21 um, those clusters kept
+about 20 ps of skew against the base's 11 ps, and the earliest port register
+came 10.3 ps early (DR83). Revision B therefore takes the tree builder's own
+clusters, as release 1.5's did (4.0 ps from its base at SS in r22), with its
+root buffer within 21 um of the port. Trials of the tree stage alone with
+clusters of 16 to 48 sinks and with a skew bound of 12 ps all came later
+than the base.
+
+The workload keeps r24's access counts, since the bench counts cycles. Its
+5,284 cycles last 4,401.572 ns at 833 ps, and a gated pin gets its two edges
+of 1.345 pJ only in a cycle with its access (28,024 reads and 15,731 writes
+over the eight macros). The fast limits charge each macro 3.4 mW, the
+standard grade's 3.0 mW scaled with the clock, which no gate recovers. The
+standard cells are 1.5's with the change that the gates made in 1.6
+(-0.08 mW in the base and +0.09 mW in revision B, the gates' own 0.13 mW
+included) scaled by 943/833. The macro data pins and leakage are the rest of
+1.5's total.
+
+===================================  ========  ========  =========  =========
+group at TT, workload (mW)           1.5 base  1.7 base  1.5 rev B  1.7 rev B
+===================================  ========  ========  =========  =========
+macro clock pins                     51.67     26.74     51.67      26.74
+fixed macro charge, 8 x 3.4 mW       27.20     27.20     27.20      27.20
+macro data pins and leakage          1.21      1.21      1.21       1.21
+standard cells                       10.81     10.72     10.89      10.99
+total                                90.89     65.87     90.97      66.14
+goal, 75% of 1.5                               68.1                 68.2
+===================================  ========  ========  =========  =========
+
+The gates take 24.93 mW out of the macro clock pins, which leaves 2.2 mW in
+the base and 2.1 mW in revision B under the goal. The power rests on the
+macros' typical-only view and is an estimate. Run r27 records what the
+layouts measured.
+
 Power recovery at 1.06 GHz
 --------------------------
 
