@@ -13,21 +13,23 @@ REVB_OWN_CHECKS := revb-check-floorplan revb-scan-shift revb-reset-x-gate revb-r
 layout-all: layout-final gds views pictures-final
 
 # Release 1.1's outlines are built first, release 1.2's ECO applied to both, release 1.3's spares put into
-# those and release 1.4's metal-only change made on them; the speed grade's four layouts and release 1.6's four
-# come last. The twelve configurations are then signed off from a pool of four runs with pinned threads, while
-# the project's own checks run beside them on every layout. Each run and check goes on after a failure, and the
-# target fails if any failed.
-# The pool takes the runs longest first, by their times in the release run r23 (metal 33 min, spare 32, the
-# standard layouts and the ECO 30, the speed grade 26; release 1.6 is taken as a spare layout), so that the
-# last wave ends together.
+# those and release 1.4's metal-only change made on them; the speed grade's four layouts and those of releases
+# 1.6 and 1.7 come last. The fourteen configurations are then signed off from a pool of runs with pinned
+# threads, while the project's own checks run beside them on every layout. Each run and check goes on after a
+# failure, and the target fails if any failed.
+# Fourteen runs of about 30 minutes at three threads would take four waves of four. A pool of five takes three
+# waves and fills the fifteen cores. The runs go longest first, by their times in the release run r26 (release
+# 1.6 33 min, metal and spare 31, the speed grade 30.5, the standard layouts and the ECO 30; release 1.7 is
+# taken as release 1.6), so that the last wave ends together.
 SIGNOFF_THREADS ?= 3
-SIGNOFF_PARALLEL ?= 4
-SIGNOFF_RUNS = rop_revb_metal:$(REVB_METAL_SIGNOFF_DIR) rop_metal:$(METAL_SIGNOFF_DIR) \
-  rop_revb_spare:$(REVB_SPARE_SIGNOFF_DIR) rop_spare:$(SPARE_SIGNOFF_DIR) rop_lp:$(LP_SIGNOFF_DIR) \
-  rop_revb_lp:$(REVB_LP_SIGNOFF_DIR) rop_revb:$(REVB_SIGNOFF_DIR) rop_eco:$(ECO_SIGNOFF_DIR) \
-  rop_revb_eco:$(REVB_ECO_SIGNOFF_DIR) rop:$(SIGNOFF_DIR) rop_fast:$(FAST_SIGNOFF_DIR) rop_revb_fast:$(REVB_FAST_SIGNOFF_DIR)
+SIGNOFF_PARALLEL ?= 5
+SIGNOFF_RUNS = rop_fast_lp:$(FAST_LP_SIGNOFF_DIR) rop_revb_fast_lp:$(REVB_FAST_LP_SIGNOFF_DIR) rop_lp:$(LP_SIGNOFF_DIR) \
+  rop_revb_lp:$(REVB_LP_SIGNOFF_DIR) rop_revb_metal:$(REVB_METAL_SIGNOFF_DIR) rop_metal:$(METAL_SIGNOFF_DIR) \
+  rop_revb_spare:$(REVB_SPARE_SIGNOFF_DIR) rop_spare:$(SPARE_SIGNOFF_DIR) rop_fast:$(FAST_SIGNOFF_DIR) \
+  rop_revb_fast:$(REVB_FAST_SIGNOFF_DIR) rop_revb:$(REVB_SIGNOFF_DIR) rop_eco:$(ECO_SIGNOFF_DIR) \
+  rop_revb_eco:$(REVB_ECO_SIGNOFF_DIR) rop:$(SIGNOFF_DIR)
 ALL_OWN_CHECKS = $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS) $(FAST_OWN_CHECKS) \
-  $(LP_OWN_CHECKS)
+  $(LP_OWN_CHECKS) $(FAST_LP_OWN_CHECKS)
 OWN_CHECK_LOG := build/signoff/own_checks.log
 
 .PHONY: own-checks
@@ -40,7 +42,8 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all fast-layout-all lp-layout-all
+signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all fast-layout-all lp-layout-all \
+  fast-lp-layout-all fast-lp-source
 	@mkdir -p build/signoff
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory own-checks > $(OWN_CHECK_LOG) 2>&1 & checks=$$!; \
@@ -49,7 +52,7 @@ signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout
 	  $(SIGNOFF) run signoff/$$config.toml --out $$out -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$out.log 2>&1; result=$$?; \
 	  echo "signoff: $$config: $$(tail -n 1 $$out.log) ($$(( $$(date +%s) - begin )) s)"; exit $$result' sh RUN \
 	  || status=1; \
-	echo "signoff: the twelve runs took $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: the fourteen runs took $$(( $$(date +%s) - start )) s"; \
 	wait $$checks || status=1; \
 	grep -E '^own-checks: ' $(OWN_CHECK_LOG); \
 	echo "signoff: runs and own checks took $$(( $$(date +%s) - start )) s"; \
