@@ -289,3 +289,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r13 to r25, the same DEFs
      - r26_release.rst
+   * - r27
+     - 0b412b2
+     - release 1.7: 1.6's macro clock gates at 833 ps, both outlines with and without spares, sign-off with ``--record``; tap reach 80 um (one macro on a level-2 net) then 90 um, revision B's root buffer moved within 21 um of the clock port and the builder's own clusters after two failed clock comparisons (+10.3 and -10.3 ps)
+     - +27.6 (base), +34.9 (revision B)
+     - 0
+     - +8.7, +8.1
+     - 0
+     - 0
+     - 65.94 and 65.93 mW at TT (1.5: 90.90 and 90.97), 3,320.6 and 3,303.5 um2 of standard cells
+     - r27_fast_lp_layouts.rst

@@ -44,6 +44,21 @@ rop_fast,setup_slack_ns,0.039021
 rop_fast,synth_cells,17165
 rop_fast,timed_endpoints,21456
 rop_fast,wire_length_um,169710
+rop_fast_lp,bench_cycles_per_quad,2
+rop_fast_lp,bench_mask_latency,8
+rop_fast_lp,bench_resolve_cycles,128
+rop_fast_lp,cell_area_um2,3320.59
+rop_fast_lp,core_area_um2,8251.93
+rop_fast_lp,die_area_um2,9079.37
+rop_fast_lp,excepted_endpoints,0
+rop_fast_lp,exceptions,1
+rop_fast_lp,hold_slack_ns,0.008707
+rop_fast_lp,period_ns,0.833
+rop_fast_lp,power_mw,65.9404
+rop_fast_lp,setup_slack_ns,0.027635
+rop_fast_lp,synth_cells,17101
+rop_fast_lp,timed_endpoints,21488
+rop_fast_lp,wire_length_um,171882
 rop_lp,bench_cycles_per_quad,2
 rop_lp,bench_mask_latency,8
 rop_lp,bench_resolve_cycles,128
@@ -119,6 +134,21 @@ rop_revb_fast,setup_slack_ns,0.035093
 rop_revb_fast,synth_cells,20727
 rop_revb_fast,timed_endpoints,21456
 rop_revb_fast,wire_length_um,166536
+rop_revb_fast_lp,bench_cycles_per_quad,2
+rop_revb_fast_lp,bench_mask_latency,8
+rop_revb_fast_lp,bench_resolve_cycles,128
+rop_revb_fast_lp,cell_area_um2,3303.49
+rop_revb_fast_lp,core_area_um2,7781.29
+rop_revb_fast_lp,die_area_um2,8591.24
+rop_revb_fast_lp,excepted_endpoints,0
+rop_revb_fast_lp,exceptions,1
+rop_revb_fast_lp,hold_slack_ns,0.008108
+rop_revb_fast_lp,period_ns,0.833
+rop_revb_fast_lp,power_mw,65.9291
+rop_revb_fast_lp,setup_slack_ns,0.034881
+rop_revb_fast_lp,synth_cells,20933
+rop_revb_fast_lp,timed_endpoints,21488
+rop_revb_fast_lp,wire_length_um,166201
 rop_revb_lp,bench_cycles_per_quad,2
 rop_revb_lp,bench_mask_latency,8
 rop_revb_lp,bench_resolve_cycles,128
