@@ -8,6 +8,44 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.7 speed grade power recovery
+--------------------------------------
+
+Release 1.7 is release 1.6's function, with a clock gate on each macro
+clock pin, in the speed grade at 833 ps, laid out afresh in both outlines
+(run r27). It replaces release 1.5 as the speed grade. The macros take a
+clock edge only in the cycles in which they are read or written, and the
+block draws 65.9 mW on the workload at TT in both outlines, against 90.9
+and 91.0 mW in 1.5 (estimates, on the macros' typical-only view). Its views
+are built under ``build/rop_fast_lp_spare`` (base) and
+``build/rop_revb_fast_lp_spare`` (revision B), with ``make
+fast-lp-layout-all``.
+
+What stays as in 1.5:
+
+- The die, the macro places, every pin's shape, layer and place, and the
+  pin order: 0 differences in DEF, LEF and pin order file against 1.5 of the
+  same outline.
+- The ports, their function, the STATE fields, the latencies and the
+  throughput, cycle for cycle at the ports. The port budgets, the single
+  clock ``clk`` at 833 ps, the 16 scan chains of 292 and 291 flops and the
+  scan shift at 10 ns.
+- The spare list by names and kinds (42 clusters), every spare free.
+
+What the top changes to take release 1.7:
+
+- The timing views: Liberty at SS, TT and FF and the SDC of each mode come
+  from the release 1.7 build of the same outline. The mean register arrival
+  at SS is 189.3 ps in the base and 193.0 ps in revision B (1.5: 190.3 and
+  186.3 ps), with skew of 13.9 and 12.3 ps, so the top's clock balance moves
+  by 1 ps in the base and 7 ps in revision B.
+- The chain order file (``final/scan_chains.txt``): the chains are stitched
+  by the new placement, so the test patterns are made again.
+- The power budget: 25 mW less on the workload, all of it in the macros'
+  clock pins, and a static IR drop of 0.67% instead of 0.90%. With little
+  traffic the saving grows, since an idle macro draws no clock power beyond
+  the fixed 3.4 mW a macro of the fast limits.
+
 Release 1.6 power recovery
 --------------------------
 
@@ -18,7 +56,8 @@ the block draws 58.3 mW on the workload at TT in the base and 58.1 mW in
 revision B, against 80.4 and 80.0 mW in 1.4 (estimates, on the macros'
 typical-only view). Its views are built under ``build/rop_lp_spare`` (base)
 and ``build/rop_revb_lp_spare`` (revision B), with ``make lp-layout-all``.
-The saving is not in the 1.2 GHz grade, which stays as released in 1.5.
+The saving was not in the 1.2 GHz grade, which stayed as released in 1.5
+until release 1.7.
 
 What stays as in 1.4:
 
