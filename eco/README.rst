@@ -178,3 +178,24 @@ files and copy that again. Edit the second copy and write the diffs against
 the first as for 1.4. Keep the instance names ``u_gate_rclk`` and
 ``u_gate_wclk`` and the nets ``clock_macro_read`` and
 ``clock_macro_write``, which the layout flow and the documents use.
+
+Release 1.7 bench patch
+=======================
+
+Release 1.7 lays out release 1.6's function in the speed grade, so it
+changes no RTL. Its one patch, ``eco/1.7/macro_write_tb.patch``, changes
+``tb/rop_tb.sv`` alone: the bench keeps each pixel's tag, counts the writes
+that the specification's section Macro writes gives for each macro half,
+and compares them with the ``wclk`` edges that 1.6's clock check counts.
+``eco/1.7/mutants.txt`` lists the mutants of ``make fast-lp-mutants``, the
+two ``write_all`` survivors of 1.4 and 1.6 among them. The list stands here,
+not in ``tests/cases/``, because that folder is frozen.
+
+``make fast-lp-source`` (``mk/fast_lp_function.mk``) copies ``build/lp/src``
+to ``build/fast_lp/src`` and applies the patch there. It stops if the copy's
+``rtl/`` then differs from ``build/lp/src/rtl``, since the layouts of 1.7
+read the RTL of ``build/lp/src``. ``designs/rop_fast_lp.json`` and
+``designs/rop_fast_lp_lanes4.json`` name that RTL and the copy's bench,
+model and cases, and ``make fast-lp-function`` runs the checks that the
+verification notes, section Release 1.7 bench, give. CI runs it. The ECO
+notes say how to write the patch again.
