@@ -27,7 +27,19 @@ from 90.90 to 65.94 mW in the base and from 90.97 to 65.93 mW in revision B
 specification's section Macro writes gives for each macro half and compares
 them with the ``wclk`` edges, which catches the two ``write_all`` mutants
 that survived 1.4's and 1.6's benches. The integration notes say what the
-top gains against 1.5. Run r28 is its release run.
+top gains against 1.5. Run r28 ran ``make signoff`` with ``signoff run
+--release`` from a fresh clone of c7f6acc with an empty build folder:
+SIGNOFF PASS for all fourteen configurations with nothing open in the
+command's terms (1.3's and 1.6's missed targets, the latter with 1.7's
+figures, stand in ``tb/pending``), all 119 own checks passed, every DEF of
+releases 1.1 to 1.6 byte-identical to r26 and those of 1.7 to r27, in 146
+minutes 2 seconds. The lock check was not applicable in ten of the runs,
+since the clone had no locked files beside it (run r28).
+
+Releases 1.1 to 1.6 stay buildable from the same checkout. Release 1.7's
+settings are selected by ``LAYOUT_GRADE=fast_lp``, and the root buffer's
+move toward the clock port is set for its revision B alone, so the earlier
+grades' constraints, settings and tree choices are unchanged.
 
 Targets of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -833,8 +845,13 @@ The block and the current layouts
 * The four-state reset check cannot see the mask registers, which drive no
   control output. Their reset is tested by the bench (``mask_reset``) on RTL
   and netlists.
-* ``make ci`` takes 16 minutes 49 seconds on an idle machine with 1.6's
-  function run, the three releases' function runs side by side. Its other
+* ``make ci`` took 19 minutes 37 seconds on a clean clone of a4f5c2d on
+  an idle machine, with 1.7's function run beside those of 1.2, 1.4 and 1.6
+  (``release-functions`` 469 seconds). An earlier clean clone of 7677feb
+  took 14 minutes 24 seconds without its four-lane step, which failed on
+  files that a stopped run had left in its folder. With 1.6's function run
+  it took 16 minutes 49 seconds (53e5313), the three releases' function
+  runs side by side. Its other
   steps run one at a time, and with other runs beside it CI went over the 20
   minutes that it aims at (21 minutes 15 seconds in 1.5, 26 minutes 45
   seconds for b529057 with the function runs in sequence and the release run
@@ -986,9 +1003,14 @@ times are in ``tools/README.rst``.
 Release 1.7 adds four builds of the speed grade with the macro clock gates
 (``build/rop_fast_lp``, ``build/rop_revb_fast_lp``,
 ``build/rop_fast_lp_spare`` and ``build/rop_revb_fast_lp_spare``), so
-``make signoff`` signs off fourteen configurations. ``make
-fast-lp-layout-all`` and ``make signoff-fast-lp`` build and sign off
-release 1.7 alone, and ``fast-lp-TARGET``, ``revb-fast-lp-TARGET``,
+From release 1.7, ``make signoff`` also builds release 1.7's four layouts
+(``build/rop_fast_lp``, ``build/rop_revb_fast_lp``,
+``build/rop_fast_lp_spare`` and ``build/rop_revb_fast_lp_spare``) and the
+patched copy of its bench, and signs off the fourteen configurations from a
+pool of five runs with 3 cores each, longest first, with the own checks of
+1.7's layouts (their pins against 1.5's) beside them. ``make
+fast-lp-layout-all``, ``make fast-lp-own-checks`` and ``make
+signoff-fast-lp`` build, check and sign off release 1.7 alone, and ``fast-lp-TARGET``, ``revb-fast-lp-TARGET``,
 ``fast-lp-spare-TARGET`` and ``revb-fast-lp-spare-TARGET`` work as for the
 other families.
 

@@ -299,3 +299,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - 65.94 and 65.93 mW at TT (1.5: 90.90 and 90.97), 3,320.6 and 3,303.5 um2 of standard cells
      - r27_fast_lp_layouts.rst
+   * - r28
+     - c7f6acc
+     - release 1.7: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone, fourteen configurations SIGNOFF PASS (the lock check not applicable in ten, for want of the locked files beside the clone), 119 own checks passed, 146 minutes
+     - as r13 to r27
+     - 0
+     - as r13 to r27
+     - 0
+     - 0
+     - as r13 to r27, the same DEFs
+     - r28_release.rst
