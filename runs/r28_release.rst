@@ -35,8 +35,8 @@ target requires.
 The lock check
 --------------
 
-The clone stood in a folder with no ``../shared/lock`` beside it, so the
-first ten runs of the pool found nothing to compare and gave the lock check
+The clone stood in a folder with no copy of the locked files beside it, so
+the first ten runs of the pool found nothing to compare and gave the lock check
 as not applicable. The locked files were then put beside the clone while
 the second wave ran, and the last four runs passed the lock check. In the
 clone after the run ``signoff lock`` gave::
