@@ -121,6 +121,26 @@ set core_height_revb [expr {$core_height - $strip_height}]
 set revision_core_height $core_height
 if {$revision eq "revb"} {
   set revision_core_height $core_height_revb
+} elseif {$revision eq "compact"} {
+  # The compact slot (release 1.8) sets the die itself: the most whole rows whose die, at the aspect ratio
+  # with the core width on the site grid, stays within the slot's area. The synthesized area then gives
+  # the starting utilization rather than the outline.
+  set margin_term [expr {($aspect_ratio - 1) * 2 * $core_margin}]
+  set compact_rows [expr {int(floor((sqrt($compact_die_area / $aspect_ratio) - 2 * $core_margin) / $row_height)) + 1}]
+  while 1 {
+    set compact_height [expr {$compact_rows * $row_height}]
+    set compact_width [snap [expr {$aspect_ratio * $compact_height + $margin_term}] $site_width]
+    if {($compact_width + 2 * $core_margin) * ($compact_height + 2 * $core_margin) <= $compact_die_area} {
+      break
+    }
+    incr compact_rows -1
+  }
+  set core_width $compact_width
+  set core_height $compact_height
+  set core_height_revb $compact_height
+  set revision_core_height $compact_height
+  set free_area [expr {$core_width * $core_height - $blocked_area}]
+  set strip_height 0.0
 } elseif {$revision ne "base"} {
   error "unknown revision $revision"
 }
@@ -437,13 +457,24 @@ puts $record "core_height_um [format %.3f $core_height]"
 puts $record "core_height_revb_um [format %.3f $core_height_revb]"
 puts $record "strip_height_um [format %.3f $strip_height]"
 puts $record "die_um [format %.3f $die_width] [format %.3f $die_height]"
-puts $record "utilization_base_pct [format %.2f [expr {100 * $cell_area / $free_area}]]"
-puts $record "utilization_revb_pct [format %.2f [expr {100 * $cell_area / ($core_width * $core_height_revb - $blocked_area)}]]"
+if {$revision eq "compact"} {
+  puts $record "utilization_compact_pct [format %.2f [expr {100 * $cell_area / $free_area}]]"
+} else {
+  puts $record "utilization_base_pct [format %.2f [expr {100 * $cell_area / $free_area}]]"
+  puts $record "utilization_revb_pct [format %.2f [expr {100 * $cell_area / ($core_width * $core_height_revb - $blocked_area)}]]"
+}
 puts $record "seams_um [lmap seam $seams {format %.3f $seam}]"
 for {set r 0} {$r < $region_count} {incr r} {
   set width [expr {[lindex $bounds [expr {$r + 1}]] - [lindex $bounds $r]}]
   set logic_share [expr {[lindex $logic_demand $r] / [tcl::mathop::+ {*}$logic_demand] * $cell_area}]
   set base_util [expr {100 * $logic_share / ($width * $core_height - [lindex $region_block $r])}]
+  if {$revision eq "compact"} {
+    puts $record "region $r width_um [format %.2f $width] compact_pct [format %.1f $base_util]"
+    if {abs($base_util - $compact_target_utilization) > $region_tolerance} {
+      puts "floorplan: region $r is expected outside its target, the arrangement needs a change"
+    }
+    continue
+  }
   set revb_util [expr {100 * $logic_share / ($width * $core_height_revb - [lindex $region_block $r])}]
   puts $record "region $r width_um [format %.2f $width] base_pct [format %.1f $base_util] revb_pct [format %.1f $revb_util]"
   set revb_target [expr {$target_utilization / (1 - $revb_strip_share / 100.0)}]

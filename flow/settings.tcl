@@ -52,6 +52,10 @@ set aspect_ratio 1.6                 ;# die width over height
 set target_utilization 49.0          ;# percent of the free core area, base outline
 set revb_strip_share 9.0             ;# percent of the free core area taken by the north strip
 set revb_target_utilization 54.0     ;# percent of revision B's free core area at the start
+# The compact slot of release 1.8: at most this die area at the same aspect ratio, laid out from release 1.6's
+# base netlist, whose synthesized cells then fill about 60% of its free core area at the start.
+set compact_die_area 8000.0          ;# um2
+set compact_target_utilization 61.0  ;# percent of the compact outline's free core area at the start
 set region_tolerance 10.0            ;# points around the target for each region
 set utilization_tolerance 2.0        ;# points around the target, whole core
 set core_margin 2.16                 ;# die to core on every side, a multiple of M4 and row pitch
@@ -174,9 +178,10 @@ proc require_tool_options {} {
 # the slowest flavor of the three.
 set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Revision B keeps the base's logic, so its setup repair sizes and buffers but rebuilds no gates.
+# Revision B and the compact outline keep the base's logic, so their setup repair sizes and buffers but
+# rebuilds no gates.
 set setup_repair_options {}
-if {$revision eq "revb"} {
+if {$revision in {revb compact}} {
   set setup_repair_options {-skip_pin_swap}
 }
 

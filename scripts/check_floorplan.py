@@ -13,7 +13,8 @@ from layout_common import (Report, cell_area_between, clip, core_box, free_area,
 
 SETTINGS = [
     "revision", "tech_lef", "cell_lefs", "macro_lef", "macro_master", "macro_halo",
-    "pair_order", "target_utilization", "revb_strip_share", "revb_target_utilization", "utilization_tolerance",
+    "pair_order", "target_utilization", "revb_strip_share", "revb_target_utilization",
+    "compact_target_utilization", "utilization_tolerance",
     "region_tolerance", "tap_cell", "side_pin_layers", "north_pin_layers",
     "signal_layers", "clock_layers", "supply_pin_layer", "scan_chain_count",
 ]

@@ -249,6 +249,8 @@ def start_target(settings):
     """Starting utilization in percent of the free area, for the revision in the settings."""
     if settings["revision"] == "revb":
         return float(settings["revb_target_utilization"])
+    if settings["revision"] == "compact":
+        return float(settings["compact_target_utilization"])
     return float(settings["target_utilization"])
 
 

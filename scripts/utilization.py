@@ -13,7 +13,8 @@ from layout_common import (Report, cell_area_between, core_box, free_area, keepo
 
 SETTINGS = [
     "revision", "cell_lefs", "macro_lef", "macro_halo", "pair_order", "target_utilization",
-    "revb_strip_share", "revb_target_utilization", "utilization_tolerance", "region_tolerance",
+    "revb_strip_share", "revb_target_utilization",
+    "compact_target_utilization", "utilization_tolerance", "region_tolerance",
 ]
 
 
