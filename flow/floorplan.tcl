@@ -408,23 +408,43 @@ set north_high [expr {$core_right - $pin_edge_margin}]
 set middle [expr {$die_width / 2.0}]
 set upper_layer [lindex $north_pin_layers 1]
 set lower_layer [lindex $north_pin_layers 0]
-place_pin -pin_name clk -layer $upper_layer -location [list $middle $die_height] -force_to_die_boundary
 
-set strip_width [expr {($north_high - $north_low) / $scan_chain_count}]
-for {set i 0} {$i < $scan_chain_count} {incr i} {
-  set centre [expr {$north_low + ($i + 0.5) * $strip_width}]
-  place_pin -pin_name "scan_in\[$i\]" -layer $upper_layer -location [list [expr {$centre - 1.0}] $die_height] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$i\]" -layer $upper_layer -location [list [expr {$centre + 1.0}] $die_height] -force_to_die_boundary
+# On the compact die the strips would slide past the groups beside clk, which keep their pitch, and change
+# the order of the north pins. There the pins are laid out on the base's edge and scaled onto the shorter one.
+set reference_low $north_low
+set reference_high $north_high
+set reference_middle $middle
+if {$revision eq "compact"} {
+  set reference_low [expr {$core_margin + $pin_edge_margin}]
+  set reference_high [expr {$compact_north_reference_width - $core_margin - $pin_edge_margin}]
+  set reference_middle [expr {$compact_north_reference_width / 2.0}]
 }
 
-set x [expr {$middle - 2.0}]
+proc place_north_pin {port layer x} {
+  global revision north_low north_high reference_low reference_high die_height
+  if {$revision eq "compact"} {
+    set x [expr {$north_low + ($x - $reference_low) * ($north_high - $north_low) / ($reference_high - $reference_low)}]
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $die_height] -force_to_die_boundary
+}
+
+place_north_pin clk $upper_layer $reference_middle
+
+set strip_width [expr {($reference_high - $reference_low) / $scan_chain_count}]
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+  set centre [expr {$reference_low + ($i + 0.5) * $strip_width}]
+  place_north_pin "scan_in\[$i\]" $upper_layer [expr {$centre - 1.0}]
+  place_north_pin "scan_out\[$i\]" $upper_layer [expr {$centre + 1.0}]
+}
+
+set x [expr {$reference_middle - 2.0}]
 foreach port {rst_n scan_en} {
-  place_pin -pin_name $port -layer $lower_layer -location [list $x $die_height] -force_to_die_boundary
+  place_north_pin $port $lower_layer $x
   set x [expr {$x - $north_group_pitch}]
 }
-set x [expr {$middle + 2.0}]
+set x [expr {$reference_middle + 2.0}]
 foreach port [concat {n_occl_valid} [bus_bits n_occl_id 4] [bus_bits n_occl_count 32]] {
-  place_pin -pin_name $port -layer $lower_layer -location [list $x $die_height] -force_to_die_boundary
+  place_north_pin $port $lower_layer $x
   set x [expr {$x + $north_group_pitch}]
 }
 

@@ -106,6 +106,7 @@ set side_pin_layers {M4 M6}          ;# west and east
 set north_pin_layers {M5 M7}
 set pin_edge_margin 2.0              ;# pins keep this far from the core corners
 set north_group_pitch 0.48
+set compact_north_reference_width 120.528   ;# um, the base's die, whose north pin order the compact outline keeps
 
 # POWER
 # M6 and M8 both run east to west, so the M8 straps sit in the gaps between
