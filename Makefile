@@ -59,11 +59,13 @@ LAYOUT_MODULE_AREAS := $(MODULE_TABLE)
 # rewrites the file only when the list differs, and make looks at the date again after the rule, so an
 # unchanged stamp stops there. Results are replaced only when their content differs, so that the stages
 # after them see no new date either.
+# Builds that run side by side may check the same stamp at once, so each writes its own next file.
 # $(call write_stamp,FILES,SETTINGS[,COMMANDS THAT PRINT VERSIONS]) in the recipe of the stamp
 define write_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(subst ','\'',$(strip $(2)))'; $(if $(3),$(3);) sha256sum $(1) < /dev/null; } > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+	@next=$@.next.$$$$; \
+	{ printf '%s\n' '$(subst ','\'',$(strip $(2)))'; $(if $(3),$(3);) sha256sum $(1) < /dev/null; } > $$next; \
+	if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; echo "$@: inputs changed"; fi
 endef
 
 # $(call replace_if_changed,NEW FILE,RESULT)

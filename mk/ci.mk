@@ -1,9 +1,10 @@
 # CI AND SIGN-OFF
 SIGNOFF ?= signoff
 CI_STEPS ?= ci-flow signoff-function ci-bench signoff-lanes4 cases-check check-floorplan check-floorplan-fault equivalence signoff-early \
-  ci-gate reports-fault ci-revb release-functions ci-fast
+  ci-gate reports-fault ci-revb release-checks
 
-.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb ci-fast release-functions
+.PHONY: ci signoff-function signoff-lanes4 signoff-early ci-gate ci-bench ci-revb ci-fast ci-compact \
+  release-functions release-checks
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -44,7 +45,21 @@ ci-fast:
 	$(MAKE) --no-print-directory fast-equivalence
 	$(SIGNOFF) run signoff/rop_fast.toml --early $(FAST_BUILD)/place/$(TOP)_placed.def --out build/signoff/fast_early
 
+# Release 1.8's compact outline through placement: its floorplan check, the equivalence of its placed netlist with
+# release 1.6's RTL, and the early sign-off of its placed DEF.
+ci-compact:
+	$(MAKE) --no-print-directory compact-place
+	$(MAKE) --no-print-directory compact-check-floorplan
+	$(MAKE) --no-print-directory compact-equivalence
+	$(SIGNOFF) run signoff/rop_compact.toml --early $(COMPACT_BUILD)/place/$(TOP)_placed.def --out build/signoff/compact_early
+
 # The function runs of releases 1.2, 1.4, 1.6 and 1.7 work on their own copies and sign-off folders, so they run
 # side by side to keep CI under 20 minutes.
 release-functions:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target eco-function metal-function lp-function fast-lp-function
+
+# The function runs and the two placed layouts work in folders of their own, so the three run side by side to keep
+# CI under 20 minutes. The patched copies that they share are made first, so that no two builds make one at once.
+release-checks:
+	$(MAKE) --no-print-directory eco-source metal-source lp-source fast-lp-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=target release-functions ci-fast ci-compact
