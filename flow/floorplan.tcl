@@ -315,12 +315,38 @@ proc track_clear {low high} {
 }
 
 set site_dbu [$site_db getWidth]
-set aligned {}
-foreach seam $seams {
+set seam_count [llength $seams]
+set aligned [lrepeat $seam_count ""]
+set aligned_dbu [lrepeat $seam_count ""]
+set seam_indices {}
+for {set index 0} {$index < $seam_count} {incr index} {
+  lappend seam_indices $index
+}
+# In the compact outline every channel but the west band's starts at its least width, and a seam moved east
+# for the tracks narrowed the channel beyond it to 3.9 um (run r29). There the seams are aligned from the east,
+# each taking only places that leave its eastern channel the least width.
+if {$revision eq "compact"} {
+  set seam_indices [lreverse $seam_indices]
+}
+set pair_pitch_dbu [expr {round((2 * ($macro_width + $macro_halo) + $min_channel) * $dbu)}]
+set east_bound_dbu [expr {round(($core_right - $macro_width - $macro_halo - $min_channel) * $dbu)}]
+foreach index $seam_indices {
+  set seam [lindex $seams $index]
   set seam_dbu [expr {round($seam * $dbu)}]
+  set bound ""
+  set steps {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8}
+  if {$revision eq "compact"} {
+    set bound [expr {$index == $seam_count - 1 ? $east_bound_dbu : [lindex $aligned_dbu [expr {$index + 1}]] - $pair_pitch_dbu}]
+    for {set step -9} {$step >= -40} {incr step -1} {
+      lappend steps $step
+    }
+  }
   set found ""
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+  foreach step $steps {
     set candidate [expr {$seam_dbu + $step * $site_dbu}]
+    if {$bound ne "" && $candidate > $bound} {
+      continue
+    }
     set west_pins [list [expr {$candidate - $macro_width_dbu + $pin_low}] [expr {$candidate - $macro_width_dbu + $pin_high}]]
     set east_pins [list [expr {$candidate + $macro_width_dbu - $pin_high}] [expr {$candidate + $macro_width_dbu - $pin_low}]]
     if {[track_clear {*}$west_pins] && [track_clear {*}$east_pins]} {
@@ -331,7 +357,22 @@ foreach seam $seams {
   if {$found eq ""} {
     error "no seam near $seam keeps the M5 tracks off the macro pins"
   }
-  lappend aligned [expr {$found / double($dbu)}]
+  lset aligned_dbu $index $found
+  lset aligned $index [expr {$found / double($dbu)}]
+}
+
+# CHANNEL CHECK
+# Every macro pin edge keeps the least channel beside it, halos excluded.
+set channels [list [expr {[lindex $aligned 0] - $macro_width - $macro_halo - $core_left}]]
+for {set index 1} {$index < $seam_count} {incr index} {
+  lappend channels [expr {[lindex $aligned $index] - [lindex $aligned [expr {$index - 1}]] - 2 * ($macro_width + $macro_halo)}]
+}
+lappend channels [expr {$core_right - [lindex $aligned end] - $macro_width - $macro_halo}]
+foreach channel $channels {
+  if {$channel < $min_channel - 1e-3} {
+    error "the seams [lmap seam $aligned {format %.3f $seam}] leave a channel of [format %.3f $channel] um,\
+      under the least of $min_channel um"
+  }
 }
 set seams $aligned
 set bounds [list $core_left {*}$seams $core_right]
@@ -484,6 +525,7 @@ if {$revision eq "compact"} {
   puts $record "utilization_revb_pct [format %.2f [expr {100 * $cell_area / ($core_width * $core_height_revb - $blocked_area)}]]"
 }
 puts $record "seams_um [lmap seam $seams {format %.3f $seam}]"
+puts $record "channels_um [lmap channel $channels {format %.3f $channel}]"
 for {set r 0} {$r < $region_count} {incr r} {
   set width [expr {[lindex $bounds [expr {$r + 1}]] - [lindex $bounds $r]}]
   set logic_share [expr {[lindex $logic_demand $r] / [tcl::mathop::+ {*}$logic_demand] * $cell_area}]
