@@ -96,6 +96,19 @@ measured yet; the tree with all eight taps on the root net (largest flop move
 and at most 52.7 ps of slew at a gate's clock pin at TT); ``u_color_b1_h1``
 on the root net 25.7 ps early at SS, as the plan expects; and 1,264 and 1,302
 hold buffers against 1,350 and 1,455.
+DR87 to DR92 come from a review of release 1.8's compact outline (the
+floorplan notes, section Compact outline), by a reader who had no part in it
+and was given the requirements, the specification, the limits, runs r13 and
+r25, the flow settings, the floorplan stage and the spare plan. It worked the
+plan's cases on the final layouts of run r29's three attempts and of release
+1.6's base. It read their stage logs, tree offsets, congestion reports and
+own-check reports and the sign-off reports of attempts 1 and 3, counted read
+registers, hold buffers and their sinks by region from the DEFs, ran the
+floorplan check on attempt 3's placed layout, and timed attempt 1 with the
+sign-off's extracted parasitics and attempt 3 with the flow's at SS and FF in
+its own session. It ran no layout, sign-off, simulation or power analysis.
+Attempt 3 aligns the seams from the east, and the rows name its figures run
+r29, attempt 3. DR92 gives the budgets that agreed.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +549,33 @@ hold buffers against 1,350 and 1,455.
      - none
      - None needed.
      - this review's timing of r27's final spare layouts; sign-off ``slack`` of both fast_lp configurations, run r28
+   * - DR87
+     - The channels of the compact outline. The plan lets the three gaps and the east band start at 4 um and gives the west band the remaining 9.55 um. A seam stands on the 0.054 um site grid and must keep the M5 tracks (0.048 um pitch) 8 nm off the pins of both its macros, so a clear seam place recurs every 0.432 um and a pair pitch of 24.72 um (a 4 um gap) cannot be built. The least gap is 4.336 um (pair pitch 25.056 um), as the base's narrowest gap already was. Run r29, attempt 3, with the seams aligned from the east, has channels of 8.540, 4.336, 4.336, 4.336 and 4.004 um, so the west band loses 0.864 um (57 um2) against attempt 1, and the module weights put it at 96.8% at the start (90.9% in attempt 1). The placer evens the regions out (west band 61.1% by the check's measure, 71.4% placed), but 744 of the 1,111 hold buffers (57.8 um2) go into the west band after placement, 664 of them on the west inputs, with two or three on 257 of the 352 inputs (attempt 1: 428 buffers in the west band and one buffer, mostly HB4xp67, on 334 inputs). Routed, the west band holds 82.9% of its free area against 74.6 to 76.1% in the other regions (79.8% in attempt 1), and 9 of the 35 gcell edges over the router's adjusted capacity straddle the west pin edge of ``u_zs_b0_h0`` (x 12.5 to 13.1 um, y 9 to 26 um), where attempt 2, with a west band of 9.404 um, had none.
+     - medium
+     - The plan derives the channels from the 0.432 um seam period (gaps of 4.336 um, an east band of 4.004 um, a west band of 8.540 um and 881.4 um2), describes the alignment from the east and the stage's stop on a channel under 4 um as the floorplan stage now has them, and takes its region, hold buffer and congestion figures from attempt 3. It no longer says that the compact outline needs one hold buffer on most west inputs. The layout stays as it is, since every region passes and the router finishes with no violation. The west band is the region that fills first if the logic or the hold repair grows.
+     - the floorplan check on the placed layout (``make compact-check-floorplan``, west band 61.1% against 61 +-10) and the utilization report (``make compact-reports``), run r29, attempt 3; the floorplan stage's stop on a channel under 4 um
+   * - DR88
+     - The macro clock pins against the 50 ps hold at FF. The plan takes attempt 1's tree (8 of 16 pins under 50 ps at SS), says that the aim is missed as in 1.6, and gives no hold budget for the macro inputs. In every attempt the taps take the root net (63.6 to 65.4, 67.3 to 69.1 and 56.7 to 59.0 ps at SS in attempts 1 to 3), and the tap, its wire and the gate add 106 to 134 ps (attempts 2 and 3), so the pins' lead follows the depth of the flops' tree, whose mean arrival at the tree stage fell from 228.7 ps in attempt 1 to 215.1 and 216.5 ps. In attempt 2 all 16 pins came 13.6 to 41.8 ps early at SS (6.6 to 21.6 ps at FF), 177 hold buffers stood on macro inputs (17 in attempt 1), and the count reached 1,302 of the 1,350 allowed. In run r29, attempt 3, all 16 pins come 26.7 to 49.6 ps early at the tree stage and 21.7 to 40.5 ps early extracted (16.5 to 27.3 ps at FF). The worst hold end of its sign-off is the macro input ``u_color_b1_h0.u_macro/wdata_in[46]`` (+7.9 ps). The path from ``g_writer[1].u_writer.u_slot_data[46]`` needs 50 + 8 - (103.8 - 93.2) - 3.9 = 43.5 ps from the flop's clock pin at FF in the sign-off's timing (the flop's early arrival less the pin's late arrival, and the common path credit), and takes 51.4 ps through the flop and one inverter.
+     - medium
+     - The plan gives the pins' leads and needs at FF for attempt 3 in a table, as the release 1.7 section does, says that the lead follows the depth of the flops' tree, and gives the hold buffer count against its limit. The ``lp_macro_clock_offset`` row of ``tb/pending`` takes the compact outline's figures (16 of 16 pins short). The tree is not changed, since hold repair covers the macro inputs with 20 buffers in attempt 3.
+     - ``cts/clock_offsets.txt`` and the tree stage's stop, the clock report and the hold buffer count (``make compact-reports``, 1,111 of 1,350), and sign-off hold at FF in both modes of ``signoff/rop_compact.toml`` (+7.9 ps), run r29, attempt 3
+   * - DR89
+     - Spare reach. The flow settings size the grid so that every point lies within 12 um of a target, which leaves 3 um of the spare check's 15 um for the spread of a legalized cluster. In the compact outline the clusters spread further. Their cells stand up to 9.18, 8.32 and 6.88 um from their targets in attempts 1 to 3, with the fill cleared 8 um round each target from attempt 2 on. The farthest point of a gap lies 11.07 um from its target, so a register there could stand 11.07 + 6.88 = 17.95 um from a cell of its cluster in attempt 3. Attempt 1 failed the check (``g_writer[0].u_writer.d1_single[0]`` at 15.55 um), and attempts 2 and 3 pass at 14.39 and 13.47 um (``u_input.in_data[113]`` from ``spare_03``) because of where the registers happen to stand. No grid restores the budget within the area limit. At 2.01 um2 a cluster, 3% of 3,249.0 um2 allows 48 clusters, and even 12 x 3 in the band, which makes 48, leaves its farthest point 9.6 um from a target, 16.5 um with attempt 3's spread.
+     - low
+     - The plan says that in the compact outline the 15 um is held by the spare check's measurement of every register and clock gate rather than by the grid, and gives the spread and the worst register of attempt 3. The check fails a layout beyond 15 um, as it failed attempt 1.
+     - spare check (``make compact-spare-check``), run r29, attempt 3 (13.47 um)
+   * - DR90
+     - The read buses. The plan says that every beat reads all eight macros, 512 bits, and that each color macro feeds the resolve and the writer. A beat reads the four depth/stencil macros and the two half-0 color macros only. ``rop_resolve`` drives ``color_read[b][1]`` from the sweep's ``issue`` alone and ``color_read[b][0]`` from ``issue | beat_read[b]``, and each writer takes bits 31:0 of the two half-0 color words (``read_color_bank0`` and ``read_color_bank1``). The lanes therefore take 256 bits, each bit of a depth/stencil macro reaching lanes l and l + 4, the writers take 2 x 32 bits, and the resolve takes all 256 color bits. In run r29, attempt 3, 62 of the 64 read registers of ``u_color_b0_h1`` drive the resolve and the scan chain alone. The specification's section Pipeline has the same sentence, while run r24's access counts follow the RTL (a half-1 color macro read in 19% of the cycles, a half-0 one in 95%).
+     - low
+     - The plan, and the specification's section Pipeline, say which macros a beat and the sweep read. No figure of the plan changes, since its wire lengths and slacks were measured on the layouts.
+     - the macro clock pin check of the release 1.6 bench (``make lp-function``), which allows an ``rclk`` edge only with a read; run r24's access counts
+   * - DR91
+     - Global routing against the target of no overflow before detailed routing. The plan lists 24 to 29 gcell edges over the router's adjusted capacity as an open item. The runs table records an overflow of 0 for runs r25 to r28, whose layouts leave 25 (1.6 base), 38 (1.6 revision B) and 35 (1.7 base) such edges, each with free tracks. Run r29, attempt 3, leaves 46 at the first global route and 35 after repair, each with free tracks. Judged by the edges over the adjusted capacity, the target is missed by every attempt and by every released layout, and judged by the free tracks it is met by all of them, so the plan's open item has no measure.
+     - low
+     - The plan names the measure of the target. Judged by the full capacity, no gcell edge overflows in any attempt, and the edges over the capacity left by the 0.25 layer adjustment are a congestion figure, given beside the base's with attempt 3's 35. If the edge count is meant instead, the miss goes to ``tb/pending`` after three attempts.
+     - the global route of run r29, attempt 3 (route log and ``route/congestion.rpt``); the runs table's overflow column
+   * - DR92
+     - The budgets recomputed. Outline: 245 rows give a core of 108.432 x 66.150 um and a die of 112.752 x 70.470 um (7,945.6 um2, where 246 rows give 8,006.6 um2), a free area of 4,222.2 um2 and 61.07% at the start. Pins: 354 west pins at 0.352 um a layer (least 0.336 um on M4 and 0.320 um on M6), 107 east pins at 1.173 um, north offsets scaled by 104.432 / 112.208 with the query pins 0.447 um apart (0.432 um on the tracks), and 0 differences in 533 pins in attempt 3's pin order comparison. Gate enables at SS with attempt 3's extracted arrivals: the gate's early clock pin at 95.6 ps, 8.4 ps of common path credit, 60.2 ps of ICGx5 setup and a mean late flop arrival of 213.1 ps leave 943 - 28 + 95.6 + 8.4 - 213.1 - 60.2 = 745.7 ps, against about 732 ps in 1.6. The worst enable has +314.5 ps at SS (``u_color_b1_h0.u_gate_rclk`` from ``u_resolve.fifo_count[0]``) and +109.0 ps of hold at FF (``u_color_b1_h0.u_gate_wclk``). Attempt 1 with the sign-off's parasitics gives +291.0 and +111.9 ps (the plan: +283.4 and +112.9 ps). Setup into the macro inputs is +181.3 ps at SS (read address of ``u_color_b0_h0``). Attempt 3's read register outputs take 11.1 mm of half-perimeter wire (12.3 mm in the base), and its sign-off gives 4.10 mV (0.59%) of IR drop on VDD and 4.01 mV (0.57%) on VSS with 20 M9 straps a net, and 57.87 mW against the goal of 59.5 mW.
+     - none
+     - None needed.
+     - this review's timing of run r29, attempts 1 and 3; sign-off ``slack``, ``ir`` and ``goals`` of ``signoff/rop_compact.toml``, run r29, attempt 3 (SIGNOFF PASS)

@@ -8,6 +8,82 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.8 compact outline
+---------------------------
+
+Release 1.8 is release 1.6's base netlist, at 943 ps, laid out in a
+compact slot 12.5% smaller than the base outline (run r29). Its views are
+built under ``build/rop_compact_spare`` with ``make compact-layout-all``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 base
+     - compact
+   * - die (um)
+     - 120.528 x 75.330
+     - 112.752 x 70.470
+   * - core (um, from 2.16, 2.16)
+     - 116.208 x 71.010
+     - 108.432 x 66.150
+   * - west pins, M4 and M6
+     - 354 from y = 4.14 to 67.15
+     - the same order and layers, from y = 4.14 to 66.32
+   * - east pins, M4 and M6
+     - 107 from y = 4.14 to 67.12
+     - the same order and layers, from y = 4.14 to 66.30
+   * - north pins, M5 and M7
+     - 72, ``clk`` at x = 60.24
+     - the same order and layers, scaled onto the shorter edge, ``clk`` at x = 56.40
+   * - supply pins on M9
+     - 22 VDD and 23 VSS shapes
+     - 21 VDD and 21 VSS shapes, at the same pitch from the core's corner
+   * - mean clock arrival at the registers, SS, TT, FF
+     - 203.4, 146.2, 114.1 ps
+     - 190.0, 136.7, 107.2 ps
+   * - port registers against that mean, SS
+     - -3.9 to +4.8 ps
+     - -4.4 to +3.2 ps
+   * - clock skew at SS
+     - 11.2 ps
+     - 16.6 ps
+   * - static IR drop, VDD and VSS
+     - 0.59% and 0.57%
+     - 0.59% and 0.57%
+   * - power at TT on the workload (estimate)
+     - 58.31 mW
+     - 57.87 mW
+
+What stays as in 1.6's base:
+
+- The scan-inserted netlist, apart from repair and hold buffers, sizes,
+  the clock tree and the spares: the sign-off command proves the compact
+  layout equivalent to 1.6's base and holds its ports and logic to 1.6's
+  stitched netlist. The ports, function, latencies and throughput, the
+  port budgets, the single clock ``clk`` at 943 ps, the 16 scan chains in
+  the same order and the spare list by names and kinds.
+- Every signal pin on the same edge, in the same order along it and on the
+  same layer (``make compact-pin-order``, 0 differences). Positions and
+  pitch follow the smaller die.
+
+What the top changes to take release 1.8:
+
+- The slot: 112.752 x 70.470 um, with the pins at the positions of the
+  compact pin order file (``views/rop_pins.txt``). The routes to the pins
+  are made again, since every pin moves along its edge.
+- The timing views: Liberty at SS, TT and FF and the SDC of each mode from
+  the compact build. The mean register arrival at SS is 13.4 ps earlier
+  than in 1.6's base, so the top's clock balance moves by that much.
+- The chain order file: the chains are 1.6's base chains in the same
+  order, so the test patterns of 1.6's base apply.
+
+One compact slot serves every instance, revision B's place included, since
+the compact die (112.752 x 70.470 um) lies inside revision B's (120.528 x
+71.280 um) and leaves the north strip to the neighbour. The base and
+revision B layouts do not fit the compact slot, so a top that takes the
+slot for all twelve instances takes the compact layout for all of them.
+
 Release 1.7 speed grade power recovery
 --------------------------------------
 

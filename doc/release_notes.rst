@@ -5,12 +5,91 @@ Kefalonia-ROP was first released as 1.0, with one layout in each outline.
 Every later release kept the ports, the outlines and the pins. Release 1.1
 built the clock tree, hold repair and routing again on 1.0's placement,
 releases 1.2 to 1.4 changed the routed layouts in place (a functional ECO,
-spare cells and a metal-only change), and releases 1.5 and 1.6 laid the
-block out afresh from the patched RTL. A release is named by its commit as
+spare cells and a metal-only change), releases 1.5 to 1.7 laid the block
+out afresh from the patched RTL, and release 1.8 laid release 1.6's base
+netlist out in a third, compact outline. A release is named by its commit as
 well as its tag, since a clone does not always carry tags. Every figure
 below names the run that made it and the commit of its files. The README
 gives the targets and the hand-off of the current layouts, and these notes
 keep the history, the targets of each release and the items of every layout.
+
+Release 1.8
+-----------
+
+Release 1.8 (tag ``v1.8``) lays release 1.6's base scan-stitched netlist
+out in the top's compact slot (``signoff/rop_compact.toml``): a die of
+112.752 x 70.470 um (7,945.6 um2, 12.5% below the base's 9,079.4 um2) at
+1.6:1, with every signal pin on the same edge, in the same order along it
+and on the same layer as in 1.6's base, and release 1.3's spare list
+placed and tied. Only placement, repair and hold buffers and sizes, the
+clock tree, routing, fill and the spares are redone, as for revision B, so
+the function, throughput and latencies are 1.6's. The plan and its review
+(floorplan notes, section Compact outline, DR87 to DR92) and the layout
+(run r29, three attempts) give a starting utilization of 61.1% and a routed
+one of 77.0%, against 48.6% and 61.8% in 1.6's base, and 57.87 mW on the
+workload against 58.31 mW (estimates). The global route leaves 35 gcell
+edges over the router's adjusted capacity, each with free tracks, so that
+target stands in ``tb/pending`` (``compact_route_overflow``) and the
+compact layout is not signed off on it. The integration notes say what the
+top changes to use the compact slot.
+
+Releases 1.1 to 1.7 stay buildable from the same checkout. The compact
+outline is selected by ``LAYOUT_REVISION=compact``; its die rule, north pin
+scaling, seam alignment from the east and wider fill clearance for spares
+apply to it alone. Every outline's floorplan now stops on a channel under
+``min_channel``, which the earlier outlines keep (least channel 4.004 um).
+
+Targets of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from run r29, attempt 3 (``signoff run --record`` on the
+layout of commit b70ada3, and ``make compact-own-checks``); 1.6's base
+figures are from its sign-off in run r28. Power and IR drop rest on the
+macros' typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - compact (1.6 base)
+     - run, commit
+   * - die area (``die_area_um2``)
+     - 8,000 um2, 1.6:1
+     - 7,945.6 um2, 112.752 x 70.470 um (9,079.4 um2)
+     - r29, b70ada3
+   * - power at TT on the locked workload (``power_mw``)
+     - 59.5 mW
+     - 57.87 mW (58.31), estimate
+     - r29, b70ada3
+   * - clock at SS, 5% OCV, setup uncertainty 28 ps
+     - 943 ps
+     - setup slack +39.7 ps (+35.5)
+     - r29, b70ada3
+   * - hold at FF, uncertainty 8 ps, both modes
+     - 0 ps
+     - +7.9 ps (+7.7)
+     - r29, b70ada3
+   * - SLVT share, IR drop on VDD
+     - 32%, 3%
+     - 1.0%, 0.59% (1.0%, 0.59%)
+     - r29, b70ada3
+   * - pins against 1.6's base by edge, order and layer
+     - 0 differences
+     - 0 differences (``make compact-pin-order``)
+     - r29, b70ada3
+   * - global route before detailed routing
+     - no edge over the adjusted capacity
+     - 46, then 35 after repair, each with free tracks (30 and 25); not met
+     - r29, b70ada3
+   * - routing DRC, cells in a halo
+     - none
+     - none
+     - r29, b70ada3
+   * - own checks
+     - every one passes
+     - 8 of 8 (``make compact-own-checks``)
+     - r29, b70ada3
 
 Release 1.7
 -----------

@@ -36,6 +36,13 @@ compact-layout-all: compact-spare-layout
 signoff-compact: compact-layout-all
 	$(SIGNOFF) run signoff/rop_compact.toml --out $(COMPACT_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
+# The congestion map of the placed trial, from a global route of the placed DEF in the picture's session.
+.PHONY: compact-placed-congestion
+compact-placed-congestion: $(COMPACT_BUILD)/pictures/placed_congestion.png
+
+$(COMPACT_BUILD)/pictures/placed_congestion.png: $(COMPACT_BUILD)/place/$(TOP)_placed.def flow/picture.tcl
+	$(call draw_picture,$<,congestion)
+
 # Any other target of a standard build, for either compact build.
 compact-spare-%: lp-source synth
 	$(MAKE) --no-print-directory $(COMPACT_SPARE_VARIABLES) $*

@@ -5,6 +5,11 @@ Each run names the commit whose files it used. Slack is at the SS corner in
 the functional mode with 5% derates and the setup and hold uncertainty of the
 constraints. Until the clock tree exists, clocks are ideal. From r04 on,
 slack is that of the sign-off command on the extracted layout, hold at FF.
+Overflow counts the gcell edges over the full track capacity of the global
+route, which is 0 in every routed run. The router also reports edges over
+its adjusted capacity, with 25% of the tracks held back, each with free
+tracks; from r29 on that count is given as well (release 1.6's base: 30,
+and 25 after repair, run r28; DR91).
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +314,13 @@ slack is that of the sign-off command on the extracted layout, hold at FF.
      - 0
      - as r13 to r27, the same DEFs
      - r28_release.rst
+   * - r29
+     - b70ada3
+     - release 1.8: release 1.6's base netlist in the compact outline (112.752 x 70.470 um) with spares, sign-off with ``--record``; north pins scaled from the base's edge and fill cleared 8 um round each spare target after attempt 1 (18 north pins out of order, a register 15.55 um from its cluster), seams aligned from the east after attempt 2 (two channels of 3.904 um)
+     - +39.7
+     - 0
+     - +7.9
+     - 46 gcell edges over the adjusted capacity, 35 after repair, each with free tracks
+     - 0
+     - 57.87 mW at TT (1.6 base: 58.31), 3,249.0 um2 of standard cells, 77.0% of the free area
+     - r29_compact_layouts.rst

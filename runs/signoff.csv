@@ -14,6 +14,21 @@ rop,setup_slack_ns,0.038355
 rop,synth_cells,16957
 rop,timed_endpoints,21436
 rop,wire_length_um,165827
+rop_compact,bench_cycles_per_quad,2
+rop_compact,bench_mask_latency,8
+rop_compact,bench_resolve_cycles,128
+rop_compact,cell_area_um2,3249.04
+rop_compact,core_area_um2,7172.78
+rop_compact,die_area_um2,7945.63
+rop_compact,excepted_endpoints,0
+rop_compact,exceptions,1
+rop_compact,hold_slack_ns,0.007915
+rop_compact,period_ns,0.943
+rop_compact,power_mw,57.8749
+rop_compact,setup_slack_ns,0.039732
+rop_compact,synth_cells,20519
+rop_compact,timed_endpoints,21488
+rop_compact,wire_length_um,157048
 rop_eco,bench_cycles_per_quad,2
 rop_eco,bench_mask_latency,8
 rop_eco,bench_resolve_cycles,128
