@@ -4,9 +4,10 @@ Floorplan, power grid and scan
 The block ``rop`` is one flat ASAP7 level with eight ``fakeregfile_128x64``
 macros (8.36 x 33.6 um each) and about 17,000 standard cells. This note
 derives its outline, macro columns, pins, power grid and scan chains for the
-base outline and for revision B. The flow computes every figure below again
-from the synthesized netlist, writes them to ``floorplan/outline.txt`` in the
-build folder, and the floorplan check holds the placed design to them.
+base outline, for revision B and for release 1.8's compact outline. The flow
+computes every figure below again from the synthesized netlist, writes them
+to ``floorplan/outline.txt`` in the build folder, and the floorplan check
+holds the placed design to them.
 
 Outline
 -------
@@ -805,7 +806,8 @@ Every stage stops with an error on the following:
 - an unconstrained endpoint, a port without a delay, or an unclocked
   register (``check_setup``, at the floorplan and after placement);
 - a macro outside the core, with a pin off the M4 tracks or under an M5
-  track, or overlapping another, or a channel narrower than 4 um;
+  track, or overlapping another, or a channel beside a pin edge narrower
+  than ``min_channel`` (4 um, halos excluded), at the floorplan;
 - an unconnected supply shape (``check_power_grid`` on VDD and VSS, after
   the grid and after placement), a supply pin of any cell off its net, or a
   macro without its M5 straps;
@@ -820,3 +822,513 @@ and east below the north edge of revision B), signals use M1 to M7 only, and
 the 16 chains run from ``scan_in`` to ``scan_out`` with lengths within one
 flop. ``make check-floorplan-fault`` runs it on a planted faulty floorplan in
 ``tests/cases`` and expects each fault to be reported.
+
+Compact outline
+---------------
+
+Release 1.8 lays release 1.6's base out again in a smaller slot of the top:
+a die of at most 8,000 um2, still 1.6:1, with every signal pin on the same
+edge and in the same order along it as in 1.6's base. The netlist is 1.6's
+base scan-stitched netlist (``place/rop_stitched.v`` of the lp base build)
+with its 16 chains, and the constraints and limits are 1.6's. As for
+revision B, only placement, repair and hold buffers, the clock tree,
+routing, fill and the spare clusters are redone. The flow builds it as a
+third outline (``LAYOUT_REVISION=compact``, in ``build/rop_compact`` and
+``build/rop_compact_spare``).
+
+The compact figures come from run r29, attempt 3, which is the layout of the
+release. It aligns the seams from the east (section Channels below), and it
+passed sign-off and every own check of the compact layout. Attempt 1 was the
+first pass through every stage and also passed sign-off, and attempt 2
+changed only the north pins and the spare fill. Their figures are named
+where they are cited. The figures of 1.6's base are r25's, whose layout r28
+rebuilt unchanged. Counts of nets, pins and cells by channel and region were
+taken from the final DEFs of both layouts.
+
+Die and core
+~~~~~~~~~~~~
+
+The slot fixes the die, and the utilization follows from it. With the core
+margin ``m`` of 2.16 um, a core of ``n`` rows is ``h = 0.27 n`` um tall and
+``w = 1.6 h + 1.2 m = 1.6 h + 2.592`` um wide, and the die
+``(w + 4.32) x (h + 4.32)`` is exactly 1.6:1. One row adds 0.432 um of
+width (eight sites) and 2.592 um is 48 sites, so the width needs no
+rounding. The flow takes the most whole rows whose die stays within the
+slot:
+
+- A die of 8,000 um2 at 1.6:1 is 70.711 um tall, which leaves a core of
+  66.391 um, or 245.9 rows.
+- 245 rows give a core of 108.432 x 66.150 um and a die of
+  112.752 x 70.470 um, or 7,945.6 um2. That is 0.7% under the slot and
+  12.5% under the base's 9,079.4 um2.
+- 246 rows would give a die of 113.184 x 70.740 um, or 8,006.6 um2, which
+  exceeds the slot.
+
+The macros keep their area, so the free area shrinks faster than the die.
+The core of 7,172.8 um2 less the four pairs with their halos
+(``B = 2950.5 um2``) leaves 4,222.2 um2, 20.4% less than the base. Release
+1.6's synthesized standard cells (16,788 cells, 2,578.4 um2, r25) fill 61.1%
+of it at the start, and the floorplan check holds this to 61 +-2%
+(``compact_target_utilization``). The cells that r25 placed and routed in
+1.6's base (20,519 cells, 3,278.5 um2) would fill 77.6% of it, against
+61.8% in the base. The compact die also fits inside revision B's
+120.528 x 71.280 um.
+
+===========================================  ================  ================
+item                                         1.6 base (r25)    compact (r29)
+===========================================  ================  ================
+die (um)                                     120.528 x 75.330  112.752 x 70.470
+die area (um2)                               9,079.4           7,945.6
+core (um)                                    116.208 x 71.010  108.432 x 66.150
+rows                                         263               245
+free core area (um2)                         5,301.4           4,222.2
+band above the macro halos (um)              35.41             30.55
+channels in all, halos excluded (um)         33.33             25.55
+1.6's synthesized cells, share of free area  48.6%             61.1%
+1.6's base placed cells, share of free area  61.8%             77.6%
+===========================================  ================  ================
+
+The base outline itself was sized from release 1.4's synthesized netlist
+(2,592.3 um2, 48.9%), which is why 1.6's cells start below 49% there.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The south row of four back-to-back pairs stays, in the base's order and
+orientations:
+
+``[ZS00 | ZS01]  [C00 | C01]  [ZS10 | ZS11]  [C10 | C11]``
+
+We weighed other arrangements and kept this one for these reasons:
+
+- The data flows west to east. The quad enters at the west pins, the plane
+  setup sits in the west band, and the mask output and pixel queue sit in
+  the east band.
+- Every macro has all 210 signal pins on one edge, on M4 every 0.144 um from
+  0.06 to 31.84 um above its south edge. Back to back, the edges without pins
+  meet at the seam, and each pin edge faces its own channel. Turned by 90
+  degrees, the M4 pins would stand across the M4 tracks.
+- Two macros stacked need 2 x 33.6 um and a halo, more than the 66.15 um
+  core, so no column of macros fits on the shorter die. The row stays flush
+  on the south core edge.
+- The band above the macro halos stays whole across the core (30.55 um
+  tall, 35.41 um in the base). It holds the lanes, the forward unit and the
+  tags, as in the base.
+- The core margin is a multiple of the row and the M4 pitch, so the macro
+  pins still fall on M4 tracks. Each seam is again moved by whole sites until
+  no M5 track passes within 8 nm of a pin.
+
+Channels
+~~~~~~~~
+
+The four pairs with their halos take 82.88 um of the 108.432 um core width,
+which leaves 25.55 um for the five channels (33.33 um in the base). Where
+the seams may stand decides how it is shared. A seam stands on the 0.054 um
+site grid and must keep the M5 tracks (0.048 um pitch) 8 nm off the pins of
+both its macros. A move of 0.432 um, eight sites or nine tracks, brings back
+the same clearance, so a clear seam place recurs every 0.432 um and two
+seams stand a multiple of 0.432 um apart. A gap of 4 um needs a pair pitch
+of 2 x 10.36 + 4 = 24.72 um, which is no such multiple. The next multiple,
+58 x 0.432 = 25.056 um, gives the least gap that can be built, 4.336 um,
+which is also the base's narrowest gap.
+
+The region sizing widens every region whose channel would be under
+``min_channel`` (4 um), and here that floor sets four regions of five. The
+floorplan therefore aligns the compact outline's seams from the east, and
+each seam takes the clear place nearest its planned position that leaves the
+channel east of it at least 4 um. The east band keeps 4.004 um, the three
+gaps come out at 4.336 um, and the west band takes the remaining 8.540 um,
+or 881.4 um2 of free area. In attempt 1 every seam moved to its nearest
+clear place, which left C0 | ZS1 and ZS1 | C1 at 3.904 um and the west band
+at 9.404 um. The base and revision B keep their seams, with a least channel
+of 4.004 um.
+
+==========  ==========  =========  ============  ============  ==========  ============
+channel     pin edges   base (um)  compact (um)  between       nets at     vertical
+                                                 macros (um)   the edges   tracks
+==========  ==========  =========  ============  ============  ==========  ============
+west band   ZS00        14.588     8.540         10.540        152         675
+ZS0 | C0    ZS01, C00   5.200      4.336         8.336         306         534
+C0 | ZS1    C01, ZS10   4.336      4.336         8.336         304         534
+ZS1 | C1    ZS11, C10   5.200      4.336         8.336         304         534
+east band   C11         4.004      4.004         6.004         152         384
+==========  ==========  =========  ============  ============  ==========  ============
+
+The widths are the room for cells, halos excluded. For the two outer bands
+the distance between macros is taken to the core edge. The nets are those
+of attempt 3's final DEF. The tracks are M3, M5 and M7 over that distance,
+counted from the pitches (0.036, 0.048 and 0.064 um) before the M5 straps
+take about 30 of them in a gap, so they are an estimate.
+
+After the alignment the floorplan stage measures every channel beside a pin
+edge and stops on one under ``min_channel``, in every outline. With
+``min_channel`` raised to 4.5 um, the base's floorplan stopped with "the
+seams 26.676 52.596 77.652 103.572 leave a channel of 4.336 um, under the
+least of 4.5 um".
+
+Nets at the pin edges
+~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has 146 inputs (64 write data, 64 write mask, two 7-bit
+addresses, two enables and the two clocks) and 64 read data outputs. In
+attempt 3's final DEF they carry 152 to 154 nets per macro, because the 64
+mask pins share six to eight nets. 12 to 15 of these nets (addresses and
+enables) also reach other macros. A gap thus takes about 305 nets from its
+two pin edges, about 1.75 vertical tracks a net. In the base, where repair
+had split the mask nets further, the gaps took 315 to 344 nets on 534 to
+589 tracks (1.55 to 1.87 a net). Counted at the cell centres, 37% of the
+cell pins on these nets stand in the channel beside the pin edge, 49% in the
+band and 14% in other channels (43%, 45% and 12% in the base).
+
+The region demand still reserves room for five BUFx2 on each of the 146
+inputs of every pin edge, 63.9 um2 an edge. A 4.336 um gap beside 35.6 um
+of macro and halo holds 154.4 um2, or 77.2 um2 for each of its edges, so the
+reserve would fill 83% of it. It sets no seam here, since the gaps already
+stand at their least width, and hold repair needs far less. 20 hold buffers
+protect macro inputs in attempt 3 (1.2 um2), 17 in attempt 1 and 10 in the
+base. Below the macro tops the channels hold 335, 20, 20, 11 and 11 hold
+buffers from west to east (426, 15, 0, 2 and 7 in the base). Those of the
+west band are mostly on west inputs, those of the gaps on shift links and
+other ends, and those of ZS1 | C1 and the east band mostly on macro inputs.
+As before, a buffer that finds no room beside its pin edge goes to the band.
+
+A beat reads the four depth/stencil macros and the two half-0 color
+macros, 384 bits, and each macro's 64 bits go to its own read register.
+From there each depth/stencil macro feeds four lanes, each bit two of them
+(``u_zs_b0_h0`` feeds lanes 0, 1, 4 and 5, for example), and both writers
+take bits 31:0 of the two half-0 color words, where a single color is kept.
+The resolve sweep reads all four color macros, so the half-1 color macros
+feed the resolve alone. Most read registers stand below the macro tops, but
+the placer put all 64 of ``u_zs_b1_h1`` and 36 of ``u_zs_b0_h1`` in the band
+(64 and 34 in attempt 1, 64 and 32 in the base). The smaller die shortens
+the register outputs, and the nets from the macros stay about as long:
+
+==============================================  ==============  =============
+read buses, final layouts                       1.6 base (r25)  compact (r29)
+==============================================  ==============  =============
+macro pin to read register, mean HPWL           30.2 um         31.5 um
+read register outputs, mean HPWL                24.1 um         21.8 um
+read register outputs, HPWL in all              12.35 mm        11.15 mm
+setup at SS, macro pin to read register         +660.5 ps       +649.1 ps
+setup at SS, read register onward               +53.1 ps        +80.3 ps
+setup at SS, into macro inputs                  +279.2 ps       +181.3 ps
+hold at FF, into macro inputs (50 ps counted)   +10.3 ps        +8.7 ps
+==============================================  ==============  =============
+
+The slacks come from the flow's timing of the final databases with their
+extraction. The wire figures are half-perimeters over the placement points
+of the cells and macros. The worst read register path runs from
+``u_zs_b0_h1.read_data[2]`` to lane 6. Into the macros, the read address of
+``u_color_b0_h0`` from the resolve's FIFO count (``u_resolve.fifo_count[0]``)
+lost most (+310.3 ps at the same pin in the base).
+
+Regions
+~~~~~~~
+
+The five regions keep their definition, cut at the seams, and each must lie
+within 10 points of 61%. By the module weights the regions would start at
+96.8, 64.5, 39.0, 64.5 and 30.9% from west to east, because the seam period
+and the least gap set the seams rather than the demand, and the floorplan
+stage warns on regions 0, 2 and 4. The placer spreads the cells evenly
+anyway. Its density target of 0.62 is below what the compact outline needs,
+and the placer raised it to 0.71 (0.72 after the timing repairs). The shares
+come out level. The floorplan check and the utilization report give for
+attempt 3:
+
+==========  ===========  ========  =====  ======  ======  ==============
+region      x (um)       free um2  start  placed  routed  routed in base
+==========  ===========  ========  =====  ======  ======  ==============
+west band   2.2-21.1     881.4     61.1%  71.4%   82.9%   65.3%
+ZS0 | C0    21.1-46.1    919.8     61.2%  71.4%   76.1%   62.0%
+C0 | ZS1    46.1-71.2    919.8     61.3%  71.5%   75.8%   62.6%
+ZS1 | C1    71.2-96.2    919.8     60.9%  71.1%   74.7%   59.0%
+east band   96.2-110.6   581.4     60.7%  70.9%   74.6%   57.8%
+whole core  2.2-110.6    4,222.2   61.1%  71.3%   77.0%   61.8%
+==========  ===========  ========  =====  ======  ======  ==============
+
+The start column is the check's measure, the placed cells scaled to the
+synthesized area. The routed columns include the spare clusters. Every
+region passes, and so does every other item of the floorplan check.
+
+The west band fills most once routed, because hold repair adds its buffers
+after placement. 744 of the 1,111 hold buffers (57.8 um2) stand in the west
+band, 664 of them on the west inputs. In attempt 1, with a west band
+0.864 um wider, it held 428 of 782 and routed at 79.8%. The west band is
+the region that fills first if the logic or the hold repair grows.
+
+Pins
+~~~~
+
+========  =====  ===============  ============  ================  ===================
+edge      pins   layers           span (um)     pitch per layer   least pitch
+                                                (base)
+========  =====  ===============  ============  ================  ===================
+west      354    M4 177, M6 177   4.14-66.32    0.352 (0.357)     0.336 M4, 0.320 M6
+east      107    M4 54, M6 53     4.14-66.30    1.173 (1.188)     1.152 on both
+north     72     M5 39, M7 33     6.48-106.26   0.533, 3.118      0.432 M5, 1.856 M7
+south     none
+========  =====  ===============  ============  ================  ===================
+
+The north row is that of attempts 2 and 3, and the other edges are the same
+in all three attempts. West and east keep the base's rule. The pins are
+spread evenly from 2 um above the south core edge to 2 um below the north
+one, alternating layers, so the 354 west pins stand 0.176 um apart and
+0.352 um apart on each layer. The least pitches are what snapping to the
+tracks leaves (seven M4 and five M6 tracks).
+
+The north edge keeps ``clk`` at its middle (56.40 um). With the base's rule,
+the sixteen scan strips shrank with the edge while the groups beside ``clk``
+kept their 0.48 um pitch, and 18 north pins changed rank against the base in
+attempt 1. The flow now lays the north pins out on the base's edge and
+scales their offsets from the west core edge by 104.432 / 112.208 (0.931)
+onto the compact one. In attempts 2 and 3 the pin order comparison finds
+every one of the 533 signal pins on its base edge, in its base order and on
+its base layer. The query pins then stand 0.447 um apart, 0.432 um at the
+least on the M5 tracks.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths, pitches and offsets from the core's
+south-west corner, and pdngen keeps the straps that lie wholly inside the
+core. The compact core has 20 M9 straps on each net (21 on VDD and 22 on VSS
+in the base), and these stay the supply pins. Every macro gets three M5
+straps on each net with 132 vias to its M4 stripes, where two of the base's
+macros had four on VDD. The seams of attempt 3 leave these counts as they
+were.
+
+Sign-off of attempt 3 measured the static IR drop with 3 mW a macro added,
+as the specification asks:
+
+=====  ======================  ======================
+net    1.6 base (r25)          compact (r29)
+=====  ======================  ======================
+VDD    4.15 mV, 0.59%          4.10 mV, 0.59%
+VSS    3.96 mV, 0.57%          4.01 mV, 0.57%
+=====  ======================  ======================
+
+The drop hardly changes and stays far within the specification's 3%. Both
+figures rest on the macros' typical-only view and are estimates.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 chains keep 1.6's base order, which was stitched by location on the
+base's placement, and the chain comparison with the base passes. The north
+edge is cut into 16 strips of 6.527 um (7.013 um in the base), and each
+scan pair stands over its strip, 1.86 um apart since the scaling of attempt
+2. The placement no longer follows the stitching order, so the nets into the
+scan inputs grow to 48.6 mm of half-perimeter wire from 43.7 mm (these nets
+also carry the functional loads of each flop). Shift links need 278 hold
+buffers (310 in the base).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for 1.6's base, from ``clk`` at the middle of the north
+edge, with an ICGx5 at each macro clock pin and one BUFx4 tap a macro.
+
+=================================================  ================  ================
+clock tree, SS unless marked                       1.6 base (r25)    compact (r29)
+=================================================  ================  ================
+levels, clock buffers                              7, 497            7, 310
+root buffer from the clock port (Manhattan)        32.6 um           33.3 um
+taps on the root net at the first choice           4 of 8            8 of 8
+mean flop arrival, tree stage                      232.8 ps          216.5 ps
+largest flop move when the taps join (limit 8)     6.5 ps            3.6 ps
+macro pins before the mean flop, tree stage        40.0 to 62.8 ps   26.7 to 49.6 ps
+macro pins under 50 ps early, tree stage           6 of 16           16 of 16
+macro pins before the mean register, extracted     33.4 to 53.7 ps   21.7 to 40.5 ps
+same at FF, extracted                              22.3 to 34.9 ps   16.5 to 27.3 ps
+register arrival, extracted (min, mean, max)       197.5, 203.4,     185.2, 190.0,
+                                                   208.7 ps          201.8 ps
+register skew, extracted                           11.2 ps           16.6 ps
+port registers from the mean, extracted            -3.9 to +4.8 ps   -4.4 to +3.2 ps
+worst gate enable, setup at SS and hold at FF      +257.5, +113.3    +314.5, +109.0
+                                                   ps                ps
+=================================================  ================  ================
+
+The tree stage's figures come from ``cts/clock_offsets.txt``, the extracted
+ones from the clock report on the final DEFs. The tree stage's stop holds
+(no macro pin after the mean flop arrival). The tree builder put the root
+buffer in the band above the C0 pair, 33.3 um from the port, and the eight
+taps beside it. The root net reaches the taps at 56.7 to 59.0 ps against an
+aim of 83.4 ps, so every tap takes it at the first choice. The tap, its wire
+and the gate then add 109 to 132 ps, and every pin misses the 50 ps aim
+(``lp_macro_clock_offset`` in ``tb/pending``). The latest pin,
+``u_color_b1_h1``, is the farthest from the taps.
+
+With every tap on the root net, the pins' lead follows the depth of the
+flops' tree below the root net, about 164, 147 and 159 ps in attempts 1 to
+3, and the hold repair followed the lead:
+
+=================================  ===============  ===============  ===============
+tree stage at SS, r29              attempt 1        attempt 2        attempt 3
+=================================  ===============  ===============  ===============
+mean flop arrival                  228.7 ps         215.1 ps         216.5 ps
+root net at the taps               63.6 to 65.4 ps  67.3 to 69.1 ps  56.7 to 59.0 ps
+macro pins before the mean flop    33.2 to 59.6 ps  13.6 to 41.8 ps  26.7 to 49.6 ps
+macro pins under 50 ps early       8 of 16          16 of 16         16 of 16
+hold buffers, of at most 1,350     782              1,302            1,111
+hold buffers on macro inputs       17               177              20
+=================================  ===============  ===============  ===============
+
+At FF the launching flop's clock to QN and path must cover the macro's 50 ps
+hold time and the 8 ps hold uncertainty, less the pin's lead. The lead is
+the mean flop's early arrival (102.5 ps) less the pin's late arrival, plus
+the common path credit (4.0 ps, from the clock port to the root buffer),
+which puts it 6 to 8 ps below the tree stage's offsets at FF. In the flow's
+timing of attempt 3's final database, with the later pin of each macro:
+
+===================  ==========  ==========  ==========  ==========  ============
+macro                SS, tree    FF, tree    lead at FF  needed at   worst input
+                     stage (ps)  stage (ps)  (ps)        FF (ps)     hold (ps)
+===================  ==========  ==========  ==========  ==========  ============
+``u_zs_b0_h0``       -37.8       -20.2       11.8        46.2        +10.4
+``u_zs_b0_h1``       -46.9       -24.9       17.0        41.0        +12.6
+``u_color_b0_h0``    -48.7       -25.8       17.5        40.5        +11.1
+``u_color_b0_h1``    -49.5       -26.2       18.0        40.0        +10.7
+``u_zs_b1_h0``       -49.1       -26.1       18.0        40.0        +19.2
+``u_zs_b1_h1``       -38.1       -20.3       12.4        45.6        +13.1
+``u_color_b1_h0``    -37.3       -20.0       12.4        45.6        +8.7
+``u_color_b1_h1``    -26.7       -14.0       7.6         50.4        +10.6
+===================  ==========  ==========  ==========  ==========  ============
+
+The worst end of the final database, ``u_color_b1_h0.u_macro`` input
+``wdata_in[46]`` from ``g_writer[1].u_writer.u_slot_data[46]``, needs
+44.0 ps, since its flop's clock comes 1.4 ps after the mean, and takes
+52.6 ps through the flop and one inverter (+8.7 ps). Sign-off gives it
++7.9 ps (43.5 ps needed, 51.4 ps taken). Hold repair keeps 12 ps on the
+global routes and covers the macro inputs with 20 buffers, so the tree is
+left as it is.
+
+Spare grid
+~~~~~~~~~~
+
+The spare plan keeps its 42 clusters, 4, 2, 2, 2 and 2 in the channels
+from west to east and 10 x 3 in the band. Each holds 17 spares and two
+ties (798 cells, 84.5 um2, 2.60% of the standard cells against 1% to 3%).
+On the compact grid the farthest point of a channel or of the band lies
+8.72 to 11.07 um from its target (10.91 to 11.74 um in the base), within
+the 12 um reach.
+
+In the compact outline the grid alone does not hold the spare check's
+15 um. At 77% routed density the legalizer finds less room near a target,
+and the cells of a cluster stand up to 6.88 um from their target in attempt
+3, so a register at the farthest point of a gap could stand
+11.07 + 6.88 = 17.95 um from a cell of its cluster. The 15 um is held by the
+spare check, which measures every register and clock gate of the layout
+against the complete clusters and fails the layout beyond it. In attempt 3
+the worst register is ``u_input.in_data[113]``, 13.47 um from
+``spare_03``. A denser grid would not restore the margin within the area
+limit. 3% of the standard cells allows 48 clusters of 2.01 um2, and even
+12 x 3 in the band leaves its farthest point 9.6 um from a target, 16.5 um
+with attempt 3's spread.
+
+In attempt 1 the flop of cluster 07 in C0 | ZS1 was legalized about 9 um
+up into the band, which left three writer registers 15.55 um from a complete
+cluster, and the spare check failed. The spare stage now clears the fill
+8 um round each target in the compact outline (5 um elsewhere). Attempts 2
+and 3 pass at 14.39 and 13.47 um.
+
+Routing and congestion
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routing target asks for no overflow before detailed routing. The global
+router counts as overflow the gcell edges whose use exceeds the adjusted
+capacity, which holds back 25% of the tracks on the signal layers
+(``route_layer_adjustment``), and by that measure the compact layout misses
+the target. Every such edge still has free tracks, so none is over the full
+capacity. The miss stays open as ``compact_route_overflow`` in
+``tb/pending``.
+
+==================================================  ==============  =============
+global route                                        1.6 base (r25)  compact (r29)
+==================================================  ==============  =============
+first global route, edges over capacity (tracks)    30 (31)         46 (46)
+after repair and hold buffers, edges (tracks)       25 (25)         35 (35)
+first detailed routing pass, violations             2,060           2,227
+violations at the end                               0               0
+routed wire length, spares included                 166,475 um      157,048 um
+==================================================  ==============  =============
+
+Attempts 1 and 2 left 43 and 38 edges at the first global route and 29 and
+24 after repair. The final congestion report of attempt 3 lists 34 edges,
+one of them two tracks over, all horizontal. 13 lie over
+``u_color_b0_h0``, 2.1 to 2.7 um inside its west pin edge, at y 6 to 31 um.
+There the macro blocks M1 to M4, which leaves M6 as the only horizontal
+signal layer, and the router gives each gcell 1 to 6 tracks. 8 straddle the
+west pin edge of ``u_zs_b0_h0`` (x 12.5 to 13.1 um, y 9 to 26 um), beside
+the narrower west band, where attempt 2 with its west band of 9.404 um had
+none. 6 lie over ``u_zs_b1_h1``, and 7 in one column of the band (x 47.9 um,
+y 46.7 to 53.6 um). No edge in a channel overflows. Trials of the global
+route alone with a smaller reserve (20%, 15% and 10% on M4 alone) still
+left 22 to 29 edges, so the route stage keeps 25%. The congestion picture
+is ``pictures/congestion.png`` of the compact build.
+
+The routed layout with its spares holds 20,139 standard cells of
+3,249.0 um2, 77.0% of the free area. Without the spares it holds 19,341
+cells of 3,164.5 um2 (74.9%).
+
+Timing by stage
+~~~~~~~~~~~~~~~
+
+Slacks are in ps, setup at SS and hold at FF. The flow's figures use
+estimated wires up to the global routes and extracted wires from the final
+database on. Sign-off times both modes at all three corners.
+
+===================================================  ==============  =============
+stage                                                1.6 base (r25)  compact (r29)
+===================================================  ==============  =============
+placement, ideal clocks                              +27.8           +28.7
+after the tree, setup and hold                       +36.4, +8.0     +33.6, +8.0
+global routes, setup and hold                        +23.0, +12.0    +32.0, +12.0
+final database, setup and hold                       +25.7, +9.3     +34.7, +8.7
+final with spares, setup and hold                    +25.7, +9.4     +34.7, +8.7
+sign-off, setup and hold                             +35.5, +7.7     +39.7, +7.9
+===================================================  ==============  =============
+
+Hold repair keeps 12 ps on the global routes, and extraction takes 3.3 ps
+of it in attempt 3 against 2.7 ps in the base (5.5 ps in attempt 1). The
+worst hold end of the final database is the macro input of section Clock
+tree above.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The outline, regions, IR drop, wire length and slacks by stage are compared
+above. The rest of the layout against 1.6's base:
+
+=====================================  ===============  ===============
+figure                                 1.6 base (r25)   compact (r29)
+=====================================  ===============  ===============
+standard cells, spares included        20,519           20,139
+standard-cell area (um2)               3,278.5          3,249.0
+hold buffers, area                     1,219, 85.7 um2  1,111, 79.8 um2
+hold buffers on west inputs            802              664
+repair buffers                         195              319
+clock buffers, taps included           505              318
+clock latency and skew (sign-off)      207.3, 12.8 ps   194.1, 16.2 ps
+power at TT on the workload            58.31 mW         57.87 mW
+standard cells, leakage included       9.51 mW          9.06 mW
+SLVT share                             1.0%             1.0%
+=====================================  ===============  ===============
+
+Hold repair added 603 buffers after the tree and 508 on the global routes.
+Two or three of them stand on 257 of the 352 west data inputs (333 in the
+base), where attempt 1 put one buffer, mostly HB4xp67, on 334 inputs.
+Power and IR drop rest on the macros' typical-only view and are estimates.
+The power goal of the compact outline is 59.5 mW.
+
+Open items
+~~~~~~~~~~
+
+- Global routing leaves 35 gcell edges over the adjusted capacity after
+  repair (46 at the first route), each with free tracks, against the target
+  of no overflow (``compact_route_overflow`` in ``tb/pending``).
+- All 16 macro pins come less than 50 ps before the mean flop arrival at SS
+  in attempt 3, as in attempt 2 (8 in attempt 1 and 6 in 1.6's base), while
+  hold at FF is met (``lp_macro_clock_offset`` in ``tb/pending``).
+- The west band routes at 82.9%, the fullest region, and takes the growth
+  of any later hold repair first.
+- Attempt 2 was not signed off, since attempt 3 replaced it.

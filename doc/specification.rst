@@ -513,9 +513,10 @@ stalls, which keeps the mask latency fixed.
 With eight lanes a quad takes two beats. Beat k (0 or 1) handles column
 2qx+k: pixel (2qx+k, 2qy) in bank 0 on lanes 0 to 3 and pixel (2qx+k, 2qy+1)
 in bank 1 on lanes 4 to 7, both at address qy*16 + 2qx + k. Every beat reads
-all eight macros at one address and writes there the halves that section
-Macro writes names, and lane l serves sample l mod 4 of the pixel in bank
-l div 4. With four lanes the beats take the pixels
+ZS[b][0], ZS[b][1] and C[b][0] of each bank b that it serves, all at one
+address, and writes there the halves that section Macro writes names, and
+lane l serves sample l mod 4 of the pixel in bank l div 4. With four lanes
+the beats take the pixels
 (2qx, 2qy), (2qx, 2qy+1), (2qx+1, 2qy) and (2qx+1, 2qy+1) in that order, one
 pixel each. Beats 0 and 1 then share an address in the two banks.
 

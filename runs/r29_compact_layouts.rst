@@ -45,7 +45,7 @@ attempt                                        result                           
   The west and east pins kept their order in every attempt.
 - **Spare reach.** Cluster 07 of the C0 | ZS1 channel had no room for its
   flop within the 5 um of fill cleared round its target, and the flop was
-  legalized 8 um away at the band's first row::
+  legalized about 9 um away at the band's first row::
 
       FAIL reach: 4,770 registers and clock gates, worst g_writer[0].u_writer.d1_single[0]$_DFF_P_ at 15.55 um from spare_07, limit 15 um
 
