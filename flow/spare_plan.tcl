@@ -30,7 +30,7 @@ set spare_band_grid {10 3}
 set spare_reach 12.0                 ;# um
 set spare_fill_window 5.0            ;# um around a target cleared of fill before legalizing
 # The compact outline's channels hold too little fill near a target for a spare flop, which was legalized
-# 8 um away into the band (run r29), so more fill is cleared there.
+# about 9 um away into the band (run r29), so more fill is cleared there.
 if {$revision eq "compact"} {
   set spare_fill_window 8.0
 }
