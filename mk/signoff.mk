@@ -1,7 +1,6 @@
 # FULL SIGN-OFF
 # From a clean checkout this builds every stage to GDS and the hand-off views, runs the sign-off command on
-# the routed layout, and then the project's own checks of what the command does not measure. Each runs
-# even when an earlier one failed, and the target fails if any did.
+# the routed layouts, and the project's own checks of what the command does not measure.
 SIGNOFF_DIR := build/signoff/full
 REVB_SIGNOFF_DIR := build/signoff/revb
 OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault reports reports-fault
@@ -14,24 +13,44 @@ layout-all: layout-final gds views pictures-final
 
 # Release 1.1's outlines are built first, release 1.2's ECO applied to both, release 1.3's spares put into
 # those and release 1.4's metal-only change made on them; the speed grade's four layouts, those of releases
-# 1.6 and 1.7 and release 1.8's compact layout come last. The fifteen configurations are then signed off from a
-# pool of runs with pinned threads, while the project's own checks run beside them on every layout. Each run and
-# check goes on after a failure, and the target fails if any failed.
-# Five runs at three threads fill the fifteen cores, and fifteen runs make three even waves. The runs with gated
-# macro clocks go first, since they took longest in the release run r28 (43 to 44 min in its first wave against
-# 38 to 42 and 37 to 39 min in the later two); the compact layout is taken as one of them.
+# 1.6 and 1.7 and release 1.8's compact layout come last. The layouts are built one after another, since
+# several share patched copies and synthesized netlists, while the sign-off runs and the project's own checks
+# of every layout that stands already run beside them. Each run and check group goes on after a failure, and
+# the target fails if any failed.
+# A run takes about 90 minutes of processor time (run r29), the own checks took 105 minutes one after another
+# beside the pool (run r28) and the layouts 24 minutes at four threads, so by that count the fifteen cores are
+# busy for about 110 minutes. Six jobs at a time keep them so: the layout chain at four threads and five runs at
+# three threads, or runs and own check groups once the layouts stand. Among the jobs that may start, the runs with gated macro clocks go first, since they took
+# longest in the release run r28 (43 to 44 min against 37 to 42), and the own check groups last.
 SIGNOFF_THREADS ?= 3
-SIGNOFF_PARALLEL ?= 5
-SIGNOFF_RUNS = rop_compact:$(COMPACT_SIGNOFF_DIR) rop_fast_lp:$(FAST_LP_SIGNOFF_DIR) rop_lp:$(LP_SIGNOFF_DIR) \
-  rop_revb_fast_lp:$(REVB_FAST_LP_SIGNOFF_DIR) rop_revb_lp:$(REVB_LP_SIGNOFF_DIR) rop_fast:$(FAST_SIGNOFF_DIR) \
-  rop_revb_fast:$(REVB_FAST_SIGNOFF_DIR) rop_revb_metal:$(REVB_METAL_SIGNOFF_DIR) rop_revb_spare:$(REVB_SPARE_SIGNOFF_DIR) \
-  rop_revb_eco:$(REVB_ECO_SIGNOFF_DIR) rop_metal:$(METAL_SIGNOFF_DIR) rop_revb:$(REVB_SIGNOFF_DIR) \
-  rop_eco:$(ECO_SIGNOFF_DIR) rop_spare:$(SPARE_SIGNOFF_DIR) rop:$(SIGNOFF_DIR)
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LAYOUTS := layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all fast-layout-all \
+  lp-layout-all fast-lp-layout-all compact-layout-all
+
+# Each run as configuration:layout:variable that names its folder, longest first. Some of the folders and check
+# lists are set in files read after this one, so the rules name the variables and expand them when they run.
+SIGNOFF_RUNS := rop_compact:compact-layout-all:COMPACT_SIGNOFF_DIR rop_fast_lp:fast-lp-layout-all:FAST_LP_SIGNOFF_DIR \
+  rop_lp:lp-layout-all:LP_SIGNOFF_DIR rop_revb_fast_lp:fast-lp-layout-all:REVB_FAST_LP_SIGNOFF_DIR \
+  rop_revb_lp:lp-layout-all:REVB_LP_SIGNOFF_DIR rop_fast:fast-layout-all:FAST_SIGNOFF_DIR \
+  rop_revb_fast:fast-layout-all:REVB_FAST_SIGNOFF_DIR rop_revb_metal:metal-layout-all:REVB_METAL_SIGNOFF_DIR \
+  rop_revb_spare:spare-layout-all:REVB_SPARE_SIGNOFF_DIR rop_revb_eco:eco-layout-all:REVB_ECO_SIGNOFF_DIR \
+  rop_metal:metal-layout-all:METAL_SIGNOFF_DIR rop_revb:revb-layout-all:REVB_SIGNOFF_DIR \
+  rop_eco:eco-layout-all:ECO_SIGNOFF_DIR rop_spare:spare-layout-all:SPARE_SIGNOFF_DIR rop:layout-all:SIGNOFF_DIR
+
+# Each group of own checks as name:layout:variable that lists its checks.
+STANDARD_OWN_CHECKS = $(OWN_CHECKS) $(REVB_OWN_CHECKS)
+OWN_CHECK_GROUPS := standard:revb-layout-all:STANDARD_OWN_CHECKS eco:eco-layout-all:ECO_OWN_CHECKS \
+  spare:spare-layout-all:SPARE_OWN_CHECKS metal:metal-layout-all:METAL_OWN_CHECKS fast:fast-layout-all:FAST_OWN_CHECKS \
+  lp:lp-layout-all:LP_OWN_CHECKS fast-lp:fast-lp-layout-all:FAST_LP_OWN_CHECKS compact:compact-layout-all:COMPACT_OWN_CHECKS
 ALL_OWN_CHECKS = $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS) $(FAST_OWN_CHECKS) \
   $(LP_OWN_CHECKS) $(FAST_LP_OWN_CHECKS) $(COMPACT_OWN_CHECKS)
 OWN_CHECK_LOG := build/signoff/own_checks.log
 
-.PHONY: own-checks
+word_of = $(word $(1),$(subst :, ,$(2)))
+run_name = $(call word_of,1,$(1))
+
+.PHONY: own-checks signoff signoff-pool $(addprefix layout-step-,$(SIGNOFF_LAYOUTS))
+
 own-checks:
 	@status=0; \
 	for check in $(ALL_OWN_CHECKS); do \
@@ -41,18 +60,53 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: layout-all revb-layout-all eco-layout-all spare-layout-all metal-layout-all fast-layout-all lp-layout-all \
-  fast-lp-layout-all fast-lp-source compact-layout-all
+# THE LAYOUT CHAIN
+# Each step waits for the one before it and builds alone, without the pool's job slots.
+define layout_step_rule
+layout-step-$(call word_of,1,$(1)): $(filter-out layout-step-none,layout-step-$(call word_of,2,$(1)))
+	@mkdir -p build/signoff; begin=$$$$(date +%s); \
+	$$(MAKE) --no-print-directory -j1 $(call word_of,1,$(1)) $(if $(filter fast-lp-layout-all,$(call word_of,1,$(1))),fast-lp-source) \
+	  > build/signoff/layout_$(call word_of,1,$(1)).log 2>&1 \
+	  || { tail -n 30 build/signoff/layout_$(call word_of,1,$(1)).log; exit 1; }; \
+	echo "signoff: layout $(call word_of,1,$(1)) built ($$$$(( $$$$(date +%s) - begin )) s)"
+endef
+# Each step as layout:the step before it.
+SIGNOFF_LAYOUT_STEPS = $(wordlist 1,$(words $(SIGNOFF_LAYOUTS)),$(join $(SIGNOFF_LAYOUTS),$(addprefix :,none $(SIGNOFF_LAYOUTS))))
+$(foreach step,$(SIGNOFF_LAYOUT_STEPS),$(eval $(call layout_step_rule,$(step))))
+
+# THE POOL
+define signoff_run_rule
+signoff-run-$(call word_of,1,$(1)): layout-step-$(call word_of,2,$(1))
+	@out=$$($(call word_of,3,$(1))); begin=$$$$(date +%s); mkdir -p $$$$(dirname $$$$out); \
+	$$(SIGNOFF) run signoff/$(call word_of,1,$(1)).toml --out $$$$out -j $$(SIGNOFF_THREADS) $$(SIGNOFF_FLAGS) > $$$$out.log 2>&1; \
+	result=$$$$?; echo "signoff: $(call word_of,1,$(1)): $$$$(tail -n 1 $$$$out.log) ($$$$(( $$$$(date +%s) - begin )) s)"; \
+	exit $$$$result
+endef
+$(foreach run,$(SIGNOFF_RUNS),$(eval $(call signoff_run_rule,$(run))))
+
+define own_check_group_rule
+own-check-group-$(call word_of,1,$(1)): layout-step-$(call word_of,2,$(1))
+	@status=0; \
+	for check in $$($(call word_of,3,$(1))); do \
+	  start=$$$$(date +%s); \
+	  if $$(MAKE) --no-print-directory -j1 $$$$check; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "own-checks: $$$$result $$$$check ($$$$(( $$$$(date +%s) - start )) s)"; \
+	done > build/signoff/own_checks_$(call word_of,1,$(1)).log 2>&1; \
+	echo "signoff: own checks $(call word_of,1,$(1)): $$$$(grep -c '^own-checks: PASS' build/signoff/own_checks_$(call word_of,1,$(1)).log) of $$(words $$($(call word_of,3,$(1)))) passed"; \
+	exit $$$$status
+endef
+$(foreach group,$(OWN_CHECK_GROUPS),$(eval $(call own_check_group_rule,$(group))))
+
+signoff-pool: $(foreach run,$(SIGNOFF_RUNS),signoff-run-$(call run_name,$(run))) \
+  $(foreach group,$(OWN_CHECK_GROUPS),own-check-group-$(call word_of,1,$(group)))
+
+signoff:
 	@mkdir -p build/signoff
+	@rm -f build/signoff/own_checks_*.log
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory own-checks > $(OWN_CHECK_LOG) 2>&1 & checks=$$!; \
-	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c 'config=$${1%%:*}; out=$${1#*:}; \
-	  begin=$$(date +%s); mkdir -p $$(dirname $$out); \
-	  $(SIGNOFF) run signoff/$$config.toml --out $$out -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$out.log 2>&1; result=$$?; \
-	  echo "signoff: $$config: $$(tail -n 1 $$out.log) ($$(( $$(date +%s) - begin )) s)"; exit $$result' sh RUN \
-	  || status=1; \
-	echo "signoff: the fifteen runs took $$(( $$(date +%s) - start )) s"; \
-	wait $$checks || status=1; \
-	grep -E '^own-checks: ' $(OWN_CHECK_LOG); \
-	echo "signoff: runs and own checks took $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-pool || status=1; \
+	cat build/signoff/own_checks_*.log | grep -E '^own-checks: ' > $(OWN_CHECK_LOG) || status=1; \
+	cat $(OWN_CHECK_LOG); \
+	test $$(grep -c '^own-checks: PASS' $(OWN_CHECK_LOG)) -eq $(words $(ALL_OWN_CHECKS)) || status=1; \
+	echo "signoff: layouts, fifteen runs and $(words $(ALL_OWN_CHECKS)) own checks took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
