@@ -37,8 +37,8 @@ built under ``build/rop_compact_spare`` with ``make compact-layout-all``.
      - 72, ``clk`` at x = 60.24
      - the same order and layers, scaled onto the shorter edge, ``clk`` at x = 56.40
    * - supply pins on M9
-     - 22 VDD and 23 VSS shapes
-     - 21 VDD and 21 VSS shapes, at the same pitch from the core's corner
+     - 21 VDD and 22 VSS straps
+     - 20 VDD and 20 VSS straps, at the same pitch from the core's corner
    * - mean clock arrival at the registers, SS, TT, FF
      - 203.4, 146.2, 114.1 ps
      - 190.0, 136.7, 107.2 ps

@@ -31,7 +31,14 @@ workload against 58.31 mW (estimates). The global route leaves 35 gcell
 edges over the router's adjusted capacity, each with free tracks, so that
 target stands in ``tb/pending`` (``compact_route_overflow``) and the
 compact layout is not signed off on it. The integration notes say what the
-top changes to use the compact slot.
+top changes to use the compact slot. Run r30 ran ``make signoff`` with
+``signoff run --release`` from a fresh clone of 48dddb4 with an empty build
+folder and the locked files beside it: SIGNOFF PASS for all fifteen
+configurations with the lock checked in each and nothing open in the
+command's terms (the missed targets of 1.3, 1.6 and 1.8 stand in
+``tb/pending``), all 127 own checks passed, every DEF of releases 1.1 to
+1.7 byte-identical to r28 and the compact layout's to r29, in 138 minutes
+47 seconds, against the two hours asked (run r30).
 
 Releases 1.1 to 1.7 stay buildable from the same checkout. The compact
 outline is selected by ``LAYOUT_REVISION=compact``; its die rule, north pin

@@ -324,3 +324,13 @@ and 25 after repair, run r28; DR91).
      - 0
      - 57.87 mW at TT (1.6 base: 58.31), 3,249.0 um2 of standard cells, 77.0% of the free area
      - r29_compact_layouts.rst
+   * - r30
+     - 48dddb4
+     - release 1.8: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with the locked files beside it, fifteen configurations SIGNOFF PASS with the lock checked in each, 127 own checks passed, 138 minutes
+     - as r13 to r29
+     - 0
+     - as r13 to r29
+     - as r13 to r29
+     - 0
+     - as r13 to r29, the same DEFs
+     - r30_release.rst
