@@ -326,6 +326,111 @@ block. The quads that a reset drops can write up to edge H+3 (section
 Reset). After a scan shift the writes are not defined until a reset has
 ended.
 
+Macro reads
+-----------
+
+From release 1.9 the specification also fixes which macro reads a quad and
+the sweep make, because each read is a rising edge at the macro's ``rclk``,
+which costs 2 x 1.345 pJ at TT with release 1.6's gates. A beat makes only
+the reads whose data the pipeline uses. For pixel p of a quad beat issued in
+cycle c, in bank b at address a:
+
+* p is touched when at least one of its samples is covered (section
+  Coverage).
+* p hits when a touched pixel of a quad beat issued in cycle c-2, c-3 or c-4
+  is the same pixel (same bank and address). Its data then comes from the
+  forward registers (section Forwarding).
+* tag(p) is the pixel's tag when the beat issues. Without a hit it is the tag
+  that all earlier quads leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - made when
+   * - ZS[b][0] and ZS[b][1] at a
+     - p is touched, does not hit and tag(p) is not cleared
+   * - C[b][0] at a (the single color)
+     - as for ZS, and tag(p) is not expanded
+   * - C[b][1]
+     - never by a quad
+   * - C[b][0] at sweep address a
+     - the tag is not cleared
+   * - C[b][1] at sweep address a
+     - the tag is expanded
+
+A bank's macro is read in a cycle when any pixel of the beat in that bank
+needs it. A cleared pixel takes the clear values, an expanded pixel uses no
+single color, a single pixel's color is read from half 0, and the box filter
+reads half 1 only for an expanded pixel. Each read is one ``rclk`` edge. The
+rule holds in the functional mode for every quad whose masks leave the block
+and every sweep read whose pair leaves it. After a scan shift the reads are
+not defined until a reset has ended.
+
+A read that is not made leaves the macro's read port with the word of its
+last read, and the read data register beside the macro, which is clocked only
+on the edge after a read, keeps its word too. No result takes that word. The
+operand select takes the clear value or a forward register, an expanded
+pixel's single color fills no slot, and the filter takes the clear color or
+half 0. Between reset and the first read the register is unknown, and only
+the operands of untouched beats see it, which write nothing, count no sample
+and are never forwarded.
+
+Two kinds of read still deliver data that is not used. A touched pixel reads
+both depth/stencil halves even if the samples of one half are uncovered,
+because forwarding is per pixel. A single pixel reads its color even if its
+color mask turns out full or empty, because the mask is known only after the
+depth and stencil tests at T.
+
+The classes of the locked workload (r24, release 1.4's RTL, eight lanes; the
+1.9 column from the patched copy, run r31) and what the rule saves at 2 x
+1.345 pJ a read over the 4,982.812 ns of the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reads whose data is not used
+     - r24
+     - release 1.9
+     - saved (mW)
+   * - every read of a beat served by the forward registers
+     - 72
+     - 0
+     - 0.04
+   * - every read of a beat on a cleared pixel
+     - 8,304
+     - 0
+     - 4.48
+   * - every read of a beat with no covered sample
+     - 4,812
+     - 0
+     - 2.60
+   * - C[b][0] of an expanded pixel
+     - 1,657
+     - 0
+     - 0.89
+   * - both color halves in the sweep of a cleared pixel
+     - 522
+     - 0
+     - 0.28
+   * - C[b][1] in the sweep of a single pixel
+     - 985
+     - 0
+     - 0.53
+   * - ZS half with both samples uncovered (kept)
+     - 1,081
+     - 1,083
+     - 0
+   * - C[b][0] of a single pixel, mask full or empty (kept)
+     - 1,679
+     - 1,681
+     - 0
+
+The rule removes 16,352 of r24's 28,024 reads, 8.83 mW. The patched copy
+makes 11,682 reads on the workload, 16,342 fewer than release 1.6. The
+classes move by a few beats because a beat that hits only an untouched pixel
+now counts as a miss.
+
 Quads in primitive order
 ------------------------
 
@@ -514,7 +619,8 @@ With eight lanes a quad takes two beats. Beat k (0 or 1) handles column
 2qx+k: pixel (2qx+k, 2qy) in bank 0 on lanes 0 to 3 and pixel (2qx+k, 2qy+1)
 in bank 1 on lanes 4 to 7, both at address qy*16 + 2qx + k. Every beat reads
 ZS[b][0], ZS[b][1] and C[b][0] of each bank b that it serves, all at one
-address, and writes there the halves that section Macro writes names, and
+address (from release 1.9 only those that section Macro reads names), and
+writes there the halves that section Macro writes names, and
 lane l serves sample l mod 4 of the pixel in bank l div 4. With four lanes
 the beats take the pixels
 (2qx, 2qy), (2qx, 2qy+1), (2qx+1, 2qy) and (2qx+1, 2qy+1) in that order, one
@@ -537,6 +643,17 @@ the same window, because they are read at S1 and written at W.
 The hit flags are computed at S2, against the beats then in T, U and D1, and
 registered. Both the bank and the address are compared, because with four
 lanes two pixels of one column share an address in the two banks.
+
+From release 1.9 the hit flags are computed one cycle earlier, at S1, against
+the beats then in S2, T and U, which are the same beats one stage further
+back, and only a beat that touches the pixel can hit. The read rule (section
+Macro reads) needs them in the cycle that issues the read, beside the touched
+flags from the coverage and the tags read at the beat address. An untouched
+beat makes no read and passes its operand on unchanged, so a later beat that
+skips it finds the same state in an older forward register, the macro or the
+tag. Its forward registers then hold stale macro data, which no beat selects.
+The S2 registers take the registered hit flags, so the operand select is
+unchanged.
 
 The loop that must close in two cycles is then: U register, one-hot select,
 24-bit depth compare and stencil compare (T), stencil operation select and
@@ -562,7 +679,10 @@ follows:
   out at either lane count, because its beat writes on the edge that captures
   the read address.
 * A hit does not depend on whether the older beat wrote anything, so every
-  forward register holds the pixel's whole state after its beat.
+  forward register holds the pixel's whole state after its beat. From release
+  1.9 a beat with no covered sample in the pixel makes no read and cannot hit.
+  The pipeline model of release 1.9 checks that every read whose data is used
+  is made and that no other read is made (the models document).
 * The beat one cycle ahead never holds the same pixel, so no stall is needed
   for any spacing of quads.
 * CLEAR and RESOLVE wait in the input slot and never enter S1. A CLEAR must
@@ -576,8 +696,10 @@ follows:
 Resolve path
 ------------
 
-Each sweep cycle reads the four color macros and both banks' tags at one
-address. One cycle later the two pixels are filtered and enter a pixel queue
+Each sweep cycle reads both banks' tags and, until release 1.8, the four color
+macros at one address. From release 1.9 it reads only the halves that the
+filter uses, chosen by the tags read in the same cycle (section Macro reads).
+One cycle later the two pixels are filtered and enter a pixel queue
 of at least the read latency plus two entries. A read is issued only against a
 free queue entry, so ``e_pix_ready`` low stops the sweep without loss.
 
@@ -733,6 +855,21 @@ output and about 30 ps of setup, and the setup uncertainty is 28 ps.
 
 Every port is registered beside its pins, so each inside path is one
 register, its clock-to-output and a short wire, well within these figures.
+
+From release 1.9 a macro read enable is a path of the issuing cycle from the
+input register and the beat count, through the coverage (alpha-to-coverage
+sum and compare, four masks), the tag multiplexer at the beat address (128 to
+1 in each bank) and the address compare with the three beats in flight, to
+the enable of the macro's ``u_gate_rclk`` and to its read pending flop. The
+gate's clock pin is early, so the enable has less than a stage. In the compact
+layout of release 1.8 the gate's early clock pin at 95.6 ps, 8.4 ps of common
+path credit, 60.2 ps of gate setup and a mean late flop arrival of 213.1 ps
+leave 943 - 28 + 95.6 + 8.4 - 213.1 - 60.2 = 745.7 ps. The plan estimated
+about 70 ps from clock to output, 200 ps of coverage, 150 ps of tag
+multiplexer, 60 ps of compare and combine and 100 ps of wire and buffers to
+the farthest macro, about 580 ps, which leaves about 165 ps. The sweep's
+enables add the tag multiplexer to the queue count, about 350 ps. The
+layouts' figures are in run r31.
 
 Floorplan and power
 -------------------
