@@ -13,7 +13,7 @@ set netlist_file [setting_from_env ROP_NETLIST build/rop/synth/rop.v]
 set sizing_netlist [setting_from_env ROP_SIZING_NETLIST $netlist_file]   ;# synthesized netlist that sets the outline
 set sdc_file [setting_from_env ROP_SDC constraints/rop_func.sdc]
 set shift_sdc_file [setting_from_env ROP_SHIFT_SDC constraints/rop_shift.sdc]
-set grade [setting_from_env ROP_GRADE standard]       ;# standard or lp (1.06 GHz), fast or fast_lp (1.2 GHz)
+set grade [setting_from_env ROP_GRADE standard]       ;# standard, lp or rr (1.06 GHz), fast or fast_lp (1.2 GHz)
 set module_area_file [setting_from_env ROP_MODULE_AREAS build/rop/synth/cells_by_module.txt]
 set thread_count [setting_from_env NUM_THREADS 8]
 if {$thread_count > 8} {
@@ -204,10 +204,16 @@ set route_layer_adjustment 0.25
 if {$grade eq "fast"} {
   set clock_tap_reach_limit 80
   set route_hold_margin 14
-} elseif {$grade eq "lp"} {
+} elseif {$grade in {lp rr}} {
   # The macro gates put about 100 ps between a tap and its macro pins, so only the root net of the tree is
   # early enough for some macros, and its added load moved a flop by 6.4 ps (run r25).
   set clock_tap_reach_limit 80
+  # Release 1.9's revision B tree put its root buffer beyond 80 um of the east gates of u_color_b1_h1, which
+  # then fell back to a level-2 net at 111.3 ps, 0.2 ps after the mean flop arrival (run r31), as release
+  # 1.7's did (run r27). The search reaches 90 um, as in that grade.
+  if {$grade eq "rr"} {
+    set clock_tap_reach_limit 90
+  }
   set flop_move_limit 8
   # Revision B's tree came out one level shallower than the base's with the tree builder's own clusters,
   # 17.9 ps earlier at SS (run r25). With clusters of 24 sinks it has the base's depth and arrival.
