@@ -152,13 +152,15 @@ bench-simulators-fault:
 POWER_ACCESS_DIR ?= build/power/access
 POWER_MONITORS := scripts/rop_macro_monitor.sv scripts/rop_operand_monitor.sv
 POWER_WORKLOAD ?= +test=workload
+# Release 1.4's copy by default; release 1.9's counts name its copy's RTL and bench (mk/rr.mk).
+POWER_ACCESS_FILES ?= $(METAL_RTL_FILES) $(RTL_MODELS) $(METAL_SOURCE)/tb/rop_tb_pkg.sv $(METAL_SOURCE)/tb/rop_tb.sv
 
 .PHONY: power-access-sim
 
 power-access-sim:
 	rm -rf $(POWER_ACCESS_DIR)
 	mkdir -p $(POWER_ACCESS_DIR)
-	$(POPPY_RUN) $(METAL_RTL_FILES) $(RTL_MODELS) $(METAL_SOURCE)/tb/rop_tb_pkg.sv $(METAL_SOURCE)/tb/rop_tb.sv \
+	$(POPPY_RUN) $(POWER_ACCESS_FILES) \
 	  $(POWER_MONITORS) --top rop_tb $(POWER_WORKLOAD) $(call poppy_log,$(POWER_ACCESS_DIR)/sim.log)
 	@grep -E '^(rop_tb: [0-9]+ cycles|BENCH)' $(POWER_ACCESS_DIR)/sim.log
 	@grep -qx 'BENCH PASS' $(POWER_ACCESS_DIR)/sim.log
