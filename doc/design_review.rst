@@ -109,6 +109,35 @@ sign-off's extracted parasitics and attempt 3 with the flow's at SS and FF in
 its own session. It ran no layout, sign-off, simulation or power analysis.
 Attempt 3 aligns the seams from the east, and the rows name its figures run
 r29, attempt 3. DR92 gives the budgets that agreed.
+DR93 to DR103 come from a review of release 1.9's read rule (the
+specification's sections Macro reads, Pipeline, Forwarding, What the protocol
+models settled, Resolve path and Timing budgets), by a reader who had no part
+in it and was given the requirements, the specification, run r24's diagnosis,
+the design review and the patched RTL with its 1.9 patch. It worked the cases
+DR93 to DR99 through cycle by cycle from the patched RTL and ran them in the
+simulator at both lane counts, as directed cases written with the reference
+model and replayed by the locked bench (``test=cases``), on the patched copy
+and on a second copy whose read data registers take a random word in every
+cycle without a read, so that any use of a word that was not read fails. It
+also ran every run of the patched copy's bench configuration, with twelve
+random seeds instead of two, on both copies, and those runs or part of them on
+eight mutants of the hit flags and the rule, counted the reads of
+``test=workload`` on release 1.6's RTL and on the patched copy with a monitor
+of its own that sorts each read into r24's classes, ran the reset check in
+four states, and timed the macro read enables and the read pending flops at SS
+with extracted parasitics on the base, compact and revision B layouts of run
+r31 after their spare stage (the base also in an earlier build), in its own
+session with the functional constraints. It ran no layout, sign-off or power
+analysis. Run alone, ``test=mask_reset`` fails on release 1.6's RTL and on the
+patched copy alike, because none of its spans is judged for writes, and it
+passes behind the other tests of its run in the bench configuration. The
+figures that held: the reads of release 1.9 (11,682 against 28,024, at both
+lane counts), every removed class at 0 reads in release 1.9, the kept classes
+at 1,083 and 1,681 reads, no read missing for a beat or a sweep pair that uses
+its data, and every mask, pair and macro write of the runs above on both
+copies. The bench given was the locked one. The release 1.9 bench patch, with
+a macro read check, appeared while the review ran and was run on a copy of the
+patched RTL for DR100 and DR101, but was not reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -579,3 +608,58 @@ r29, attempt 3. DR92 gives the budgets that agreed.
      - none
      - None needed.
      - this review's timing of run r29, attempts 1 and 3; sign-off ``slack``, ``ir`` and ``goals`` of ``signoff/rop_compact.toml``, run r29, attempt 3 (SIGNOFF PASS)
+   * - DR93
+     - A quad on a cleared pixel right behind a quad that makes it single. The quad ahead issues at c-2 with eight lanes (c-4 with four), touches the pixel and sits in S2 (U) when the second beat issues, so ``hit_u_next`` (``hit_d2_next``) is set, no read is made, and T takes the U register (D2), whose tag is single and whose single color is ``u_slot_data[0]``, the new color or, with an empty color mask, the clear color. At spacings of 3 and 4 cycles D1 and D2 serve it, and at 5 cycles with eight lanes the tag flops already hold single (written at edge c) and the word written on that edge is read at c+1. The pixel's 1R1W collision (the quad at c-4 writes on the edge that captures the read address) always falls on a hit, because a quad that writes the pixel touched it. Held at spacings B to B+4 with full, partial and empty color masks, and with the first quad expanding the pixel.
+     - none
+     - None needed.
+     - this review's directed case of 25 quad pairs and 5 triples at both lane counts, on both copies; bench ``test=same_pixel`` and the case ``back_to_back``
+   * - DR94
+     - A partial hit on a single pixel whose color read is suppressed. Single pixel P (color k). A quad X with no covered sample in P stands one slot ahead of a partial quad B on P. B cannot hit X, so it misses, reads ``C[b][0]`` and fills the slots outside its mask with k from the macro. With X touching P and an empty color mask (depth fails), B hits X, makes no read and takes k from X's ``u_slot_data[0]``, which X filled from its own read. With eight lanes, where one pixel of a column hits and the other misses, ``color_read[b]`` follows each bank's own pixel. An expanded pixel's missing color read leaves a stale word in ``t_single``, which fills no slot (``write_all`` is 0) and is forwarded only with an expanded tag. Held.
+     - none
+     - None needed.
+     - this review's directed case (untouched quad at gaps 0 to 7, touched quad with an empty mask, column pairs, sample disable 1111) at both lane counts, on both copies; bench ``test=expand``
+   * - DR95
+     - A STATE between two quads on one pixel. The clear values are loaded by CLEAR alone, which drains the pipeline, so a STATE cannot change them between two quads. The sample disable and alpha-to-coverage copies load on the STATE's issue edge and the touched flags of the next quad come from the same ``covered_next`` as its S1 coverage, so a STATE that empties the next quad's coverage also removes its read and its hit. The STATE's slot moves the second quad to c-4 with eight lanes (D2 hit) and outside the window with four. Held for depth function, color write off, sample disable 0101 and 1111, alpha to coverage and stencil changes, each at 0, 1 and 2 idle cycles. The specification's reset table lists the clear values among the render state fields, although a STATE does not carry them (the interface document's STATE layout).
+     - none
+     - None needed. The clear values could stand apart from the render state in the reset table.
+     - this review's directed case at both lane counts, on both copies; bench ``test=state`` and the case ``state_switch``
+   * - DR96
+     - The sweep behind the last quad. A RESOLVE accepted at edge N drains for 6 cycles, the sweep starts at N+7 and issues address 0 in the cycle from N+8. The last quad's last beat writes its tag and words at N+4 at both lane counts, since the RESOLVE is accepted B cycles after that quad, so the sweep's ``tag_now`` and macro words are final. A sweep read of half 0 is made for a pixel that is not cleared and of half 1 for an expanded one only, and the filter selects by ``filter_tag``, the same tag registered one edge later. A quad accepted behind the last sweep read issues two or more cycles after it and its read data lands after the last pair left the filter. Held on addresses 0 and 127, with the pixel single, expanded and partly written, and with the next tile's quads right behind the sweep on address 127.
+     - none
+     - None needed.
+     - this review's five directed cases at both lane counts, on both copies; bench ``test=tile`` and ``test=workload``
+   * - DR97
+     - Reset in mid-traffic and a quad in the first cycle after it. Every reset copy is three registers deep, so every unit is held at edges R+3 to H+2 together. Reads of dropped beats can be made up to edge R+3, which the specification allows. The tag rows, slot valids, ``in_valid`` and the read pending flops are cleared, so the quad accepted at H+4 compares with empty slots, finds every tag cleared and makes no read. The hit and touched registers have no reset and are masked by the slot valids. In four states the read data registers stay unknown until their first read, and an untouched beat on a single pixel takes that word at T with ``t_pass`` known and 0. Held.
+     - none
+     - None needed.
+     - bench ``test=reset`` (a quad at H+4 in mid-traffic), ``test=reset_clear``, ``test=mask_reset``, ``test=order_reset`` at both lane counts on both copies; the reset check in four states on the patched RTL at both lane counts (RESET-X PASS); this review's four-state probe of an untouched beat before the first read
+   * - DR98
+     - Scan shift and the return to the functional mode. The macro gates are open in shift, the shift leaves random words in the hit, touched and tag registers, and the next reset clears the slot valids and tags, which mask all of them. The first quad after the reset behaves as in DR97. Held.
+     - none
+     - None needed.
+     - bench ``test=scan_shift`` at both lane counts on both copies
+   * - DR99
+     - Four lanes. A beat holds one pixel, beats 0 and 1 share an address in the two banks, and the next pixel with the same bank and address is four beats later, so only ``hit_d2_next`` can be set. The bank compare keeps beat 0 of a quad from hitting beat 1 of the quad ahead (c-3, same address, other bank), and ``zs_read`` and ``color_read`` take the bank of the beat's own pixel. The workload makes 11,682 reads in 9,366 cycles, the same count per macro as with eight lanes.
+     - none
+     - None needed.
+     - every case and run above at ``ROP_LANES`` = 4
+   * - DR100
+     - The bench does not cover an untouched beat inside the forward window, the hazard that the 1.9 hit rule exists for. Two mutants of the patched RTL drop the touched term of one hit flag, so that a beat hits an older beat that made no read and takes its stale forward register: ``hit_u_next`` without ``s2_touched`` survives every run of the patched copy's bench configuration at eight lanes, and ``hit_d2_next`` without ``u_touched`` survives every run at four lanes. Each is caught only by random seeds 10 and 12 of the twelve tried. A sequence that catches both: CLEAR (color 05050505), depth test LESS with depth write, a full quad at (0, 0) with color 4c4c4c4c, a full quad at (1, 0) with color 83838382 and a quad there covering sample 0 of each pixel 8 cycles later, which reads that word, then after 8 idle cycles a quad at (0, 0) with no covered sample and in the next slot a quad at (0, 0) covering sample 0 of pixel (0, 0) with color 68686869 and depth 400000. The resolved pixel (0, 0) must be 53535353. With either mutant (``hit_u_next`` at eight lanes, ``hit_d2_next`` at four) it is 7c7c7c7c, the mean with the stale word 83838382.
+     - medium
+     - The release 1.9 bench patch, written while this review ran, adds a macro read check, which expects every read from the bench's own tags and hit window and fails on a missing or an extra read, and ``test=read_rule``. Its mutant list names both mutants (``hit_u_untouched``, ``hit_d2_untouched``). The sequence above can join ``test=read_rule`` as a data check that does not rest on the read check.
+     - The 1.9 bench patch's read check in ``+test=expand,read_rule``: in this review's runs on a copy with the patch applied, the first mutant fails at eight lanes and the second at both lane counts (a missing depth/stencil read), and the patched RTL passes. Not yet in a sign-off run.
+   * - DR101
+     - No check covers the read rule itself. The bench ties each ``rclk`` edge to ``ren_in`` and counts writes per span, but never counts reads, and a read that is made without need leaves every result unchanged. A mutant that reads ``C[b][0]`` for expanded pixels too makes 1,659 more reads on the workload (0.90 mW) and passes every run of the bench configuration at both lane counts. Only the power goal of 51.3 mW can see such a change, about 1.8 mW above the base's expected 49.5 mW (58.31 - 8.82 mW), so the sweep's half-1 reads of single pixels (0.53 mW) or the expanded pixels' color reads could come back unnoticed.
+     - medium
+     - The release 1.9 bench patch adds the read check described in DR100, as the 1.7 bench did for writes, and its mutant list names ``color_read_on_expanded`` and the other reads beyond the rule.
+     - The 1.9 bench patch's read check: with the patch applied, the mutant fails ``+test=expand,read_rule`` at both lane counts (a read that the rule does not ask for), and the patched RTL passes every run of the bench configuration with twelve seeds and this review's directed and random cases at both lane counts, every read edge judged (3,214 in ``test=workload``). Not yet in a sign-off run.
+   * - DR102
+     - The saving recomputed. ``test=workload`` makes 28,024 reads on release 1.6's RTL and 11,682 on the patched copy (depth/stencil 1,780, 1,780, 1,804 and 1,804; color half 0 1,863 and 1,849, of them 961 and 964 by beats; half 1 411 and 391), 16,342 fewer, which at 2 x 1.345 pJ over 4,982.812 ns is 8.82 mW. The classes of the specification's table reproduce: 72, 8,304, 4,812, 1,657, 522 and 985 reads (0.04, 4.48, 2.60, 0.89, 0.28 and 0.53 mW, 8.83 mW for r24's 16,352) with 0 left in each, and the kept classes at 1,083 (533 and 550 by bank) and 1,681 (833 and 848). The 10 reads more than r24's classes predict are 4 beats that now miss (one in bank 0 and three in bank 1, two with a color read). The headline figure of 8.83 mW is r24's class sum, while the patched copy saves 8.82 mW.
+     - none
+     - The plan quotes 8.82 mW as the saving measured on the patched copy beside r24's 8.83 mW.
+     - this review's runs of ``test=workload`` on release 1.6's RTL and the patched copy at both lane counts, with its read class monitor
+   * - DR103
+     - The read enable timing. The plan gives the beat's enable about 580 ps (70 ps from clock to output, 200 ps of coverage, 150 ps of tag multiplexer, 60 ps of compare and combine, 100 ps of wire) and about 165 ps left, and the sweep's enables about 350 ps. The tag multiplexer is addressed by the shared read address (``sweep_active ? sweep_address : beat_address``), so every enable, the depth/stencil ones included, runs from the input register or from the sweep's ``sweep_active`` and queue count through that address select, the row and column decode and the 128-to-1 multiplexer, and the coverage is not on the worst path. In run r31's compact layout the worst enable has +66.8 ps (``u_color_b0_h0.u_gate_rclk`` from ``u_resolve.sweep_active``, 684.7 ps from its clock pin), and the worst beat path +71.3 ps from ``u_input.in_data[4]`` (a qx bit): 94.2 ps from clock to output, 87.8 ps of address select, 102.8 ps of decode, 272.4 ps of multiplexer and tag compare and 122.0 ps of rule, bank combine and wire, 679.2 ps in all. At the gate's own early clock pin (90.3 ps), with 8.7 ps of common path credit, 52.9 ps of ICGx5 setup and a mean late flop arrival of about 205.0 ps (1.05 times the mean of 195.2 ps between early and late), the enable has 943 - 28 + 90.3 + 8.7 - 205.0 - 52.9 = 756.1 ps against DR92's 745.7 ps. The base layout gives +73.7 ps (``u_color_b0_h0`` from ``u_input.in_data[4]``, 684.9 ps, budget 768.8 ps), its build from the first patch, whose read address followed the sweep's ``issue``, +51.0 ps (``u_color_b1_h0`` from ``u_resolve.fifo_count[0]``, 723.6 ps), and revision B +66.5 ps (``u_color_b1_h0`` from ``u_resolve.sweep_active``, 703.0 ps, budget 772.3 ps). The sweep's paths take 674 to 724 ps, not about 350 ps. The read pending flops have +110.8 ps or more in all three. Every figure is positive, but the margin is about 100 ps below the plan's.
+     - low
+     - The plan takes the path composition and slacks of run r31's three layouts and names the shared read address in the enable path. If the margin is needed later, the tag multiplexer can take the beat address alone, with the sweep's tag read on its own select, since a beat never issues while the sweep is active.
+     - this review's timing of run r31's three spare layouts; sign-off ``slack`` (clock gating checks) of ``signoff/rop_rr.toml``, ``signoff/rop_compact_rr.toml`` and ``signoff/rop_revb_rr.toml``, not run yet

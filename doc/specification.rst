@@ -474,6 +474,9 @@ drain and no bubble. After reset the state is:
    * - clear depth, clear stencil, clear color
      - FFFFFF, 00, 00000000
 
+The clear values are listed with the state for their reset values only. CLEAR
+loads them, never STATE (section Tile start and end).
+
 Tile start and end
 ------------------
 
@@ -858,18 +861,23 @@ register, its clock-to-output and a short wire, well within these figures.
 
 From release 1.9 a macro read enable is a path of the issuing cycle from the
 input register and the beat count, through the coverage (alpha-to-coverage
-sum and compare, four masks), the tag multiplexer at the beat address (128 to
+sum and compare, four masks), the tag multiplexer at the read address (128 to
 1 in each bank) and the address compare with the three beats in flight, to
 the enable of the macro's ``u_gate_rclk`` and to its read pending flop. The
-gate's clock pin is early, so the enable has less than a stage. In the compact
-layout of release 1.8 the gate's early clock pin at 95.6 ps, 8.4 ps of common
-path credit, 60.2 ps of gate setup and a mean late flop arrival of 213.1 ps
-leave 943 - 28 + 95.6 + 8.4 - 213.1 - 60.2 = 745.7 ps. The plan estimated
-about 70 ps from clock to output, 200 ps of coverage, 150 ps of tag
-multiplexer, 60 ps of compare and combine and 100 ps of wire and buffers to
-the farthest macro, about 580 ps, which leaves about 165 ps. The sweep's
-enables add the tag multiplexer to the queue count, about 350 ps. The
-layouts' figures are in run r31.
+sweep's enables take the same multiplexer, since the read address follows
+``sweep_active``. The gate's clock pin is early, so the enable has less than
+a stage. In the compact layout of release 1.8 the gate's early clock pin at
+95.6 ps, 8.4 ps of common path credit, 60.2 ps of gate setup and a mean late
+flop arrival of 213.1 ps leave 943 - 28 + 95.6 + 8.4 - 213.1 - 60.2 = 745.7
+ps. The plan estimated about 580 ps for the beat's path (70 ps from clock to
+output, 200 ps of coverage, 150 ps of tag multiplexer, 60 ps of compare and
+combine and 100 ps of wire and buffers). The layouts of run r31 need about
+690 ps, because the read address select, its decode and the multiplexer take
+about 460 ps together (DR103), and the coverage is not on the worst path. The
+worst enable has +69.9 ps in the base, +62.3 ps in revision B and +62.3 ps in
+the compact layout, on the flow's extracted wiring at SS. If more margin is
+needed, the multiplexer can take the beat address alone and the sweep's tags
+a select of their own.
 
 Floorplan and power
 -------------------

@@ -199,3 +199,43 @@ read the RTL of ``build/lp/src``. ``designs/rop_fast_lp.json`` and
 model and cases, and ``make fast-lp-function`` runs the checks that the
 verification notes, section Release 1.7 bench, give. CI runs it. The ECO
 notes say how to write the patch again.
+
+Release 1.9 read rule patch
+===========================
+
+Release 1.9 makes a macro read only where its data is used (the
+specification, section Macro reads). Its patches in ``eco/1.9/`` apply on top
+of release 1.7's copy, which holds the RTL patches of releases 1.2, 1.4 and
+1.6 and the bench patches of releases 1.2 to 1.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - files
+     - change
+   * - ``read_rule_rtl.patch``
+     - ``rtl/rop.sv``, ``rtl/rop_input.sv``, ``rtl/rop_coverage.sv``,
+       ``rtl/rop_tag.sv``, ``rtl/rop_forward.sv``, ``rtl/rop_resolve.sv``
+     - the touched flags of the issuing beat (``issue_touched``), its banks
+       (``issue_bank``), the tags at the read address (``tag_now``), the hit
+       flags at S1 against S2, T and U counting touched beats only
+       (``hit_*_next``, registered as ``s1_hit_*``), the read enables
+       ``zs_read`` and ``color_read`` of the read rule, and the sweep's
+       reads chosen by the tags; the resolve's read address is selected by
+       ``sweep_active``
+
+``make rr-source`` (``mk/rr_function.mk``) copies ``build/fast_lp/src`` to
+``build/rr/src`` and applies every patch of ``eco/1.9/`` there in name order
+with ``patch -p1 --fuzz=0``. The copy is made again whenever a patch or
+release 1.7's copy changes in content. ``RR_RTL_FILES`` lists the copy's RTL
+in the order of ``design.json``. ``designs/rop_rr.json`` and
+``designs/rop_rr_lanes4.json`` name the copy's RTL, bench and model, and
+``make rr-function`` runs the checks that the verification notes, section
+Release 1.9 bench, give. CI runs it. ``eco/1.9/mutants.txt`` lists the
+mutants of ``make rr-mutants``, which change the patched lines.
+
+To change the patch, apply the patches of releases 1.2 to 1.7 to a copy of
+the frozen files (``make fast-lp-source`` leaves it in ``build/fast_lp/src``)
+and copy that again. Edit the second copy and write the diffs against the
+first as for release 1.4.
