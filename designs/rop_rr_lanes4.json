@@ -35,6 +35,7 @@
     "files": [
       "build/rr/src/tb/rop_tb_pkg.sv",
       "build/rr/src/tb/rop_macro_clock_check.sv",
+      "build/rr/src/tb/rop_macro_read_check.sv",
       "build/rr/src/tb/models/fakeregfile_128x64.sv",
       "build/rr/src/tb/rop_tb.sv"
     ],
@@ -48,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=same_pixel",
-      "+test=expand",
+      "+test=expand,read_rule",
       "+test=depth_only,color_only",
       "+test=stencil",
       "+test=state,sample_mask,alpha_order",

@@ -1164,15 +1164,112 @@ belongs to the release's own sign-off runs. The name lookup was tried by
 hand on a trial final netlist of the speed grade and found all eight
 macros.
 
+Release 1.9 bench
+-----------------
+
+Release 1.9 makes a macro read only where its data is used (the
+specification, section Macro reads). Its bench patch,
+``eco/1.9/read_rule_tb.patch``, applies after the RTL patch on top of
+release 1.7's copy and keeps every check of 1.6's and 1.7's, the clock pin
+check and the write counts included. It adds a read check:
+
+- ``tb/rop_macro_read_check.sv`` sits in the macro model beside 1.6's clock
+  check and records every ``rclk`` edge with ``ren_in`` high and its
+  ``raddr_in``, so the check runs wherever the bench runs, on the RTL and on
+  netlists. Each macro is found by its instance path, as for the writes.
+- The scoreboard plans the reads of each quad from what it already knows:
+  the covered masks of its model, its own record of the last beat that
+  touched each pixel (a hit is such a beat two to four edges back) and 1.7's
+  tag of each pixel before the quad moves it on. Beat k of a quad accepted at
+  edge N reads at edge N+1+k.
+- The sweep's reads are planned cycle by cycle from eight edges after the
+  RESOLVE (the six-cycle drain and two cycles to start), issuing only while
+  fewer than four pairs are out, by the pairs that the bench sees leave, with
+  the tags as the RESOLVE finds them.
+- At each falling edge every macro is compared for read or no read and for
+  the address. A difference fails the run with an ``ERROR`` line. Between a
+  reset and edge H+3 a read passes only if a packet in flight could make it,
+  and during a scan shift and the reset after it no read is judged. A macro
+  with no judged read fails the run.
+- At the end the bench prints, for each macro, the reads expected and seen,
+  those in reset windows, the reads by beats and by the sweep, the reads left
+  out by class and the reads that release 1.6's rule would make.
+
+The test ``read_rule`` holds the planned counts of short directed sequences
+against hand-worked figures: a quad on a cleared pixel right behind one that
+makes it single, a partial hit on a single pixel, a STATE between two quads
+on one pixel, an untouched quad in the forward window, the sweep behind the
+last quad, a quad that touches only one pixel, and tags that differ between
+the two banks of a column. It shares a run with ``expand``, since the bench
+configuration takes twelve runs at most.
+
+On ``test=workload`` at eight lanes the check judges 11,682 reads, every one
+expected and seen (run r31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - reads (beats, sweep)
+     - release 1.6's rule
+   * - ``u_zs_b0_h0``, ``u_zs_b0_h1``
+     - 1,780 each (1,780, 0)
+     - 3,988 each
+   * - ``u_zs_b1_h0``, ``u_zs_b1_h1``
+     - 1,804 each (1,804, 0)
+     - 3,988 each
+   * - ``u_color_b0_h0``
+     - 1,863 (961, 902)
+     - 5,012
+   * - ``u_color_b0_h1``
+     - 411 (0, 411)
+     - 1,024
+   * - ``u_color_b1_h0``
+     - 1,849 (964, 885)
+     - 5,012
+   * - ``u_color_b1_h1``
+     - 391 (0, 391)
+     - 1,024
+
+The reads that release 1.6's rule would make equal the read edges of
+release 1.6's RTL on the same run. ``make rr-mutants`` plants the 22
+mutants of ``eco/1.9/mutants.txt``, all on lines of the RTL patch, with the
+runner of the earlier releases. Eleven make reads beyond the rule (reads
+despite a hit, on a cleared tag, for an untouched pixel, of the single color
+of an expanded pixel, of sweep halves that the filter does not use, the
+pre-1.9 enables and a stuck touched flag). Each survives all twelve runs of
+release 1.7's bench and is caught by the read check in
+``expand,read_rule``. The other eleven leave reads out that a result needs,
+or take the wrong hit or tag (the color or depth/stencil read skipped for a
+single pixel, hits on untouched beats from U, D1 and D2, sweep halves left
+out, and four on the hit flags and tags), and the port checks of release
+1.7's bench catch them as well. ``make rr-function`` runs the lock, design,
+bench, coverage and mutant checks of ``signoff/rop_rr.toml``, the bench at
+four lanes and ``make rr-mutants`` (run r31: every check passed, 100% of
+lines and branches, the sign-off's own draw 30 of 30 and 19 of 20 control
+mutants, the survivor being 1.6's ``read_pending`` reset value, and 22 of 22
+of the list).
+
+What the read check leaves open:
+
+- A read that is missing inside a reset window is not flagged, since the
+  quads that a reset drops may or may not read.
+- ``hit_u_untouched`` and ``hit_d1_untouched`` cannot occur at four lanes,
+  where a pixel comes back four beats later at the earliest, so the mutant
+  run is at eight lanes.
+- The sweep's first read eight edges after the RESOLVE is the block's own
+  latency, which the specification does not fix. A change of it fails the
+  check and needs the bench to follow.
+
 What is not checked
 -------------------
 
 * Macro contents, tag values and the internal forward registers, which are
   not visible at the ports. A wrong tag shows up only through the colors and
   masks it produces, and in release 1.7's bench through the macro writes.
-* Macro reads. The bench counts the read edges but compares them with
-  nothing, since the specification does not fix which words a quad or the
-  sweep reads.
+* Macro reads before release 1.9. The bench of releases 1.6 and 1.7 counts
+  the read edges but compares them with nothing. From release 1.9 the read
+  check above compares every read.
 * The exact number of cycles that CLEAR and RESOLVE keep ``w_quad_ready`` low,
   which the specification leaves free. Only the bounds above are checked.
 * The exact cycle at which a pair is first offered, beyond order, content,
