@@ -220,6 +220,13 @@ if {$grade eq "fast"} {
   if {$revision eq "revb"} {
     set clock_tree_options {-sink_clustering_size 24}
   }
+  # In release 1.9 the tree builder put revision B's root buffer 57 um from the clock port, against 21 um in
+  # the base, and revision B's registers came 23.6 ps after the base's at SS on extracted wiring (run r31).
+  # The root buffer moves to the base's distance, as in release 1.7, and the clusters of 24 sinks stay: with
+  # the tree builder's own clusters the earliest port register still came 11.1 ps after the base's.
+  if {$grade eq "rr" && $revision eq "revb"} {
+    set clock_root_port_reach 21
+  }
 } elseif {$grade eq "fast_lp"} {
   # Release 1.6's gated macro clocks at the speed grade's period (release 1.7): the fast grade's hold margin on
   # global routes, and release 1.6's flop move and revision B tree clusters, for the same causes as in those
