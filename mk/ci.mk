@@ -53,13 +53,14 @@ ci-compact:
 	$(MAKE) --no-print-directory compact-equivalence
 	$(SIGNOFF) run signoff/rop_compact.toml --early $(COMPACT_BUILD)/place/$(TOP)_placed.def --out build/signoff/compact_early
 
-# The function runs of releases 1.2, 1.4, 1.6 and 1.7 work on their own copies and sign-off folders, so they run
-# side by side to keep CI under 20 minutes.
+# The function runs of releases 1.2, 1.4, 1.6, 1.7 and 1.9 work on their own copies and sign-off folders, so they
+# run side by side to keep CI under 20 minutes.
 release-functions:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target eco-function metal-function lp-function fast-lp-function
+	$(MAKE) --no-print-directory -j 5 --output-sync=target eco-function metal-function lp-function fast-lp-function \
+	  rr-function
 
 # The function runs and the two placed layouts work in folders of their own, so the three run side by side to keep
 # CI under 20 minutes. The patched copies that they share are made first, so that no two builds make one at once.
 release-checks:
-	$(MAKE) --no-print-directory eco-source metal-source lp-source fast-lp-source
+	$(MAKE) --no-print-directory eco-source metal-source lp-source fast-lp-source rr-source
 	$(MAKE) --no-print-directory -j 3 --output-sync=target release-functions ci-fast ci-compact
