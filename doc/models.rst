@@ -296,3 +296,76 @@ they carry no sample, mask or render state, and the bit is one more
 register of the STATE copy at S1, which adds no packet kind, drain rule,
 forward path or stall. A beat whose coverage the order changes is already
 one of the beats that the pipeline model lets change its pixel or not.
+
+Release 1.9
+-----------
+
+Release 1.9's read rule changes when a beat reads a pixel, so the pipeline
+model changes with it (``eco/1.9/read_rule_model.patch``, applied to the
+patched copy). ``make rr-model`` and ``make rr-model-faults``
+(``mk/rr_model.mk``) run it from ``build/rr/src``.
+
+- Each beat chooses at issue, freely, whether it touches its pixels. Both
+  pixels of a beat at eight lanes take the same choice, since the two groups
+  never meet, so each group still sees every sequence. Only a touched pixel
+  may change at U.
+- S1 applies the rule: a pixel is read when it is touched, the tag is not
+  cleared and no touched beat on it is in T, U or the U register, which are
+  the beats that S2 compares one cycle later. A read that is not made leaves
+  the word undefined. S2's hit flags count touched beats only.
+- T asserts that the SRAM word is read exactly when it is used, that is when
+  a touched pixel has no hit and is not cleared ("SRAM read whose data is
+  not used", "operand taken from an SRAM read that was not made"). An
+  untouched pixel may take an undefined operand, and its result is not
+  compared, because it writes nothing and is never a forward source.
+- RESOLVE may run whenever the pipeline is empty. The sweep reads a pixel's
+  word when its tag is not cleared and asserts that exactly those are the
+  words the filter uses, equal to the reference.
+
+A STATE packet between two quads is a slot without a quad, which the idle
+cycles cover, and its effect on coverage is the free choice of the touched
+flag. The model keeps two tag states, so it checks the depth/stencil read and
+the sweep's half 0. The single color's read and the sweep's half 1, which
+depend on the single and expanded states, are left to the bench's read check
+(verification notes, section Release 1.9 bench).
+
+Measured with four threads on the patched copy (run r31):
+
+=================================  =========  =======  ==================================================
+variant                            states     time     result
+=================================  =========  =======  ==================================================
+``rr_pipeline_l8``                 677,181    186 s    no error
+``rr_pipeline_l4``                 3,641,537  598 s    no error
+``rr_read_ignores_hits_l8``        13,169     1 s      SRAM read whose data is not used
+``rr_read_ignores_hits_l4``        44,309     1 s      SRAM read whose data is not used
+``rr_tag_before_hits_l8``          4,737      < 1 s    U result differs from the sequential reference
+``rr_tag_before_hits_l4``          792        < 1 s    U result differs from the sequential reference
+``rr_hit_untouched_l8``            261,977    16 s     read of the undefined U register value
+``rr_hit_untouched_l4``            113,659    5 s      read of the undefined D2 value
+``rr_read_untouched_l8``           70,236     2 s      SRAM read whose data is not used
+``rr_sweep_reads_cleared_l8``      3          < 1 s    sweep read whose data is not used
+=================================  =========  =======  ==================================================
+
+Each counterexample is a sequence that the bench's test ``read_rule`` sends
+as one of its cases, where the read check or the port checks see the fault:
+
+- A rule on the tag alone (``BUG_READ_IGNORES_HITS``) reads a written pixel
+  two slots behind a quad that touches it. ``read_rule`` sends partial quads
+  on single pixels right behind a full one and expects no read.
+- A cleared tag that wins over a hit (``BUG_TAG_BEFORE_HITS``) gives the clear
+  value to a quad right behind the one that wrote the cleared pixel.
+  ``read_rule`` sends a quad right behind the quad that made its cleared
+  pixels single, at every spacing, and checks the masks and colors.
+- Hits on untouched beats (``BUG_HIT_UNTOUCHED``) forward a word that no read
+  supplied. ``read_rule`` sends a quad that touches one pixel of four, with
+  the others' operand registers holding another depth, and a full quad behind
+  it, and the read check expects the reads of the three untouched pixels.
+- A read for an untouched pixel (``BUG_READ_UNTOUCHED``) is a quad with every
+  sample disabled, which ``read_rule`` sends and expects no read.
+- A sweep that reads cleared pixels (``BUG_SWEEP_READS_CLEARED``) fails the
+  sweep that ``read_rule`` runs behind its last quad, whose read count per
+  color macro it holds.
+
+The RTL mutants of the same faults (``hit_*_untouched``, ``zs_read_on_hit``,
+``zs_read_untouched``, ``sweep_half0_on_cleared``) are among the 22 of
+``make rr-mutants``, and each is caught.

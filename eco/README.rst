@@ -224,6 +224,18 @@ of release 1.7's copy, which holds the RTL patches of releases 1.2, 1.4 and
        ``zs_read`` and ``color_read`` of the read rule, and the sweep's
        reads chosen by the tags; the resolve's read address is selected by
        ``sweep_active``
+   * - ``read_rule_tb.patch``
+     - ``tb/rop_tb.sv``, ``tb/models/fakeregfile_128x64.sv``,
+       ``tb/rop_macro_read_check.sv`` (new)
+     - the read check in the macro's model, the reads that the scoreboard
+       plans for every quad and sweep, the counts that the bench prints and
+       judges at the end of every run, and the test ``read_rule``
+   * - ``read_rule_model.patch``
+     - ``model/murphi/pipeline.m``
+     - the touched flag of each beat, the read rule at S1, hits on touched
+       beats only, the checks that a read is made exactly when its word is
+       used, the sweep, and five faulty variants (the models document,
+       section Release 1.9)
 
 ``make rr-source`` (``mk/rr_function.mk``) copies ``build/fast_lp/src`` to
 ``build/rr/src`` and applies every patch of ``eco/1.9/`` there in name order
@@ -233,7 +245,10 @@ in the order of ``design.json``. ``designs/rop_rr.json`` and
 ``designs/rop_rr_lanes4.json`` name the copy's RTL, bench and model, and
 ``make rr-function`` runs the checks that the verification notes, section
 Release 1.9 bench, give. CI runs it. ``eco/1.9/mutants.txt`` lists the
-mutants of ``make rr-mutants``, which change the patched lines.
+mutants of ``make rr-mutants``, which change the patched lines. ``make
+rr-model`` and ``make rr-model-faults`` (``mk/rr_model.mk``) check the
+copy's pipeline model, outside CI. The Python reference model and the case
+files are release 1.4's, since the function at the ports is release 1.6's.
 
 To change the patch, apply the patches of releases 1.2 to 1.7 to a copy of
 the frozen files (``make fast-lp-source`` leaves it in ``build/fast_lp/src``)
