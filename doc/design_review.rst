@@ -647,12 +647,12 @@ patched RTL for DR100 and DR101, but was not reviewed.
      - The bench does not cover an untouched beat inside the forward window, the hazard that the 1.9 hit rule exists for. Two mutants of the patched RTL drop the touched term of one hit flag, so that a beat hits an older beat that made no read and takes its stale forward register: ``hit_u_next`` without ``s2_touched`` survives every run of the patched copy's bench configuration at eight lanes, and ``hit_d2_next`` without ``u_touched`` survives every run at four lanes. Each is caught only by random seeds 10 and 12 of the twelve tried. A sequence that catches both: CLEAR (color 05050505), depth test LESS with depth write, a full quad at (0, 0) with color 4c4c4c4c, a full quad at (1, 0) with color 83838382 and a quad there covering sample 0 of each pixel 8 cycles later, which reads that word, then after 8 idle cycles a quad at (0, 0) with no covered sample and in the next slot a quad at (0, 0) covering sample 0 of pixel (0, 0) with color 68686869 and depth 400000. The resolved pixel (0, 0) must be 53535353. With either mutant (``hit_u_next`` at eight lanes, ``hit_d2_next`` at four) it is 7c7c7c7c, the mean with the stale word 83838382.
      - medium
      - The release 1.9 bench patch, written while this review ran, adds a macro read check, which expects every read from the bench's own tags and hit window and fails on a missing or an extra read, and ``test=read_rule``. Its mutant list names both mutants (``hit_u_untouched``, ``hit_d2_untouched``). The sequence above can join ``test=read_rule`` as a data check that does not rest on the read check.
-     - The 1.9 bench patch's read check in ``+test=expand,read_rule``: in this review's runs on a copy with the patch applied, the first mutant fails at eight lanes and the second at both lane counts (a missing depth/stencil read), and the patched RTL passes. Not yet in a sign-off run.
+     - The 1.9 bench patch's read check in ``+test=expand,read_rule``: in this review's runs on a copy with the patch applied, the first mutant fails at eight lanes and the second at both lane counts (a missing depth/stencil read), and the patched RTL passes. In the sign-off runs of run r31 (``make rr-function``: 22 of 22 mutants caught).
    * - DR101
      - No check covers the read rule itself. The bench ties each ``rclk`` edge to ``ren_in`` and counts writes per span, but never counts reads, and a read that is made without need leaves every result unchanged. A mutant that reads ``C[b][0]`` for expanded pixels too makes 1,659 more reads on the workload (0.90 mW) and passes every run of the bench configuration at both lane counts. Only the power goal of 51.3 mW can see such a change, about 1.8 mW above the base's expected 49.5 mW (58.31 - 8.82 mW), so the sweep's half-1 reads of single pixels (0.53 mW) or the expanded pixels' color reads could come back unnoticed.
      - medium
      - The release 1.9 bench patch adds the read check described in DR100, as the 1.7 bench did for writes, and its mutant list names ``color_read_on_expanded`` and the other reads beyond the rule.
-     - The 1.9 bench patch's read check: with the patch applied, the mutant fails ``+test=expand,read_rule`` at both lane counts (a read that the rule does not ask for), and the patched RTL passes every run of the bench configuration with twelve seeds and this review's directed and random cases at both lane counts, every read edge judged (3,214 in ``test=workload``). Not yet in a sign-off run.
+     - The 1.9 bench patch's read check: with the patch applied, the mutant fails ``+test=expand,read_rule`` at both lane counts (a read that the rule does not ask for), and the patched RTL passes every run of the bench configuration with twelve seeds and this review's directed and random cases at both lane counts, every read edge judged (3,214 in ``test=workload``). In the sign-off runs of run r31 (``make rr-function``: 22 of 22 mutants caught).
    * - DR102
      - The saving recomputed. ``test=workload`` makes 28,024 reads on release 1.6's RTL and 11,682 on the patched copy (depth/stencil 1,780, 1,780, 1,804 and 1,804; color half 0 1,863 and 1,849, of them 961 and 964 by beats; half 1 411 and 391), 16,342 fewer, which at 2 x 1.345 pJ over 4,982.812 ns is 8.82 mW. The classes of the specification's table reproduce: 72, 8,304, 4,812, 1,657, 522 and 985 reads (0.04, 4.48, 2.60, 0.89, 0.28 and 0.53 mW, 8.83 mW for r24's 16,352) with 0 left in each, and the kept classes at 1,083 (533 and 550 by bank) and 1,681 (833 and 848). The 10 reads more than r24's classes predict are 4 beats that now miss (one in bank 0 and three in bank 1, two with a color read). The headline figure of 8.83 mW is r24's class sum, while the patched copy saves 8.82 mW.
      - none
@@ -662,4 +662,4 @@ patched RTL for DR100 and DR101, but was not reviewed.
      - The read enable timing. The plan gives the beat's enable about 580 ps (70 ps from clock to output, 200 ps of coverage, 150 ps of tag multiplexer, 60 ps of compare and combine, 100 ps of wire) and about 165 ps left, and the sweep's enables about 350 ps. The tag multiplexer is addressed by the shared read address (``sweep_active ? sweep_address : beat_address``), so every enable, the depth/stencil ones included, runs from the input register or from the sweep's ``sweep_active`` and queue count through that address select, the row and column decode and the 128-to-1 multiplexer, and the coverage is not on the worst path. In run r31's compact layout the worst enable has +66.8 ps (``u_color_b0_h0.u_gate_rclk`` from ``u_resolve.sweep_active``, 684.7 ps from its clock pin), and the worst beat path +71.3 ps from ``u_input.in_data[4]`` (a qx bit): 94.2 ps from clock to output, 87.8 ps of address select, 102.8 ps of decode, 272.4 ps of multiplexer and tag compare and 122.0 ps of rule, bank combine and wire, 679.2 ps in all. At the gate's own early clock pin (90.3 ps), with 8.7 ps of common path credit, 52.9 ps of ICGx5 setup and a mean late flop arrival of about 205.0 ps (1.05 times the mean of 195.2 ps between early and late), the enable has 943 - 28 + 90.3 + 8.7 - 205.0 - 52.9 = 756.1 ps against DR92's 745.7 ps. The base layout gives +73.7 ps (``u_color_b0_h0`` from ``u_input.in_data[4]``, 684.9 ps, budget 768.8 ps), its build from the first patch, whose read address followed the sweep's ``issue``, +51.0 ps (``u_color_b1_h0`` from ``u_resolve.fifo_count[0]``, 723.6 ps), and revision B +66.5 ps (``u_color_b1_h0`` from ``u_resolve.sweep_active``, 703.0 ps, budget 772.3 ps). The sweep's paths take 674 to 724 ps, not about 350 ps. The read pending flops have +110.8 ps or more in all three. Every figure is positive, but the margin is about 100 ps below the plan's.
      - low
      - The plan takes the path composition and slacks of run r31's three layouts and names the shared read address in the enable path. If the margin is needed later, the tag multiplexer can take the beat address alone, with the sweep's tag read on its own select, since a beat never issues while the sweep is active.
-     - this review's timing of run r31's three spare layouts; sign-off ``slack`` (clock gating checks) of ``signoff/rop_rr.toml``, ``signoff/rop_compact_rr.toml`` and ``signoff/rop_revb_rr.toml``, not run yet
+     - this review's timing of run r31's three spare layouts; sign-off ``slack`` (clock gating checks) of ``signoff/rop_rr.toml``, ``signoff/rop_compact_rr.toml`` and ``signoff/rop_revb_rr.toml``, run r31 (revision B laid out again after this review, +61.5 ps in the flow's timing)

@@ -874,7 +874,7 @@ output, 200 ps of coverage, 150 ps of tag multiplexer, 60 ps of compare and
 combine and 100 ps of wire and buffers). The layouts of run r31 need about
 690 ps, because the read address select, its decode and the multiplexer take
 about 460 ps together (DR103), and the coverage is not on the worst path. The
-worst enable has +69.9 ps in the base, +62.3 ps in revision B and +62.3 ps in
+worst enable has +69.9 ps in the base, +61.5 ps in revision B and +62.3 ps in
 the compact layout, on the flow's extracted wiring at SS. If more margin is
 needed, the multiplexer can take the beat address alone and the sweep's tags
 a select of their own.

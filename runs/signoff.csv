@@ -29,6 +29,21 @@ rop_compact,setup_slack_ns,0.039732
 rop_compact,synth_cells,20519
 rop_compact,timed_endpoints,21488
 rop_compact,wire_length_um,157048
+rop_compact_rr,bench_cycles_per_quad,2
+rop_compact_rr,bench_mask_latency,8
+rop_compact_rr,bench_resolve_cycles,128
+rop_compact_rr,cell_area_um2,3296.07
+rop_compact_rr,core_area_um2,7172.78
+rop_compact_rr,die_area_um2,7945.63
+rop_compact_rr,excepted_endpoints,0
+rop_compact_rr,exceptions,1
+rop_compact_rr,hold_slack_ns,0.005839
+rop_compact_rr,period_ns,0.943
+rop_compact_rr,power_mw,48.4162
+rop_compact_rr,setup_slack_ns,0.035378
+rop_compact_rr,synth_cells,20544
+rop_compact_rr,timed_endpoints,21508
+rop_compact_rr,wire_length_um,159563
 rop_eco,bench_cycles_per_quad,2
 rop_eco,bench_mask_latency,8
 rop_eco,bench_resolve_cycles,128
@@ -194,6 +209,21 @@ rop_revb_metal,setup_slack_ns,0.041876
 rop_revb_metal,synth_cells,20735
 rop_revb_metal,timed_endpoints,21456
 rop_revb_metal,wire_length_um,162941
+rop_revb_rr,bench_cycles_per_quad,2
+rop_revb_rr,bench_mask_latency,8
+rop_revb_rr,bench_resolve_cycles,128
+rop_revb_rr,cell_area_um2,3290.06
+rop_revb_rr,core_area_um2,7781.29
+rop_revb_rr,die_area_um2,8591.24
+rop_revb_rr,excepted_endpoints,0
+rop_revb_rr,exceptions,1
+rop_revb_rr,hold_slack_ns,0.007228
+rop_revb_rr,period_ns,0.943
+rop_revb_rr,power_mw,48.2252
+rop_revb_rr,setup_slack_ns,0.034789
+rop_revb_rr,synth_cells,20544
+rop_revb_rr,timed_endpoints,21508
+rop_revb_rr,wire_length_um,164148
 rop_revb_spare,bench_cycles_per_quad,2
 rop_revb_spare,bench_mask_latency,8
 rop_revb_spare,bench_resolve_cycles,128
@@ -209,6 +239,21 @@ rop_revb_spare,setup_slack_ns,0.041886
 rop_revb_spare,synth_cells,20735
 rop_revb_spare,timed_endpoints,21452
 rop_revb_spare,wire_length_um,162665
+rop_rr,bench_cycles_per_quad,2
+rop_rr,bench_mask_latency,8
+rop_rr,bench_resolve_cycles,128
+rop_rr,cell_area_um2,3275.76
+rop_rr,core_area_um2,8251.93
+rop_rr,die_area_um2,9079.37
+rop_rr,excepted_endpoints,0
+rop_rr,exceptions,1
+rop_rr,hold_slack_ns,0.007062
+rop_rr,period_ns,0.943
+rop_rr,power_mw,48.0581
+rop_rr,setup_slack_ns,0.04212
+rop_rr,synth_cells,16896
+rop_rr,timed_endpoints,21508
+rop_rr,wire_length_um,169688
 rop_spare,bench_cycles_per_quad,2
 rop_spare,bench_mask_latency,8
 rop_spare,bench_resolve_cycles,128
