@@ -8,6 +8,45 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.9 read rule
+---------------------
+
+Release 1.9 is release 1.6's function at 943 ps with the read rule: a macro
+is read only where the pipeline uses its data (the specification, section
+Macro reads). It is laid out afresh in the base, revision B and the compact
+outline (run r31), and the block draws 48.1 mW on the workload at TT in the
+base, 48.23 mW in revision B and 48.4 mW in the compact layout, against
+58.3, 58.1 and 57.9 mW in releases 1.6 and 1.8 (estimates, on the macros'
+typical-only view). Its views are built under ``build/rop_rr_spare``,
+``build/rop_revb_rr_spare`` and ``build/rop_compact_rr_spare`` with ``make
+rr-layout-all``. The saving is not in the 1.2 GHz grade, which stays as
+released in 1.7.
+
+What stays as in 1.6 (base, revision B) and 1.8 (compact):
+
+- The die, the macro places, every pin's shape, layer and place, and the
+  pin order: 0 differences in DEF, LEF and pin order file against the last
+  release of the same outline.
+- The ports, their function, the STATE fields, the latencies and the
+  throughput, cycle for cycle at the ports. The port budgets, the single
+  clock ``clk`` at 943 ps, the 16 scan chains of 291 and 292 flops and the
+  scan shift at 10 ns. The spare list by names and kinds (42 clusters).
+
+What the top changes to take release 1.9:
+
+- The timing views: Liberty at SS, TT and FF and the SDC of each mode come
+  from the release 1.9 build of the same outline. The mean register arrival
+  at SS is 178.1 ps in the base, 187.6 ps in revision B and 189.5 ps in the
+  compact layout (1.6: 203.4 and 203.8 ps, 1.8: 190.0 ps), so the top's clock
+  balance moves by up to 25 ps in the base.
+- The chain order file (``final/scan_chains.txt``): the chains are stitched
+  by the new placement, so the test patterns are made again. Revision B and
+  the compact layout keep the new base's chains.
+- The power budget: about 10 mW less on the workload in each outline, 8.8 mW
+  of it in the macros' read clock pins, and a static IR drop of 0.49% instead
+  of 0.59%. The saving follows the traffic: a cleared tile, pixels with no
+  covered sample and expanded pixels' single colors take no read.
+
 Release 1.8 compact outline
 ---------------------------
 
