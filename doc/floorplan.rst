@@ -1332,3 +1332,37 @@ Open items
 - The west band routes at 82.9%, the fullest region, and takes the growth
   of any later hold repair first.
 - Attempt 2 was not signed off, since attempt 3 replaced it.
+
+Read rule at 1.06 GHz
+---------------------
+
+Release 1.9 keeps every outline as it stands: the base and revision B are
+release 1.6's, and the compact outline release 1.8's, with the same macro
+places, channels, pins and grid. The base is laid out afresh from the
+patched RTL, and revision B and the compact outline from its scan-stitched
+netlist. The layouts take the ``rr`` grade of ``flow/settings.tcl``, which
+is release 1.6's ``lp`` grade with two changes of the clock tree stage:
+
+- The macro tap search reaches 90 um instead of 80. Revision B's root buffer
+  stood beyond 80 um of the east gates of ``u_color_b1_h1``, whose pins then
+  fell back to a level-2 net and came 0.2 ps after the mean flop arrival,
+  which stops the tree stage (run r31).
+- Revision B moves its root buffer within 21 um of the clock port, as
+  release 1.7 does, and keeps 1.6's clusters of 24 sinks. The tree builder
+  had put the root buffer 57 um from the port, and revision B's registers
+  came 23.6 ps after the base's.
+
+The read enables now start at the input register and pass the tag
+multiplexer before they reach the macro gates, so the gates' enables are
+the paths with the least setup slack at the macros (+61.5 to +69.9 ps,
+specification, section Timing budgets). The read data registers beside
+each macro are clocked only after a read, which is where most of the
+standard cells' saving comes from.
+
+In the compact outline the read data registers of some macros stand away
+from their pins (those of ``u_zs_b0_h1`` north of the row up to x 60 um,
+those of ``u_color_b0_h0`` in the next channel east), and their read data
+nets cross the neighbouring macros on the few horizontal tracks there. A
+placement region holding each macro's wrapper cells in half the channel
+beside its pin edge raised the edges over the router's adjusted capacity
+from 26 to 42 after repair, so it was not kept (run r31).

@@ -1063,7 +1063,40 @@ The block and the current layouts
 * Release 1.6's other fixes were weighed and not made: no read whose data
   the pipeline discards (9.8 mW on the workload), no write that changes
   nothing (1.6 mW), one slot for a single color (1.3 mW), idle gating of the
-  lanes, plane and resolve (0.3 mW). The saving is not in the speed grade.
+  lanes, plane and resolve (0.3 mW). Release 1.9 makes the first in the
+  standard grade, with 8.8 mW saved; the others stay unmade, and no saving
+  is in the speed grade.
+* Release 1.9's read rule keeps two classes of unused read, 2,764 reads on
+  the workload (1.5 mW): a touched pixel reads both depth/stencil halves,
+  since forwarding is per pixel, and a single pixel reads its color before
+  the depth test decides its mask.
+* Release 1.9's read enables have +69.9, +61.5 and +62.3 ps at their gates'
+  early clock pins at SS (run r31), about 100 ps less than the plan, since
+  the tag multiplexer's address select and decode are on the path (DR103).
+  Taking the multiplexer from the beat address alone would give more.
+* The sign-off's equivalence proof of release 1.9 leaves 220 of 15,335
+  compare points, the macros' read enables and read pending flops among
+  them, to 20,000 random cycles. The project's own equivalence check proves
+  the base's final netlist equal to the patched RTL in full (run r31).
+* Release 1.9's bench does not flag a read that is missing in a reset
+  window, and it takes the sweep's first read at eight edges after the
+  RESOLVE, the block's own latency, which the specification does not fix.
+  Its read check runs on netlists only under the sign-off's ``gatesim``.
+* Release 1.9's pipeline model has two tag states, so the single color's
+  read and the sweep's half 1 are checked by the bench's read check and the
+  mutants alone.
+* Release 1.9's base tree came out with a mean register arrival of 178.1 ps
+  at SS against release 1.6's 203.4 ps, so all 16 macro clock pins of each
+  1.9 layout miss the 50 ps aim at the tree stage (``tb/pending``,
+  ``lp_macro_clock_offset``), and hold at FF is met by repair (+7.1, +7.2
+  and +5.8 ps). Its tap search reaches 90 um, and revision B moves its root
+  buffer within 21 um of the clock port and keeps clusters of 24 sinks, which
+  leaves its arrivals +1.3 to +9.5 ps from the base's (run r31).
+* Release 1.9's compact layout leaves 26 gcell edges over the router's
+  adjusted capacity after repair, the base 16 and revision B 30. The
+  compact layout's read data registers stand away from their pins, and
+  holding the wrapper cells beside their macros made it worse (run r31,
+  ``compact_route_overflow``).
 * ``duplicates`` still finds the planted-fault starts of the three stages
   alike (``tests/cases/eco_chain_fault.tcl``, ``eco_clock_fault.tcl``,
   ``metal_chain_fault.tcl``) and the own-check targets of ``mk/eco.mk``,
@@ -1181,9 +1214,6 @@ which counts the ends under 50 ps of setup by path class. Results go to
 ``build/``, which is best made a link to a folder outside the checkout. Run
 times are in ``tools/README.rst``.
 
-Release 1.7 adds four builds of the speed grade with the macro clock gates
-(``build/rop_fast_lp``, ``build/rop_revb_fast_lp``,
-``build/rop_fast_lp_spare`` and ``build/rop_revb_fast_lp_spare``), so
 From release 1.7, ``make signoff`` also builds release 1.7's four layouts
 (``build/rop_fast_lp``, ``build/rop_revb_fast_lp``,
 ``build/rop_fast_lp_spare`` and ``build/rop_revb_fast_lp_spare``) and the
@@ -1194,6 +1224,19 @@ fast-lp-layout-all``, ``make fast-lp-own-checks`` and ``make
 signoff-fast-lp`` build, check and sign off release 1.7 alone, and ``fast-lp-TARGET``, ``revb-fast-lp-TARGET``,
 ``fast-lp-spare-TARGET`` and ``revb-fast-lp-spare-TARGET`` work as for the
 other families.
+
+From release 1.9, ``make signoff`` also builds release 1.9's six builds
+(``build/rop_rr``, ``build/rop_revb_rr``, ``build/rop_compact_rr`` and
+their ``_spare`` builds) and signs off eighteen configurations. It builds
+the layouts with gated macro clocks first and runs the sign-off runs and own
+check groups at a lower priority than the layout chain (``SIGNOFF_NICE``).
+``make rr-layout-all``, ``make rr-own-checks``, ``make
+compact-rr-own-checks`` and ``make signoff-rr`` build, check and sign off
+release 1.9 alone, ``make rr-function`` runs its bench, coverage and mutant
+checks, ``make rr-model`` and ``make rr-model-faults`` its pipeline model,
+``make rr-read-counts`` the workload's reads by class, and ``rr-TARGET``,
+``revb-rr-TARGET``, ``compact-rr-TARGET`` and their ``-spare-`` forms work
+as for the other families.
 
 Repository layout
 -----------------
