@@ -1353,9 +1353,8 @@ is release 1.6's ``lp`` grade with two changes of the clock tree stage:
   came 23.6 ps after the base's.
 
 The read enables now start at the input register and pass the tag
-multiplexer before they reach the macro gates, so the gates' enables are
-the paths with the least setup slack at the macros (+61.5 to +69.9 ps,
-specification, section Timing budgets). The read data registers beside
+multiplexer before they reach the macro gates, whose enables keep +61.5 to
++69.9 ps at SS (specification, section Timing budgets). The read data registers beside
 each macro are clocked only after a read, which is where most of the
 standard cells' saving comes from.
 
