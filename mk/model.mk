@@ -76,7 +76,8 @@ $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
 
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.checker
-	start=$$(date +%s); ./$< > $@.tmp 2>&1; echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $@.tmp; mv $@.tmp $@
+	start=$$(date +%s); status=0; ./$< > $@.tmp 2>&1 || status=$$?; \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $@.tmp; mv $@.tmp $@
 
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.log
 	@if grep -q '^exit 0 ' $< && grep -q 'No error found' $<; then \
