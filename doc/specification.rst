@@ -762,6 +762,13 @@ pins, and the pins still join the tree ahead of the flops, aimed at 50 ps
 before the mean flop arrival at SS (the floorplan notes, section Power
 recovery at 1.06 GHz).
 
+From release 1.9 the read enable of each ``u_gate_rclk`` is the read rule's
+(section Macro reads), so ``rclk`` sees an edge only for a read whose data
+is used. The enable is decided in the issuing cycle from the touched flags,
+the tags at the read address and the compare with the beats in flight, and
+its budget at the gate's early clock pin is given in section Timing
+budgets. The write gates are unchanged.
+
 Size
 ----
 
