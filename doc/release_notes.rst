@@ -33,7 +33,12 @@ with 22 mutants and the layouts (run r31) bring the workload's reads from
 compact layout (estimates). The compact layout's global route still leaves
 26 gcell edges over the adjusted capacity, so that target stands in
 ``tb/pending`` and the compact layout is not signed off on it. The speed
-grade stays as released in 1.7, without the saving.
+grade stays as released in 1.7, without the saving. Run r32 ran ``make
+signoff`` with ``signoff run --release`` from a fresh clone of 0dee97e with
+an empty build folder and the locked files beside it: SIGNOFF PASS for all
+eighteen configurations with the lock checked in each, all 148 own checks
+passed, every DEF of releases 1.1 to 1.8 byte-identical to r30's and release
+1.9's to r31's, in 136 minutes 38 seconds.
 
 Releases 1.1 to 1.8 stay buildable from the same checkout. Release 1.9's
 layouts take the ``rr`` grade of ``flow/settings.tcl``, which is 1.6's
