@@ -1086,7 +1086,9 @@ The block and the current layouts
 * Release 1.9's bench does not flag a read that is missing in a reset
   window, and it takes the sweep's first read at eight edges after the
   RESOLVE, the block's own latency, which the specification does not fix.
-  Its read check runs on netlists only under the sign-off's ``gatesim``.
+  Its read check ran on the synthesized and final netlists of the three
+  layouts under the sign-off's ``gatesim`` in run r32 (all 24 runs of each
+  pass, 1,780 reads expected and seen at ``u_zs_b0_h0`` on the workload).
 * Release 1.9's pipeline model has two tag states, so the single color's
   read and the sweep's half 1 are checked by the bench's read check and the
   mutants alone.

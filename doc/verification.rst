@@ -1250,6 +1250,12 @@ lines and branches, the sign-off's own draw 30 of 30 and 19 of 20 control
 mutants, the survivor being 1.6's ``read_pending`` reset value, and 22 of 22
 of the list).
 
+Under the sign-off's ``gatesim`` the same bench, read check included, ran
+on the synthesized and final netlists of release 1.9's three layouts in the
+release run r32, from random and all-ones starts, and all 24 runs of each
+passed (``u_zs_b0_h0``: 1,780 reads expected and seen on the workload's
+final netlist).
+
 What the read check leaves open:
 
 - A read that is missing inside a reset window is not flagged, since the

@@ -199,8 +199,8 @@ the compact layout.
 Not run or not checked
 ----------------------
 
-- The read check runs on netlists only under the sign-off's ``gatesim``,
-  whose runs are the release run's.
+- The read check on netlists belongs to the sign-off's ``gatesim``; it ran
+  there in these runs and again in the release run r32.
 - The four-lane build has no layout, so its enable timing is unchecked.
 - The 50 ps lead of the macro clock pins is missed by all 16 pins of each
   layout at the tree stage (``lp_macro_clock_offset``), and hold at FF is met
