@@ -222,9 +222,9 @@ B is 2 with ``LANES`` = 8 and 4 with ``LANES`` = 4. L is 8 and 10.
    * - packet transfer
      - at a rising edge with ``w_quad_valid`` and ``w_quad_ready`` both high
    * - after a transfer
-     - ``w_quad_ready`` is low for the next B-1 cycles at least
+     - ``w_quad_ready`` is low for exactly the next B-1 cycles, then high unless reset, a waiting CLEAR or RESOLVE or the sweep holds it low
    * - CLEAR or RESOLVE transferred
-     - ``w_quad_ready`` stays low until the packets ahead have left the pipeline and, for RESOLVE, until the sweep has read address 127
+     - ``w_quad_ready`` stays low until the packets ahead have left the pipeline and, for RESOLVE, until the sweep has read address 127. After a CLEAR transferred at edge N it is high again from edge N+8, whatever is ahead or queued. After a RESOLVE at edge N it is high again from edge N+138 when ``e_pix_ready`` stays high and no pair is queued, one cycle later for each cycle in which the sweep waits for a free queue entry. The first pair of a RESOLVE at edge N is offered from edge N+11 when no pair is queued. These figures hold at both lane counts
    * - QUAD transferred at edge N
      - ``e_mask_valid`` is high for exactly the cycle from edge N+L, with the quad's masks
    * - QUERY_END transferred at edge N
@@ -236,7 +236,7 @@ B is 2 with ``LANES`` = 8 and 4 with ``LANES`` = 4. L is 8 and 10.
    * - sustained QUADs
      - one every B cycles (``FIGURE cycles_per_quad`` 2.0 with eight lanes)
    * - resolve with ``e_pix_ready`` high
-     - 128 pairs in 128 consecutive cycles, in address order, ``last`` on address 127
+     - with ``e_pix_ready`` high from the cycle in which the first pair is offered, 128 pairs in 128 consecutive cycles, in address order, ``last`` on address 127
 
 The sender may change ``w_quad_valid`` and ``w_quad_data`` at any time; only
 the values at a transfer count. ``e_pix_ready`` may change at any time.
@@ -254,7 +254,7 @@ it at which it is sampled high, and H - R is at least 4.
      - ``w_quad_ready``
      - ``e_mask_valid``, ``e_pix_valid``, ``n_occl_valid``
    * - R
-     - as before
+     - 0 (releases up to 1.9 of the standard grade and 1.7 of the speed grade: as before)
      - as before
    * - R+1 to H+2
      - 0
@@ -269,7 +269,8 @@ it at which it is sampled high, and H - R is at least 4.
 After reset every tag is cleared, the render state and clear values are the
 defaults of the specification (sample disable mask 0, alpha-to-coverage
 order 0) and the occlusion counter is 0. No mask, query result or pixel pair
-appears for a packet transferred before reset.
+appears for a packet transferred before reset. A packet transferred at edge R
+or before it is in flight and is dropped.
 
 Where requests meet
 -------------------

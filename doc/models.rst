@@ -177,10 +177,11 @@ These go into the specification.
   quad.
 - CLEAR and RESOLVE never enter S1. They wait in the input slot until S1 to
   D2 are empty and take effect on the edge that ends the first such cycle.
-  Ready is low from the cycle after the accept. With an empty pipeline ready
-  is low for one cycle after a CLEAR. After a RESOLVE it stays low until the
-  cycle after the last sweep read, so an unstalled sweep of 128 reads keeps
-  the west port closed for 129 cycles after the accept.
+  Ready is low from the cycle after the accept. In the shortened model, with
+  an empty pipeline, ready is low for one cycle after a CLEAR, and after a
+  RESOLVE it stays low until the cycle after the last sweep read, 129 cycles
+  for an unstalled sweep. The block's figures are in the interface
+  document's timing table.
 - A CLEAR must not change the clear color while a sweep read has not yet
   passed the filter. The model makes CLEAR wait until no sweep read is in
   flight. Without that wait, a read latency of two is just safe (the last

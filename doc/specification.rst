@@ -495,7 +495,11 @@ pixel gives the clear color, since the mean of four equal colors is that
 color. The pairs leave on ``e_pix_*`` in address order, and the pair of
 address 127 carries ``last``.
 
-With ``e_pix_ready`` held high the 128 pairs leave in 128 consecutive cycles.
+RESOLVE changes no tag, sample or clear value, so a second RESOLVE without
+CLEAR gives the same pairs.
+
+With ``e_pix_ready`` high from the cycle in which the first pair is offered,
+the 128 pairs leave in 128 consecutive cycles.
 ``e_pix_ready`` low stalls the sweep without loss. ``w_quad_ready`` returns
 high once the sweep has read the last address, so packets of the next tile can
 be accepted while the last pairs are still queued. Those packets never change
@@ -523,7 +527,7 @@ slot: 2 with eight sample lanes (``LANES`` = 8) and 4 with four.
 
 * Input. A packet is transferred at a rising edge where ``w_quad_valid`` and
   ``w_quad_ready`` are both high. ``w_quad_data`` is sampled only then. After
-  each transfer ``w_quad_ready`` is low for B-1 cycles. It is also low during
+  each transfer ``w_quad_ready`` is low for exactly B-1 cycles. It is also low during
   reset, while CLEAR or RESOLVE wait for the pipeline to drain, and during the
   resolve sweep. So a quad is taken every second cycle at most with eight
   lanes and every fourth with four.
@@ -556,7 +560,7 @@ low and H the first edge after it at which it is sampled high.
      - ``w_quad_ready``
      - ``e_mask_valid``, ``e_pix_valid``, ``n_occl_valid``
    * - R
-     - as before reset
+     - 0 (releases up to 1.9 of the standard grade and 1.7 of the speed grade: as before reset)
      - as before reset
    * - R+1 to H+2
      - 0
@@ -574,8 +578,8 @@ So a packet can be transferred at edge H+4 at the earliest, when
 Reset empties the pipeline, sets every tag to cleared, loads the render state
 and clear values of the table above, zeroes the occlusion counter, stops the
 resolve sweep and empties the pixel queue. It does not clear the macros.
-Packets in flight are dropped: no mask or query result appears for them. A
-resolve cut off by reset ends with no ``last``. The fragment retire logic and
+A packet transferred at edge R or before it is in flight and is dropped: no
+mask or query result appears for it. A resolve cut off by reset ends with no ``last``. The fragment retire logic and
 the tile writeback share ``rst_n`` with this block.
 
 There is only one clock and one reset, so no reset of a domain alone exists.
