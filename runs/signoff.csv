@@ -29,6 +29,21 @@ rop_compact,setup_slack_ns,0.039732
 rop_compact,synth_cells,20519
 rop_compact,timed_endpoints,21488
 rop_compact,wire_length_um,157048
+rop_compact_ready,bench_cycles_per_quad,2
+rop_compact_ready,bench_mask_latency,8
+rop_compact_ready,bench_resolve_cycles,128
+rop_compact_ready,cell_area_um2,3285.82
+rop_compact_ready,core_area_um2,7172.78
+rop_compact_ready,die_area_um2,7945.63
+rop_compact_ready,excepted_endpoints,0
+rop_compact_ready,exceptions,1
+rop_compact_ready,hold_slack_ns,0.006636
+rop_compact_ready,period_ns,0.943
+rop_compact_ready,power_mw,48.454
+rop_compact_ready,setup_slack_ns,0.033383
+rop_compact_ready,synth_cells,20532
+rop_compact_ready,timed_endpoints,21508
+rop_compact_ready,wire_length_um,160101
 rop_compact_rr,bench_cycles_per_quad,2
 rop_compact_rr,bench_mask_latency,8
 rop_compact_rr,bench_resolve_cycles,128
@@ -89,6 +104,21 @@ rop_fast_lp,setup_slack_ns,0.027635
 rop_fast_lp,synth_cells,17101
 rop_fast_lp,timed_endpoints,21488
 rop_fast_lp,wire_length_um,171882
+rop_fast_ready,bench_cycles_per_quad,2
+rop_fast_ready,bench_mask_latency,8
+rop_fast_ready,bench_resolve_cycles,128
+rop_fast_ready,cell_area_um2,3325.45
+rop_fast_ready,core_area_um2,8251.93
+rop_fast_ready,die_area_um2,9079.37
+rop_fast_ready,excepted_endpoints,0
+rop_fast_ready,exceptions,1
+rop_fast_ready,hold_slack_ns,0.008895
+rop_fast_ready,period_ns,0.833
+rop_fast_ready,power_mw,65.7966
+rop_fast_ready,setup_slack_ns,0.033579
+rop_fast_ready,synth_cells,17113
+rop_fast_ready,timed_endpoints,21488
+rop_fast_ready,wire_length_um,171383
 rop_lp,bench_cycles_per_quad,2
 rop_lp,bench_mask_latency,8
 rop_lp,bench_resolve_cycles,128
@@ -119,6 +149,21 @@ rop_metal,setup_slack_ns,0.038382
 rop_metal,synth_cells,17037
 rop_metal,timed_endpoints,21456
 rop_metal,wire_length_um,166930
+rop_ready,bench_cycles_per_quad,2
+rop_ready,bench_mask_latency,8
+rop_ready,bench_resolve_cycles,128
+rop_ready,cell_area_um2,3292.56
+rop_ready,core_area_um2,8251.93
+rop_ready,die_area_um2,9079.37
+rop_ready,excepted_endpoints,0
+rop_ready,exceptions,1
+rop_ready,hold_slack_ns,0.007789
+rop_ready,period_ns,0.943
+rop_ready,power_mw,48.3538
+rop_ready,setup_slack_ns,0.049043
+rop_ready,synth_cells,16864
+rop_ready,timed_endpoints,21508
+rop_ready,wire_length_um,171130
 rop_revb,bench_cycles_per_quad,2
 rop_revb,bench_mask_latency,8
 rop_revb,bench_resolve_cycles,128
@@ -209,6 +254,21 @@ rop_revb_metal,setup_slack_ns,0.041876
 rop_revb_metal,synth_cells,20735
 rop_revb_metal,timed_endpoints,21456
 rop_revb_metal,wire_length_um,162941
+rop_revb_ready,bench_cycles_per_quad,2
+rop_revb_ready,bench_mask_latency,8
+rop_revb_ready,bench_resolve_cycles,128
+rop_revb_ready,cell_area_um2,3282.48
+rop_revb_ready,core_area_um2,7781.29
+rop_revb_ready,die_area_um2,8591.24
+rop_revb_ready,excepted_endpoints,0
+rop_revb_ready,exceptions,1
+rop_revb_ready,hold_slack_ns,0.006468
+rop_revb_ready,period_ns,0.943
+rop_revb_ready,power_mw,48.312
+rop_revb_ready,setup_slack_ns,0.041644
+rop_revb_ready,synth_cells,20532
+rop_revb_ready,timed_endpoints,21508
+rop_revb_ready,wire_length_um,165989
 rop_revb_rr,bench_cycles_per_quad,2
 rop_revb_rr,bench_mask_latency,8
 rop_revb_rr,bench_resolve_cycles,128
