@@ -13,7 +13,7 @@ set netlist_file [setting_from_env ROP_NETLIST build/rop/synth/rop.v]
 set sizing_netlist [setting_from_env ROP_SIZING_NETLIST $netlist_file]   ;# synthesized netlist that sets the outline
 set sdc_file [setting_from_env ROP_SDC constraints/rop_func.sdc]
 set shift_sdc_file [setting_from_env ROP_SHIFT_SDC constraints/rop_shift.sdc]
-set grade [setting_from_env ROP_GRADE standard]       ;# standard, lp or rr (1.06 GHz), fast or fast_lp (1.2 GHz)
+set grade [setting_from_env ROP_GRADE standard]       ;# standard, lp or rr (1.06 GHz), fast, fast_lp or fast_ready (1.2 GHz)
 set module_area_file [setting_from_env ROP_MODULE_AREAS build/rop/synth/cells_by_module.txt]
 set thread_count [setting_from_env NUM_THREADS 8]
 if {$thread_count > 8} {
@@ -227,7 +227,7 @@ if {$grade eq "fast"} {
   if {$grade eq "rr" && $revision eq "revb"} {
     set clock_root_port_reach 21
   }
-} elseif {$grade eq "fast_lp"} {
+} elseif {$grade in {fast_lp fast_ready}} {
   # Release 1.6's gated macro clocks at the speed grade's period (release 1.7): the fast grade's hold margin on
   # global routes, and release 1.6's flop move and revision B tree clusters, for the same causes as in those
   # grades. The root buffer stood 80.0 um from the east gate of u_color_b1_h1, so at 80 um its second pass fell
@@ -242,6 +242,14 @@ if {$grade eq "fast"} {
   # 10.3 ps before the base's, so revision B keeps the tree builder's own clusters, as in release 1.5.
   if {$revision eq "revb"} {
     set clock_root_port_reach 21
+  }
+  # Release 1.10's speed grade takes release 1.7's settings, but its revision B tree came out a level deeper than
+  # its base's with the tree builder's own clusters (path depth 6 to 7 against 5 to 7), so that its registers came
+  # 10.4 ps after the base's at SS on extracted wiring and the earliest port register 17.4 ps after (run r33).
+  # With release 1.6's clusters of 24 sinks the tree has the base's depth, and every arrival lies within 7.8 ps
+  # of the base's at each corner.
+  if {$grade eq "fast_ready" && $revision eq "revb"} {
+    set clock_tree_options {-sink_clustering_size 24}
   }
 } elseif {$grade ne "standard"} {
   error "unknown speed grade $grade"

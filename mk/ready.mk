@@ -1,8 +1,10 @@
 # RELEASE 1.10 READY IN RESET
 # Release 1.9's function in the standard grade and release 1.7's in the speed grade, each with the ready clear of
-# eco/1.10/, synthesized and laid out afresh with the settings of the release that it mends (rr and fast_lp in
-# flow/settings.tcl), in the same outlines. Revision B and the compact outline start from their base's
-# scan-stitched netlist, and release 1.3's spare list then goes into each final database.
+# eco/1.10/, synthesized and laid out afresh in the same outlines with the settings of the release that it mends
+# (flow/settings.tcl: rr, and fast_ready, which is 1.7's fast_lp with revision B's tree clusters of 24 sinks).
+# Revision B and the compact outline start from their base's scan-stitched netlist, and release 1.3's spare list
+# then goes into each final database; the compact layout takes three clusters in its east channel and three in
+# its west one (flow/spare_plan_compact_east.tcl).
 READY_BUILD := build/$(TOP)_ready
 REVB_READY_BUILD := build/$(TOP)_revb_ready
 COMPACT_READY_BUILD := build/$(TOP)_compact_ready
@@ -46,7 +48,7 @@ COMPACT_READY_COMMON = RTL_FILES='$(READY_RTL_FILES)' LAYOUT_GRADE=rr LAYOUT_REV
 COMPACT_READY_VARIABLES = BUILD=$(COMPACT_READY_BUILD) LAYOUT_DIR=$(COMPACT_READY_BUILD) $(COMPACT_READY_COMMON) \
   LAYOUT_NETLIST=$(READY_BUILD)/place/$(TOP)_stitched.v SCAN_CHAINS=$(READY_BUILD)/place/scan_chains.txt
 COMPACT_READY_SPARE_VARIABLES = BUILD=$(COMPACT_READY_SPARE_BUILD) LAYOUT_DIR=$(COMPACT_READY_SPARE_BUILD) \
-  LAYOUT_SPARE_START=$(COMPACT_READY_BUILD) $(COMPACT_READY_COMMON) \
+  LAYOUT_SPARE_START=$(COMPACT_READY_BUILD) LAYOUT_SPARE_PLAN=flow/spare_plan_compact_east.tcl $(COMPACT_READY_COMMON) \
   SCAN_CHAINS=$(COMPACT_READY_SPARE_BUILD)/final/scan_chains.txt
 
 .PHONY: ready-synth ready-place ready-layout revb-ready-layout compact-ready-place compact-ready-layout \
@@ -84,7 +86,7 @@ ready-layout-all: ready-spare-layout revb-ready-spare-layout compact-ready-spare
 # SPEED GRADE
 # Both outlines are sized from the standard grade's synthesized netlist, as in release 1.7.
 FAST_READY_COMMON = RTL_FILES='$(FAST_READY_RTL_FILES)' FUNC_SDC=$(FAST_FUNC_SDC) SDC_SOURCES='$(FAST_SDC_SOURCES)' \
-  LAYOUT_FLOW_SDC=$(FAST_FLOW_SDC) LAYOUT_GRADE=fast_lp REPORT_SDC=$(FAST_FUNC_SDC) \
+  LAYOUT_FLOW_SDC=$(FAST_FLOW_SDC) LAYOUT_GRADE=fast_ready REPORT_SDC=$(FAST_FUNC_SDC) \
   LAYOUT_SIZING_NETLIST=$(STANDARD_SYNTH_DIR)/$(TOP).v LAYOUT_MODULE_AREAS=$(STANDARD_SYNTH_DIR)/cells_by_module.txt
 FAST_READY_VARIABLES = BUILD=$(FAST_READY_BUILD) LAYOUT_DIR=$(FAST_READY_BUILD) $(FAST_READY_COMMON)
 REVB_FAST_READY_VARIABLES = BUILD=$(REVB_FAST_READY_BUILD) LAYOUT_DIR=$(REVB_FAST_READY_BUILD) LAYOUT_REVISION=revb \
@@ -203,3 +205,31 @@ compact-ready-own-checks:
 	for check in $(COMPACT_READY_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "compact-ready-own-checks: $$check failed"; }; done; \
 	exit $$status
+
+# The final netlist of each layout against its grade's release 1.10 RTL, proved in full by the project's own
+# equivalence check (the sign-off's proof leaves some compare points to random cycles), each in its layout's
+# folder. Revision B and the compact outline start from the base's netlist, which the sign-off's frozen check
+# compares them with.
+READY_FINAL_EQUIVALENCE := ready-final-equivalence revb-ready-final-equivalence compact-ready-final-equivalence \
+  fast-ready-final-equivalence revb-fast-ready-final-equivalence
+
+.PHONY: $(READY_FINAL_EQUIVALENCE)
+
+# $(call final_equivalence,BASE VARIABLES,SPARE BUILD)
+final_equivalence = $(MAKE) --no-print-directory $(1) STAMPS=$(2)/stamps EQUIV_NETLIST=$(2)/final/$(TOP).v \
+  EQUIV_DIR=$(2)/equivalence equivalence
+
+ready-final-equivalence:
+	$(call final_equivalence,$(READY_VARIABLES),$(READY_SPARE_BUILD))
+
+revb-ready-final-equivalence:
+	$(call final_equivalence,$(READY_VARIABLES),$(REVB_READY_SPARE_BUILD))
+
+compact-ready-final-equivalence:
+	$(call final_equivalence,$(READY_VARIABLES),$(COMPACT_READY_SPARE_BUILD))
+
+fast-ready-final-equivalence:
+	$(call final_equivalence,$(FAST_READY_VARIABLES),$(FAST_READY_SPARE_BUILD))
+
+revb-fast-ready-final-equivalence:
+	$(call final_equivalence,$(FAST_READY_VARIABLES),$(REVB_FAST_READY_SPARE_BUILD))
