@@ -37,6 +37,7 @@ ci-revb: ci-flow
 	$(MAKE) --no-print-directory chain-compare chain-compare-fault
 	$(MAKE) --no-print-directory pin-compare-def PIN_BASE_DEF=$(PLACE_DEF) PIN_REVB_DEF=build/$(TOP)_revb/place/$(TOP)_placed.def
 
+# ci-fast and ci-compact place releases 1.5 and 1.8, which no longer ship; CI ran them up to v1.9 (0dee97e).
 # The speed grade's base through placement: its floorplan check, the equivalence of its placed netlist with
 # release 1.4's RTL, and the early sign-off of its placed DEF, which runs the lock too.
 ci-fast:
@@ -64,6 +65,8 @@ ci-ready:
 	$(MAKE) --no-print-directory compact-ready-place
 	$(MAKE) --no-print-directory compact-ready-check-floorplan
 	$(MAKE) --no-print-directory compact-ready-equivalence
+	$(SIGNOFF) run signoff/rop_compact_ready.toml --early $(COMPACT_READY_BUILD)/place/$(TOP)_placed.def \
+	  --out build/signoff/compact_ready_early
 
 ci-fast-ready:
 	$(MAKE) --no-print-directory fast-ready-place

@@ -1,6 +1,8 @@
 # FULL SIGN-OFF
-# From a clean checkout this builds every stage to GDS and the hand-off views, runs the sign-off command on
-# the routed layouts, and the project's own checks of what the command does not measure.
+# From a clean checkout, make signoff builds the layouts to GDS and the hand-off views, runs the sign-off command
+# on the routed layouts and the project's own checks of what the command does not measure.
+
+# Release 1.1's sign-off folders and own checks, which the targets of the earlier releases read.
 SIGNOFF_DIR := build/signoff/full
 REVB_SIGNOFF_DIR := build/signoff/revb
 OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault reports reports-fault
@@ -11,47 +13,70 @@ REVB_OWN_CHECKS := revb-check-floorplan revb-scan-shift revb-reset-x-gate revb-r
 
 layout-all: layout-final gds views pictures-final
 
-# The layouts with gated macro clocks come first (releases 1.6, 1.8, 1.9 and 1.7), since their sign-off runs
-# take longest, and then release 1.1's outlines, release 1.2's ECO on both, release 1.3's spares in those,
-# release 1.4's metal-only change on them and the speed grade. The layouts are built one after another, since
-# several share patched copies and synthesized netlists, while the sign-off runs and the project's own checks
-# of every layout that stands already run beside them. Each run and check group goes on after a failure, and
-# the target fails if any failed.
-# A run takes about 90 minutes of processor time (run r29), the own checks took 105 minutes one after another
-# beside the pool (run r28) and the layouts about 35 minutes at four threads alone, so by that count the
-# fifteen cores are busy for about 140 minutes. Six runs or check groups at three threads keep them so, beside
-# the layout chain at four, which runs at a higher priority (SIGNOFF_NICE). The runs are listed in the order
-# of their layouts, so that the first six start as soon as their layouts stand, and the check groups last.
+# The run builds the layouts that ship, release 1.10 of each grade in its outlines, and then, as references for
+# the pin comparisons alone, the layouts that they replace (release 1.9 of the standard grade, 1.7 of the speed
+# grade), which it does not sign off. The layouts, sign-off runs and own checks of releases 1.1 to 1.9 keep their
+# targets in mk/ and run at v1.9 (0dee97e), where make signoff builds and signs off all of them.
+# The layouts are built one after another, since several share patched copies and synthesized netlists, while the
+# sign-off runs, the function runs and the project's own checks of every layout that stands run beside them. Each
+# run and check group goes on after a failure, and the target fails if any failed.
+# Five sign-off runs at three threads took about 17 minutes each side by side, and the whole target 21 minutes
+# (run r33). The runs and the check groups keep the fifteen cores busy beside the layout chain at four, which
+# runs at a higher priority (SIGNOFF_NICE). The function runs need no layout and start at once; the sign-off runs
+# are listed in the order of their layouts.
 SIGNOFF_THREADS ?= 3
 SIGNOFF_JOBS ?= 6
 SIGNOFF_NICE ?= 10
-SIGNOFF_LAYOUTS := lp-layout-all compact-layout-all rr-layout-all fast-lp-layout-all layout-all revb-layout-all \
-  eco-layout-all spare-layout-all metal-layout-all fast-layout-all
+SIGNOFF_LAYOUTS := ready-spare-layout fast-ready-spare-layout revb-ready-spare-layout compact-ready-spare-layout \
+  revb-fast-ready-spare-layout rr-layout-all fast-lp-layout-all
 
 # Each run as configuration:layout:variable that names its folder, in the order of the layouts. Some of the
 # folders and check lists are set in files read after this one, so the rules name the variables and expand
 # them when they run.
-SIGNOFF_RUNS := rop_lp:lp-layout-all:LP_SIGNOFF_DIR rop_revb_lp:lp-layout-all:REVB_LP_SIGNOFF_DIR \
-  rop_compact:compact-layout-all:COMPACT_SIGNOFF_DIR rop_rr:rr-layout-all:RR_SIGNOFF_DIR \
-  rop_revb_rr:rr-layout-all:REVB_RR_SIGNOFF_DIR rop_compact_rr:rr-layout-all:COMPACT_RR_SIGNOFF_DIR \
-  rop_fast_lp:fast-lp-layout-all:FAST_LP_SIGNOFF_DIR rop_revb_fast_lp:fast-lp-layout-all:REVB_FAST_LP_SIGNOFF_DIR \
-  rop:layout-all:SIGNOFF_DIR rop_revb:revb-layout-all:REVB_SIGNOFF_DIR rop_eco:eco-layout-all:ECO_SIGNOFF_DIR \
-  rop_revb_eco:eco-layout-all:REVB_ECO_SIGNOFF_DIR rop_spare:spare-layout-all:SPARE_SIGNOFF_DIR \
-  rop_revb_spare:spare-layout-all:REVB_SPARE_SIGNOFF_DIR rop_metal:metal-layout-all:METAL_SIGNOFF_DIR \
-  rop_revb_metal:metal-layout-all:REVB_METAL_SIGNOFF_DIR rop_fast:fast-layout-all:FAST_SIGNOFF_DIR \
-  rop_revb_fast:fast-layout-all:REVB_FAST_SIGNOFF_DIR
+SIGNOFF_RUNS := rop_ready:ready-spare-layout:READY_SIGNOFF_DIR rop_fast_ready:fast-ready-spare-layout:FAST_READY_SIGNOFF_DIR \
+  rop_revb_ready:revb-ready-spare-layout:REVB_READY_SIGNOFF_DIR \
+  rop_compact_ready:compact-ready-spare-layout:COMPACT_READY_SIGNOFF_DIR \
+  rop_revb_fast_ready:revb-fast-ready-spare-layout:REVB_FAST_READY_SIGNOFF_DIR
 
-# Each group of own checks as name:layout:variable that lists its checks. A group waits for the last layout
-# that its checks read: release 1.6's pins are held to release 1.4's and release 1.7's to release 1.5's.
-STANDARD_OWN_CHECKS = $(OWN_CHECKS) $(REVB_OWN_CHECKS)
-RR_ALL_OWN_CHECKS = $(RR_OWN_CHECKS) $(COMPACT_RR_OWN_CHECKS)
-OWN_CHECK_GROUPS := standard:revb-layout-all:STANDARD_OWN_CHECKS eco:eco-layout-all:ECO_OWN_CHECKS \
-  spare:spare-layout-all:SPARE_OWN_CHECKS metal:metal-layout-all:METAL_OWN_CHECKS fast:fast-layout-all:FAST_OWN_CHECKS \
-  lp:metal-layout-all:LP_OWN_CHECKS fast-lp:fast-layout-all:FAST_LP_OWN_CHECKS compact:compact-layout-all:COMPACT_OWN_CHECKS \
-  rr:rr-layout-all:RR_ALL_OWN_CHECKS
-ALL_OWN_CHECKS = $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(ECO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS) $(FAST_OWN_CHECKS) \
-  $(LP_OWN_CHECKS) $(FAST_LP_OWN_CHECKS) $(COMPACT_OWN_CHECKS) $(RR_OWN_CHECKS) $(COMPACT_RR_OWN_CHECKS)
+# Each group of own checks as name:layout:variable that lists its checks; a group waits for the last layout that
+# its checks read, and the function runs (layout none) wait for none. The pins of each new layout are held to
+# those of the layout that it replaces once the references stand.
+PIN_REFERENCE_CHECKS := ready-pins-against-1-9 compact-ready-pins-against-1-9 fast-ready-pins-against-1-7
+READY_ALL_OWN_CHECKS = $(filter-out $(PIN_REFERENCE_CHECKS),$(READY_OWN_CHECKS) $(COMPACT_READY_OWN_CHECKS)) \
+  ready-final-equivalence revb-ready-final-equivalence compact-ready-final-equivalence $(READY_FAULT_CHECKS)
+FAST_READY_ALL_OWN_CHECKS = $(filter-out $(PIN_REFERENCE_CHECKS),$(FAST_READY_OWN_CHECKS)) \
+  fast-ready-final-equivalence revb-fast-ready-final-equivalence
+FUNCTION_CHECKS := ready-function fast-ready-function
+OWN_CHECK_GROUPS := function:none:FUNCTION_CHECKS ready:compact-ready-spare-layout:READY_ALL_OWN_CHECKS \
+  fast-ready:revb-fast-ready-spare-layout:FAST_READY_ALL_OWN_CHECKS pins:fast-lp-layout-all:PIN_REFERENCE_CHECKS
+ALL_OWN_CHECKS = $(FUNCTION_CHECKS) $(READY_ALL_OWN_CHECKS) $(FAST_READY_ALL_OWN_CHECKS) $(PIN_REFERENCE_CHECKS)
 OWN_CHECK_LOG := build/signoff/own_checks.log
+
+# THE PLANTED FAULTS
+# The scripts of the own checks run on planted faults in the release's layouts as well: the four-state reset
+# and the layout reports on the standard grade's base, and the clock and pin comparisons on its revision B
+# against the base, after the reports that the clock comparison reads. Each target fails unless the check
+# failed and named every fault. The planted faults of the scan shift and the chain comparison are written for
+# release 1.0's chains (their expected messages name its chain lengths), so they run in CI on release 1.0's
+# placed layouts (ci-gate, ci-revb) and not here: on release 1.10's chains both fail for want of those messages
+# (run r33).
+READY_FAULT_CHECKS := ready-reset-x-fault ready-reports-fault ready-clock-compare-fault ready-pin-compare-fault
+READY_SPARE_REVB_NAMES = BUILD=$(READY_SPARE_BUILD) REVB_BUILD=$(REVB_READY_SPARE_BUILD)
+
+.PHONY: $(READY_FAULT_CHECKS)
+
+ready-reset-x-fault ready-reports-fault: ready-%-fault:
+	$(MAKE) --no-print-directory $(READY_SPARE_VARIABLES) $(if $(filter reset-x,$*),reset-x-fault \
+	  RESET_X_FAULT_NETLIST=$(READY_SYNTH_NETLIST),$*-fault)
+
+ready-clock-compare-fault:
+	$(MAKE) --no-print-directory $(READY_SPARE_REVB_NAMES) clock-compare-fault
+
+ready-pin-compare-fault:
+	$(MAKE) --no-print-directory pin-compare-fault PIN_REPORT_DIR=$(REVB_READY_SPARE_BUILD)/reports \
+	  PIN_BASE_DEF=$(READY_SPARE_BUILD)/final/rop.def PIN_REVB_DEF=$(REVB_READY_SPARE_BUILD)/final/rop.def \
+	  PIN_BASE_LEF=$(READY_SPARE_BUILD)/views/rop.lef PIN_REVB_LEF=$(REVB_READY_SPARE_BUILD)/views/rop.lef \
+	  PIN_BASE_PINS=$(READY_SPARE_BUILD)/views/rop_pins.txt PIN_REVB_PINS=$(REVB_READY_SPARE_BUILD)/views/rop_pins.txt
 
 word_of = $(word $(1),$(subst :, ,$(2)))
 run_name = $(call word_of,1,$(1))
@@ -108,7 +133,7 @@ $(foreach run,$(SIGNOFF_RUNS),$(eval $(call signoff_run_rule,$(run))))
 
 define own_check_group_rule
 own-check-group-$(call word_of,1,$(1)):
-	@$(call wait_for_layout,$(call word_of,2,$(1)))
+	@$(if $(filter-out none,$(call word_of,2,$(1))),$(call wait_for_layout,$(call word_of,2,$(1))),true)
 	@status=0; \
 	for check in $$($(call word_of,3,$(1))); do \
 	  start=$$$$(date +%s); \
@@ -120,8 +145,9 @@ own-check-group-$(call word_of,1,$(1)):
 endef
 $(foreach group,$(OWN_CHECK_GROUPS),$(eval $(call own_check_group_rule,$(group))))
 
-signoff-pool: $(foreach run,$(SIGNOFF_RUNS),signoff-run-$(call run_name,$(run))) \
-  $(foreach group,$(OWN_CHECK_GROUPS),own-check-group-$(call word_of,1,$(group)))
+# The function runs take the first slot, since they need no layout, then the sign-off runs and the other groups.
+signoff-pool: own-check-group-function $(foreach run,$(SIGNOFF_RUNS),signoff-run-$(call run_name,$(run))) \
+  $(foreach group,$(filter-out function:%,$(OWN_CHECK_GROUPS)),own-check-group-$(call word_of,1,$(group)))
 
 # The chain and the pool start together. The pool's jobs wait for their layouts' marks, so the first jobs hold
 # their slots idle until the first layouts stand, a few minutes.
