@@ -1365,3 +1365,29 @@ nets cross the neighbouring macros on the few horizontal tracks there. A
 placement region holding each macro's wrapper cells in half the channel
 beside its pin edge raised the edges over the router's adjusted capacity
 from 26 to 42 after repair, so it was not kept (run r31).
+
+Ready in reset, both grades
+---------------------------
+
+Release 1.10 keeps every outline, macro place, pin, seam and power grid of
+release 1.9 (standard grade) and release 1.7 (speed grade), and lays each
+grade out afresh with that release's settings. Two layouts differ in their
+plan:
+
+- The speed grade's revision B tree takes release 1.6's clusters of 24
+  sinks (grade ``fast_ready``), with the root buffer within 21 um of the
+  clock port as in release 1.7. With the tree builder's own clusters it came
+  out a level deeper than its base (path depth 6 to 7 against 5 to 7), and
+  its registers came 10.4 ps after the base's at SS on extracted wiring, the
+  earliest port register 17.4 ps; with clusters of 24 every arrival lies
+  within +1.4 to +7.8 ps of the base's (run r33). ``-balance_levels`` alone
+  left the tree as it was.
+- The compact layout's spare grid takes three clusters in the east channel
+  and three in the west one (4 and 2 before), still 42 clusters. The east
+  channel is 4.0 um wide, and the flop of its southern cluster found no free
+  site nearer than 4.3 um north of its target, so a register in the
+  channel's south-east corner stood 15.23 um from the cluster's farthest
+  cell, over the 15 um limit; legalizing the flops before the other spares
+  did not move it. With three clusters the worst register stands 13.47 um
+  from its cluster, and the west channel, 8.5 um wide, keeps every point
+  within 10.2 um of a target (run r33).

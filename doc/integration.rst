@@ -8,6 +8,51 @@ pixel outputs face the fragment retire logic and the tile writeback on the
 east, and its clock, reset, scan and occlusion-query pins are on the north
 edge.
 
+Release 1.10 ready in reset
+---------------------------
+
+Release 1.10 clears ``w_quad_ready`` at the first edge that samples
+``rst_n`` low, so that the block accepts no packet while it is in reset (the
+specification, section Reset). Up to release 1.9 of the standard grade and
+release 1.7 of the speed grade it kept its value from before reset in that
+cycle, and a packet offered then was taken and lost. Both grades are laid
+out afresh (run r33): the standard grade in the base, revision B and the
+compact outline from release 1.9's function, the speed grade in the base and
+revision B from release 1.7's. Their views are built under
+``build/rop_ready_spare``, ``build/rop_revb_ready_spare``,
+``build/rop_compact_ready_spare``, ``build/rop_fast_ready_spare`` and
+``build/rop_revb_fast_ready_spare`` with ``make ready-layout-all`` and
+``make fast-ready-layout-all``.
+
+What stays as in 1.9 (standard grade) and 1.7 (speed grade):
+
+- The die, the macro places, every pin's shape, layer and place, and the
+  pin order: 0 differences in DEF, LEF and pin order file against the last
+  release of the same outline.
+- The ports and their function, cycle for cycle, outside the cycle from
+  edge R. The port budgets, the clock ``clk`` at 943 ps and 833 ps, the 16
+  scan chains and the scan shift at 10 ns. The spare list by names and kinds
+  (42 clusters); in the compact layout one cluster stands in the east channel
+  instead of the west one.
+
+What the top changes to take release 1.10:
+
+- The sender of the quad input sees ``w_quad_ready`` low in the cycle from
+  edge R, so a packet offered then stays with the sender until H+4.
+- The timing views: Liberty at SS, TT and FF and the SDC of each mode come
+  from the release 1.10 build of the same outline. The mean register arrival
+  at SS on extracted wiring is 188.4 ps in the base, 189.3 ps in revision B
+  and 190.6 ps in the compact layout of the standard grade, and 187.2 ps and
+  191.5 ps in the speed grade's base and revision B (1.9: 178.1, 187.6 and
+  189.5 ps; 1.7: 189.3 and 193.0 ps), so the top's clock balance moves by
+  10.3 ps in the standard grade's base and by 2.1 ps or less elsewhere.
+- The chain order file (``final/scan_chains.txt``): the chains are stitched
+  by the new placement, so the test patterns are made again. Revision B and
+  the compact layout keep their base's chains.
+- The power budget stays within 0.3 mW of release 1.9's and 0.2 mW of
+  release 1.7's (48.35, 48.31 and 48.45 mW; 65.80 and 65.76 mW at TT on the
+  workload, estimates).
+
 Release 1.9 read rule
 ---------------------
 

@@ -254,7 +254,7 @@ it at which it is sampled high, and H - R is at least 4.
      - ``w_quad_ready``
      - ``e_mask_valid``, ``e_pix_valid``, ``n_occl_valid``
    * - R
-     - 0 (releases up to 1.9 of the standard grade and 1.7 of the speed grade: as before)
+     - 0
      - as before
    * - R+1 to H+2
      - 0

@@ -8,11 +8,130 @@ releases 1.2 to 1.4 changed the routed layouts in place (a functional ECO,
 spare cells and a metal-only change), releases 1.5 to 1.7 laid the block
 out afresh from the patched RTL, release 1.8 laid release 1.6's base
 netlist out in a third, compact outline, and release 1.9 laid out its read
-rule in all three outlines. A release is named by its commit as
+rule in all three outlines. Release 1.10 cleared ``w_quad_ready`` at the
+first reset edge in both grades and laid both out afresh. A release is named by its commit as
 well as its tag, since a clone does not always carry tags. Every figure
 below names the run that made it and the commit of its files. The README
 gives the targets and the hand-off of the current layouts, and these notes
 keep the history, the targets of each release and the items of every layout.
+
+Release 1.10
+------------
+
+Release 1.10 (tag ``v1.10``) mends a reset fault of both grades: up to
+release 1.9 of the standard grade and release 1.7 of the speed grade,
+``w_quad_ready`` in the cycle from edge R, the first edge that samples
+``rst_n`` low, kept its value from before reset, so that after an idle
+period a packet offered then was taken at R+1 and lost, while the
+requirements ask that no port accept a transfer while the logic behind it is
+in reset. The patch of ``eco/1.10/`` clears the ready register from
+``rst_n`` as well as from the reset registers, on top of release 1.9's copy
+(standard grade) and release 1.7's copy (speed grade); the function is
+otherwise theirs, cycle for cycle at the ports. The bench patch expects 0 in
+that cycle and fails any transfer from R+1 to H+3, and its test
+``reset_ready`` offers a packet of each kind at R (verification notes,
+section Release 1.10 bench); it fails release 1.9's RTL with 48 errors.
+
+Each grade is synthesized and laid out afresh in the same outlines with the
+settings of the release that it mends, and every outline keeps its pins (0
+differences in DEF, LEF and pin order file against 1.9 of the same outline
+and 1.7 of the speed grade). Two settings are new. The speed grade's
+revision B tree takes release 1.6's clusters of 24 sinks (grade
+``fast_ready``), since with the tree builder's own clusters it came out a
+level deeper than its base and its registers came 10.4 ps after the base's
+at SS. The compact layout takes three spare clusters in its east channel and
+three in its west one (``flow/spare_plan_compact_east.tcl``), since a
+register in the east channel's corner stood 15.23 um from its cluster. Run
+r33 signed off the five layouts with ``signoff run --record`` and ran every
+own check; run r34 ran ``make signoff`` with ``signoff run --release`` from
+a fresh clone.
+
+``make signoff`` now builds release 1.10's layouts, and release 1.9's and
+1.7's only as references for the pin comparisons. The layouts, sign-off runs
+and own checks of releases 1.1 to 1.9 keep their make targets and run at
+v1.9 (0dee97e).
+
+Targets of release 1.10
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from run r33 (``signoff run --record`` on the layouts of commit
+8a97ee6, and the own checks). Power and IR drop rest on the macros'
+typical-only view and are estimates. The figures in brackets are release
+1.9's (run r31) and 1.7's (run r27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 943 ps base
+     - revision B
+     - compact
+     - 833 ps base
+     - revision B
+   * - ``w_quad_ready`` in the cycle from edge R
+     - 0
+     - 0 (before reset's value)
+     - 0
+     - 0
+     - 0 (before reset's value)
+     - 0
+   * - setup slack at SS
+     - 0 ps
+     - +49.0 ps (+42.1)
+     - +41.6 ps (+34.8)
+     - +33.4 ps (+35.4)
+     - +33.6 ps (+27.6)
+     - +32.0 ps (+34.9)
+   * - hold slack at FF, both modes
+     - 0 ps
+     - +7.8 ps (+7.1)
+     - +6.5 ps (+7.2)
+     - +6.6 ps (+5.8)
+     - +8.9 ps (+8.7)
+     - +10.8 ps (+8.1)
+   * - power at TT on the workload
+     - 51.3, 51.0, 50.9; 68.1, 68.2 mW
+     - 48.35 mW (48.06)
+     - 48.31 mW (48.23)
+     - 48.45 mW (48.42)
+     - 65.80 mW (65.94)
+     - 65.76 mW (65.93)
+   * - read enable at its gate's clock pin, SS
+     - positive slack
+     - +89.2 ps (+69.9)
+     - +70.4 ps (+61.5)
+     - +57.3 ps (+62.3)
+     - not judged
+     - not judged
+   * - revision B or compact against the base
+     - arrivals within 10 ps; one chain order; pins
+     - reference
+     - -2.8 to +3.3 ps
+     - chains and pin order as the base's
+     - reference
+     - +1.4 to +7.8 ps
+   * - worst register from its spare cluster
+     - 15 um
+     - 14.23 um
+     - 13.01 um
+     - 13.47 um
+     - 13.39 um
+     - 12.99 um
+   * - global route after repair, edges over the adjusted capacity
+     - none before detailed routing
+     - 21 (16), not judged
+     - 29 (30), not judged
+     - 35 (26), not met (``tb/pending``)
+     - 39, not judged
+     - 42, not judged
+   * - sign-off, own checks
+     - PASS, pass
+     - PASS, pass
+     - PASS, pass
+     - PASS, pass
+     - PASS, pass
+     - PASS, pass
 
 Release 1.9
 -----------

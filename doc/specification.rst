@@ -560,7 +560,7 @@ low and H the first edge after it at which it is sampled high.
      - ``w_quad_ready``
      - ``e_mask_valid``, ``e_pix_valid``, ``n_occl_valid``
    * - R
-     - 0 (releases up to 1.9 of the standard grade and 1.7 of the speed grade: as before reset)
+     - 0
      - as before reset
    * - R+1 to H+2
      - 0

@@ -1267,6 +1267,51 @@ What the read check leaves open:
   latency, which the specification does not fix. A change of it fails the
   check and needs the bench to follow.
 
+Release 1.10 bench
+------------------
+
+Release 1.10 clears ``w_quad_ready`` at the first edge that samples
+``rst_n`` low (the specification, section Reset). Its bench patch,
+``eco/1.10/ready_reset_tb.patch``, applies after the RTL patch on top of
+release 1.9's copy (standard grade) and release 1.7's copy (speed grade) and
+keeps every check of those benches. It changes the monitor and adds a test:
+
+- In the cycle from edge R the monitor expects ``w_quad_ready`` 0, where it
+  judged the value before as in any other cycle, and a transfer at any edge
+  from R+1 to H+3 fails the run.
+- The test ``reset_ready`` makes 24 resets. Each offers one packet, of each
+  kind in turn (quad, STATE, CLEAR, QUERY_END), in the cycle from edge R,
+  after an idle period or at edge distances 0 to B+1 from the last transfer,
+  with reset lengths of 4 to 6 edges. After each reset the first packet must
+  go in at H+4, on the default state and a cleared tile, and the occlusion
+  count must be that of the packets after reset alone. It runs with the other
+  reset tests (``reset_clear``, ``reset``, ``mask_reset``, ``order_reset``,
+  ``scan_shift``), since the bench configuration takes twelve runs at most.
+
+``make ready-function`` and ``make fast-ready-function`` run the lock,
+design, bench, coverage and mutant checks of ``signoff/rop_ready.toml`` and
+``signoff/rop_fast_ready.toml``, the design and bench at four lanes and the
+mutants of ``eco/1.10/mutants.txt`` (run r33: every check passed in both
+grades, the bench's 15 items, 24 packets offered in the cycle from edge R
+by ``reset_ready`` and that cycle judged 53 times in the reset group, and 5
+of 5 listed mutants caught, each by the reset group).
+The five mutants drop ``~rst_n`` or the reset register from the clear,
+invert it, tie the input unit's ``rst_n`` high or feed it from the reset
+tree. Dropping ``reset_first`` from the clear is not listed, since with
+``rst_n`` low for the four edges that the specification asks, ``~rst_n`` and
+the reset tree cover every edge that it covers. The sign-off's own draw
+leaves one survivor, release 1.6's ``read_pending`` reset value, as before.
+The patched bench fails release 1.9's RTL with 48 errors in the reset group.
+
+What the check leaves open:
+
+- ``reset_ready`` run alone fails the read check's rule that every macro has
+  a judged read, since its quads all fall in reset windows; it passes in its
+  group, which is how the configuration runs it.
+- The locked bench still expects the value from before reset at edge R
+  (``locked_bench_ready_at_reset`` in ``tb/pending``), so the frozen
+  ``rtl/`` and the patched copies are judged by different benches there.
+
 What is not checked
 -------------------
 
@@ -1276,10 +1321,12 @@ What is not checked
 * Macro reads before release 1.9. The bench of releases 1.6 and 1.7 counts
   the read edges but compares them with nothing. From release 1.9 the read
   check above compares every read.
-* The exact number of cycles that CLEAR and RESOLVE keep ``w_quad_ready`` low,
-  which the specification leaves free. Only the bounds above are checked.
-* The exact cycle at which a pair is first offered, beyond order, content,
-  stability and the 128-cycle sweep.
+* The exact edges at which ``w_quad_ready`` rises after a CLEAR (N+8) and a
+  RESOLVE (N+138 plus the queue's waits), which the specification gives. The
+  bench checks the bounds above and prints the longest waits, which are 8
+  and 138 cycles in release 1.10's runs without a stalled queue (run r33).
+* The edge at which the first pair is offered (N+11 in the specification),
+  beyond order, content, stability and the 128-cycle sweep.
 * Wrap of the 32-bit occlusion counter, which no run reaches.
 * Scan shift and ``scan_out``, and unknown values after reset, in the bench.
   It holds ``scan_en`` and ``scan_in`` at 0 and runs in two states. The gate

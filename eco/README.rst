@@ -254,3 +254,40 @@ To change the patch, apply the patches of releases 1.2 to 1.7 to a copy of
 the frozen files (``make fast-lp-source`` leaves it in ``build/fast_lp/src``)
 and copy that again. Edit the second copy and write the diffs against the
 first as for release 1.4.
+
+Release 1.10 ready in reset patch
+=================================
+
+Release 1.10 clears ``w_quad_ready`` at the first edge that samples ``rst_n``
+low, so that no port accepts a transfer while the block is in reset (the
+specification, section Reset). Its patches in ``eco/1.10/`` apply on top of
+release 1.9's copy for the standard grade and on top of release 1.7's copy
+for the speed grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - files
+     - change
+   * - ``ready_reset_rtl.patch``
+     - ``rtl/rop.sv``, ``rtl/rop_input.sv``
+     - ``rst_n`` wired to the input unit, and ``ready_clear = ~rst_n |
+       reset_first | reset``, which clears the ready register
+   * - ``ready_reset_tb.patch``
+     - ``tb/rop_tb.sv``
+     - the monitor's check that ``w_quad_ready`` is 0 in the cycle from edge
+       R and that no packet is taken from R+1 to H+3, and the test
+       ``reset_ready``
+
+``make ready-source`` and ``make fast-ready-source``
+(``mk/ready_function.mk``) copy ``build/rr/src`` to ``build/ready/src`` and
+``build/fast_lp/src`` to ``build/fast_ready/src`` and apply every patch of
+``eco/1.10/`` there in name order with ``patch -p1 --fuzz=0``. ``designs/``
+names each copy's RTL, bench and model at eight and four lanes, and ``make
+ready-function`` and ``make fast-ready-function`` run the checks that the
+verification notes, section Release 1.10 bench, give. CI runs both.
+``eco/1.10/mutants.txt`` lists the mutants of ``make ready-mutants`` and
+``make fast-ready-mutants``, which change the patched lines. To change the
+patch, copy ``build/rr/src`` and write the diffs against it as for release
+1.9.

@@ -334,3 +334,33 @@ and 25 after repair, run r28; DR91).
      - 0
      - as r13 to r29, the same DEFs
      - r30_release.rst
+   * - r31
+     - a754679
+     - release 1.9: the read rule laid out afresh in the base, revision B and the compact outline with spares, sign-off with ``--record``
+     - +34.8 (revision B)
+     - 0
+     - +5.8 (compact)
+     - 0; 16, 30 and 26 edges over the adjusted capacity after repair, each with free tracks
+     - 0
+     - 48.06, 48.23 and 48.42 mW at TT; 3,275.8, 3,290.1 and 3,296.1 um2 of standard cells
+     - r31_read_rule_layouts.rst
+   * - r32
+     - 0dee97e
+     - release 1.9: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with the locked files beside it, eighteen configurations SIGNOFF PASS, 148 own checks passed, 137 minutes
+     - as r13 to r31
+     - 0
+     - as r13 to r31
+     - as r13 to r31
+     - 0
+     - as r13 to r31, the same DEFs
+     - r32_release.rst
+   * - r33
+     - 8a97ee6
+     - release 1.10: ``w_quad_ready`` cleared at edge R, both grades laid out afresh in five layouts with spares, sign-off with ``--record``; speed grade revision B tree in clusters of 24 sinks and compact spare grid of three east-channel clusters after the first pass
+     - +32.0 (833 ps revision B)
+     - 0
+     - +6.5 (943 ps revision B)
+     - 0; 21, 29 and 35 edges over the adjusted capacity after repair (943 ps), 39 and 42 (833 ps), each with free tracks
+     - 0
+     - 48.35, 48.31 and 48.45 mW; 65.80 and 65.76 mW at TT
+     - r33_ready_layouts.rst

@@ -37,13 +37,13 @@ rop_compact_ready,core_area_um2,7172.78
 rop_compact_ready,die_area_um2,7945.63
 rop_compact_ready,excepted_endpoints,0
 rop_compact_ready,exceptions,1
-rop_compact_ready,hold_slack_ns,0.006636
+rop_compact_ready,hold_slack_ns,0.006631
 rop_compact_ready,period_ns,0.943
-rop_compact_ready,power_mw,48.454
+rop_compact_ready,power_mw,48.4539
 rop_compact_ready,setup_slack_ns,0.033383
 rop_compact_ready,synth_cells,20532
 rop_compact_ready,timed_endpoints,21508
-rop_compact_ready,wire_length_um,160101
+rop_compact_ready,wire_length_um,160108
 rop_compact_rr,bench_cycles_per_quad,2
 rop_compact_rr,bench_mask_latency,8
 rop_compact_rr,bench_resolve_cycles,128
@@ -224,6 +224,21 @@ rop_revb_fast_lp,setup_slack_ns,0.034881
 rop_revb_fast_lp,synth_cells,20933
 rop_revb_fast_lp,timed_endpoints,21488
 rop_revb_fast_lp,wire_length_um,166201
+rop_revb_fast_ready,bench_cycles_per_quad,2
+rop_revb_fast_ready,bench_mask_latency,8
+rop_revb_fast_ready,bench_resolve_cycles,128
+rop_revb_fast_ready,cell_area_um2,3328.93
+rop_revb_fast_ready,core_area_um2,7781.29
+rop_revb_fast_ready,die_area_um2,8591.24
+rop_revb_fast_ready,excepted_endpoints,0
+rop_revb_fast_ready,exceptions,1
+rop_revb_fast_ready,hold_slack_ns,0.010847
+rop_revb_fast_ready,period_ns,0.833
+rop_revb_fast_ready,power_mw,65.7567
+rop_revb_fast_ready,setup_slack_ns,0.032023
+rop_revb_fast_ready,synth_cells,20966
+rop_revb_fast_ready,timed_endpoints,21488
+rop_revb_fast_ready,wire_length_um,166509
 rop_revb_lp,bench_cycles_per_quad,2
 rop_revb_lp,bench_mask_latency,8
 rop_revb_lp,bench_resolve_cycles,128
