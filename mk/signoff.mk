@@ -149,12 +149,18 @@ $(foreach group,$(OWN_CHECK_GROUPS),$(eval $(call own_check_group_rule,$(group))
 signoff-pool: own-check-group-function $(foreach run,$(SIGNOFF_RUNS),signoff-run-$(call run_name,$(run))) \
   $(foreach group,$(filter-out function:%,$(OWN_CHECK_GROUPS)),own-check-group-$(call word_of,1,$(group)))
 
-# The chain and the pool start together. The pool's jobs wait for their layouts' marks, so the first jobs hold
-# their slots idle until the first layouts stand, a few minutes.
+# The patched copies that the chain and the function runs share are made first, so that no two of them make one
+# at once: on an empty build folder the function runs and the first layout both began to patch release 1.2's
+# copy (run r34). Then the chain and the pool start together. The pool's jobs wait for their layouts' marks, so
+# the first jobs hold their slots idle until the first layouts stand, a few minutes.
+SIGNOFF_SOURCES := ready-source fast-ready-source
+
 signoff:
 	@mkdir -p build/signoff
 	@rm -rf build/signoff/own_checks_*.log $(SIGNOFF_MARKS)
 	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES) > build/signoff/sources.log 2>&1 \
+	  || { tail -n 30 build/signoff/sources.log; exit 1; }; \
 	$(MAKE) --no-print-directory layout-chain & chain=$$!; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-pool || status=1; \
 	wait $$chain || status=1; \
