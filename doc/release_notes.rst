@@ -18,7 +18,7 @@ keep the history, the targets of each release and the items of every layout.
 Release 1.10
 ------------
 
-Release 1.10 (tag ``v1.10``) mends a reset fault of both grades: up to
+Release 1.10 (tag ``v1.10``, commit 81f37e0) mends a reset fault of both grades: up to
 release 1.9 of the standard grade and release 1.7 of the speed grade,
 ``w_quad_ready`` in the cycle from edge R, the first edge that samples
 ``rst_n`` low, kept its value from before reset, so that after an idle
@@ -43,8 +43,11 @@ at SS. The compact layout takes three spare clusters in its east channel and
 three in its west one (``flow/spare_plan_compact_east.tcl``), since a
 register in the east channel's corner stood 15.23 um from its cluster. Run
 r33 signed off the five layouts with ``signoff run --record`` and ran every
-own check; run r34 ran ``make signoff`` with ``signoff run --release`` from
-a fresh clone.
+own check. Run r34 ran ``make signoff`` with ``signoff run --release`` from a
+fresh clone of 81f37e0 with an empty build folder and the locked files
+beside it: SIGNOFF PASS for all five configurations with the lock and record
+checked in each, all 45 own checks passed, every final DEF byte-identical to
+r33's, in 23 minutes 7 seconds.
 
 ``make signoff`` now builds release 1.10's layouts, and release 1.9's and
 1.7's only as references for the pin comparisons. The layouts, sign-off runs

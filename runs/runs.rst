@@ -364,3 +364,13 @@ and 25 after repair, run r28; DR91).
      - 0
      - 48.35, 48.31 and 48.45 mW; 65.80 and 65.76 mW at TT
      - r33_ready_layouts.rst
+   * - r34
+     - 81f37e0
+     - release 1.10: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with the locked files beside it, five configurations SIGNOFF PASS with the lock and record checked in each, 45 own checks passed, 23 minutes
+     - as r33
+     - 0
+     - as r33
+     - as r33
+     - 0
+     - as r33, the same DEFs
+     - r34_release.rst
