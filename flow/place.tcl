@@ -80,7 +80,7 @@ if {$stitched == [llength $scan_flops]} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # A cell whose outputs drive nothing is removed, and so is each driver that it leaves unloaded.
 proc remove_unloaded {inst} {

@@ -125,6 +125,14 @@ set supply_pin_layer M9
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+# Routability-driven placement (ROP_PLACE_ROUTABILITY=1, release 1.10's compact layout): the placer swells
+# cells where its estimate of the global routes passes 0.9 of capacity. At its default aim of 1.0 it made no
+# room in that layout, whose estimate topped out at 0.974, while the router found 47 gcell edges over its
+# adjusted capacity, most where wiring crosses a macro pair on M6 alone (run r35).
+set place_options {}
+if {[setting_from_env ROP_PLACE_ROUTABILITY 0]} {
+  set place_options {-routability_driven -routability_target_rc_metric 0.9}
+}
 set scan_chain_count 16
 set scan_enable_max_fanout 64        ;# scan_en loads per driver after repair
 

@@ -3,7 +3,8 @@
 # eco/1.10/, synthesized and laid out afresh in the same outlines with the settings of the release that it mends
 # (flow/settings.tcl: rr, and fast_ready, which is 1.7's fast_lp with revision B's tree clusters of 24 sinks).
 # Revision B and the compact outline start from their base's scan-stitched netlist, and release 1.3's spare list
-# then goes into each final database; the compact layout takes three clusters in its east channel and three in
+# then goes into each final database. The compact layout is placed with routability-driven placement
+# (LAYOUT_PLACE_ROUTABILITY, flow/settings.tcl) and takes three spare clusters in its east channel and three in
 # its west one (flow/spare_plan_compact_east.tcl).
 READY_BUILD := build/$(TOP)_ready
 REVB_READY_BUILD := build/$(TOP)_revb_ready
@@ -46,7 +47,8 @@ COMPACT_READY_COMMON = RTL_FILES='$(READY_RTL_FILES)' LAYOUT_GRADE=rr LAYOUT_REV
   LAYOUT_SIZING_NETLIST=$(LP_SYNTH_NETLIST) LAYOUT_MODULE_AREAS=$(LP_BUILD)/synth/cells_by_module.txt \
   REPORT_NETLIST=$(READY_SYNTH_NETLIST) REPORT_REVISION=compact REPORT_HOLD_BUFFER_LIMIT=$(COMPACT_HOLD_BUFFER_LIMIT)
 COMPACT_READY_VARIABLES = BUILD=$(COMPACT_READY_BUILD) LAYOUT_DIR=$(COMPACT_READY_BUILD) $(COMPACT_READY_COMMON) \
-  LAYOUT_NETLIST=$(READY_BUILD)/place/$(TOP)_stitched.v SCAN_CHAINS=$(READY_BUILD)/place/scan_chains.txt
+  LAYOUT_NETLIST=$(READY_BUILD)/place/$(TOP)_stitched.v SCAN_CHAINS=$(READY_BUILD)/place/scan_chains.txt \
+  LAYOUT_PLACE_ROUTABILITY=1
 COMPACT_READY_SPARE_VARIABLES = BUILD=$(COMPACT_READY_SPARE_BUILD) LAYOUT_DIR=$(COMPACT_READY_SPARE_BUILD) \
   LAYOUT_SPARE_START=$(COMPACT_READY_BUILD) LAYOUT_SPARE_PLAN=flow/spare_plan_compact_east.tcl $(COMPACT_READY_COMMON) \
   SCAN_CHAINS=$(COMPACT_READY_SPARE_BUILD)/final/scan_chains.txt
