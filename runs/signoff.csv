@@ -32,18 +32,18 @@ rop_compact,wire_length_um,157048
 rop_compact_ready,bench_cycles_per_quad,2
 rop_compact_ready,bench_mask_latency,8
 rop_compact_ready,bench_resolve_cycles,128
-rop_compact_ready,cell_area_um2,3285.82
+rop_compact_ready,cell_area_um2,3245.13
 rop_compact_ready,core_area_um2,7172.78
 rop_compact_ready,die_area_um2,7945.63
 rop_compact_ready,excepted_endpoints,0
 rop_compact_ready,exceptions,1
-rop_compact_ready,hold_slack_ns,0.006631
+rop_compact_ready,hold_slack_ns,0.009016
 rop_compact_ready,period_ns,0.943
-rop_compact_ready,power_mw,48.4539
-rop_compact_ready,setup_slack_ns,0.033383
+rop_compact_ready,power_mw,47.9667
+rop_compact_ready,setup_slack_ns,0.039472
 rop_compact_ready,synth_cells,20532
 rop_compact_ready,timed_endpoints,21508
-rop_compact_ready,wire_length_um,160108
+rop_compact_ready,wire_length_um,162256
 rop_compact_rr,bench_cycles_per_quad,2
 rop_compact_rr,bench_mask_latency,8
 rop_compact_rr,bench_resolve_cycles,128
