@@ -1372,7 +1372,7 @@ Ready in reset, both grades
 Release 1.10 keeps every outline, macro place, pin, seam and power grid of
 release 1.9 (standard grade) and release 1.7 (speed grade), and lays each
 grade out afresh with that release's settings. Two layouts differ in their
-plan:
+plan, the compact layout in two ways:
 
 - The speed grade's revision B tree takes release 1.6's clusters of 24
   sinks (grade ``fast_ready``), with the root buffer within 21 um of the
@@ -1388,6 +1388,18 @@ plan:
   site nearer than 4.3 um north of its target, so a register in the
   channel's south-east corner stood 15.23 um from the cluster's farthest
   cell, over the 15 um limit; legalizing the flops before the other spares
-  did not move it. With three clusters the worst register stands 13.47 um
+  did not move it. With three clusters the worst register stands 13.37 um
   from its cluster, and the west channel, 8.5 um wide, keeps every point
-  within 10.2 um of a target (run r33).
+  within 10.2 um of a target (runs r33, r35).
+- The compact layout is placed routability-driven
+  (``LAYOUT_PLACE_ROUTABILITY``), with the placer aiming its estimate of the
+  global routes at 0.9 of capacity. Its wiring crosses the macro pairs south
+  of their top edge, where M6 is the only horizontal signal layer: bank 0's
+  writer has cells on both sides of its color pair, and lane write data runs
+  to macros one or two pairs away. At the placer's default aim of 1.0 its
+  estimate topped out at 0.974 and it made no room, and the router left 35
+  gcell edges over its adjusted capacity after repair; at 0.9 it spreads the
+  channels' buffers and leaves 24, each one track over with free tracks, in
+  columns over ``u_color_b0_h0``, ``u_zs_b0_h0``, ``u_zs_b1_h1`` and
+  ``u_color_b0_h1`` (11, 7, 5 and 1; run r35). The target of none stays open
+  (``compact_route_overflow``).

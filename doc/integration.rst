@@ -42,15 +42,16 @@ What the top changes to take release 1.10:
 - The timing views: Liberty at SS, TT and FF and the SDC of each mode come
   from the release 1.10 build of the same outline. The mean register arrival
   at SS on extracted wiring is 188.4 ps in the base, 189.3 ps in revision B
-  and 190.6 ps in the compact layout of the standard grade, and 187.2 ps and
+  and 192.0 ps in the compact layout of the standard grade, and 187.2 ps and
   191.5 ps in the speed grade's base and revision B (1.9: 178.1, 187.6 and
   189.5 ps; 1.7: 189.3 and 193.0 ps), so the top's clock balance moves by
-  10.3 ps in the standard grade's base and by 2.1 ps or less elsewhere.
+  10.3 ps in the standard grade's base, 2.5 ps in the compact layout and by
+  2.1 ps or less elsewhere.
 - The chain order file (``final/scan_chains.txt``): the chains are stitched
   by the new placement, so the test patterns are made again. Revision B and
   the compact layout keep their base's chains.
-- The power budget stays within 0.3 mW of release 1.9's and 0.2 mW of
-  release 1.7's (48.35, 48.31 and 48.45 mW; 65.80 and 65.76 mW at TT on the
+- The power budget stays within 0.5 mW of release 1.9's and 0.2 mW of
+  release 1.7's (48.35, 48.31 and 47.97 mW; 65.80 and 65.76 mW at TT on the
   workload, estimates).
 
 Release 1.9 read rule

@@ -35,19 +35,25 @@ section Release 1.10 bench); it fails release 1.9's RTL with 48 errors.
 Each grade is synthesized and laid out afresh in the same outlines with the
 settings of the release that it mends, and every outline keeps its pins (0
 differences in DEF, LEF and pin order file against 1.9 of the same outline
-and 1.7 of the speed grade). Two settings are new. The speed grade's
+and 1.7 of the speed grade). Three settings are new. The speed grade's
 revision B tree takes release 1.6's clusters of 24 sinks (grade
 ``fast_ready``), since with the tree builder's own clusters it came out a
 level deeper than its base and its registers came 10.4 ps after the base's
 at SS. The compact layout takes three spare clusters in its east channel and
 three in its west one (``flow/spare_plan_compact_east.tcl``), since a
-register in the east channel's corner stood 15.23 um from its cluster. Run
-r33 signed off the five layouts with ``signoff run --record`` and ran every
-own check. Run r34 ran ``make signoff`` with ``signoff run --release`` from a
-fresh clone of 81f37e0 with an empty build folder and the locked files
-beside it: SIGNOFF PASS for all five configurations with the lock and record
-checked in each, all 45 own checks passed, every final DEF byte-identical to
-r33's, in 23 minutes 7 seconds.
+register in the east channel's corner stood 15.23 um from its cluster. The
+compact layout is placed routability-driven, with the placer aiming its
+route estimate at 0.9 of capacity (``LAYOUT_PLACE_ROUTABILITY``), which
+leaves 24 gcell edges over the router's adjusted capacity after repair where
+the same settings as release 1.9 left 35 (release 1.9's layout: 26). Run r33
+signed off the five layouts with ``signoff run --record`` and ran every own
+check, and run r35 the compact layout as it now stands. Run r36 ran ``make
+signoff`` with ``signoff run --release`` from a fresh clone of bef716a with
+an empty build folder and the locked files beside it: SIGNOFF PASS for all
+five configurations with the lock and record checked in each, all 45 own
+checks passed, every final DEF byte-identical to r33's and the compact
+layout's to r35's, in 21 minutes 13 seconds. Tag ``v1.10`` (81f37e0) holds
+the compact layout of r33.
 
 ``make signoff`` now builds release 1.10's layouts, and release 1.9's and
 1.7's only as references for the pin comparisons. The layouts, sign-off runs
@@ -58,7 +64,8 @@ Targets of release 1.10
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are from run r33 (``signoff run --record`` on the layouts of commit
-8a97ee6, and the own checks). Power and IR drop rest on the macros'
+8a97ee6, and the own checks), and for the compact layout from run r35 (commit
+15a491d). Power and IR drop rest on the macros'
 typical-only view and are estimates. The figures in brackets are release
 1.9's (run r31) and 1.7's (run r27).
 
@@ -83,28 +90,28 @@ typical-only view and are estimates. The figures in brackets are release
      - 0 ps
      - +49.0 ps (+42.1)
      - +41.6 ps (+34.8)
-     - +33.4 ps (+35.4)
+     - +39.5 ps (+35.4)
      - +33.6 ps (+27.6)
      - +32.0 ps (+34.9)
    * - hold slack at FF, both modes
      - 0 ps
      - +7.8 ps (+7.1)
      - +6.5 ps (+7.2)
-     - +6.6 ps (+5.8)
+     - +9.0 ps (+5.8)
      - +8.9 ps (+8.7)
      - +10.8 ps (+8.1)
    * - power at TT on the workload
      - 51.3, 51.0, 50.9; 68.1, 68.2 mW
      - 48.35 mW (48.06)
      - 48.31 mW (48.23)
-     - 48.45 mW (48.42)
+     - 47.97 mW (48.42)
      - 65.80 mW (65.94)
      - 65.76 mW (65.93)
    * - read enable at its gate's clock pin, SS
      - positive slack
      - +89.2 ps (+69.9)
      - +70.4 ps (+61.5)
-     - +57.3 ps (+62.3)
+     - +78.2 ps (+62.3)
      - not judged
      - not judged
    * - revision B or compact against the base
@@ -118,14 +125,14 @@ typical-only view and are estimates. The figures in brackets are release
      - 15 um
      - 14.23 um
      - 13.01 um
-     - 13.47 um
+     - 13.37 um
      - 13.39 um
      - 12.99 um
    * - global route after repair, edges over the adjusted capacity
      - none before detailed routing
      - 21 (16), not judged
      - 29 (30), not judged
-     - 35 (26), not met (``tb/pending``)
+     - 24 (26), not met (``tb/pending``)
      - 39, not judged
      - 42, not judged
    * - sign-off, own checks

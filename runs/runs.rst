@@ -374,3 +374,23 @@ and 25 after repair, run r28; DR91).
      - 0
      - as r33, the same DEFs
      - r34_release.rst
+   * - r35
+     - 15a491d
+     - release 1.10: the compact layout placed routability-driven (``-routability_target_rc_metric 0.9``), sign-off with ``--record``; the other four layouts unchanged
+     - +39.5 (compact)
+     - 0
+     - +9.0 (compact)
+     - 0; 34 edges over the adjusted capacity at the first global route and 24 after repair (r33: 47 and 35), each with free tracks
+     - 0
+     - 47.97 mW at TT; 3,245.1 um2 of standard cells
+     - r35_compact_routability.rst
+   * - r36
+     - bef716a
+     - release 1.10: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with the locked files beside it, five configurations SIGNOFF PASS with the lock and record checked in each, 45 own checks passed, 21 minutes
+     - as r33 and r35
+     - 0
+     - as r33 and r35
+     - as r33 and r35
+     - 0
+     - as r33 and r35, the same DEFs
+     - r36_release.rst
